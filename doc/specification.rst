@@ -1,0 +1,349 @@
+IF spectral-occupancy compressor
+================================
+
+The block takes complex samples from the DDC, transforms overlapping windows of 512 samples, decides for each bin whether the band is occupied, and sends only the occupied runs of bins as block-scaled 12-bit I/Q in VITA 49.2 packets. It is the sending half of the link, one of four such blocks on the satellite-gateway digitizer ASIC, and the receiver rebuilds the band from the packets.
+
+The block is one flat level named ``ifc`` in IHP SG13G2. Its core clock runs at 122.88 MHz (8.138 ns), the sample rate is 61.44 MSPS, and the register ring runs at 25 MHz. Ports are listed in the interface description (the Interface document), which is the reference for everything seen at the ports and in the registers. This document gives the function, the frame schedule, the arithmetic and the implementation.
+
+Units
+-----
+
+============================= =============== ===========================================================
+Unit                          Module          Function
+============================= =============== ===========================================================
+Input framer                  ``ifc_framer``  accepts samples, keeps the overlap history, reads windows, counts samples
+FFT                           ``ifc_fft``     512-point radix-2\ :sup:`2` single-path delay feedback transform
+Detector                      ``ifc_detector`` smoothed power, thresholds with hysteresis, bin maps
+Span extractor                ``ifc_spans``   spans from a bin map, block exponents, frame records
+Packer                        ``ifc_packer``  bin frame buffer, context and data packets
+Egress FIFO                   ``ifc_egress``  512 x 64 packet FIFO and the AXI4-Stream master
+Ring node                     ``ifc_ring``    byte-wide register ring in the ring clock domain
+Registers                     ``ifc_regs``    configuration, counters, enable sequencing, core half of the crossing
+Aggregation stages            ``ifc_agg``     two register stages on the neighbouring channel's 144-bit bus
+============================= =============== ===========================================================
+
+Every SRAM, clock gate, clock multiplexer and synchronizer sits behind a wrapper: ``ifc_sram_2p``, ``ifc_sram_1p``, ``ifc_clock_gate``, ``ifc_clock_mux``, ``ifc_sync`` and ``ifc_reset_sync``. A wrapper ties the macro's ``A_DLY`` and ``B_DLY`` to 1, its BIST enables to 0 and its bit masks to all ones, and registers ``DOUT`` into flip-flops with no logic between. A read therefore returns its data two cycles after the address is presented.
+
+Transform size
+~~~~~~~~~~~~~~
+
+``LOG2_POINTS`` in ``ifc_pkg`` sets the transform length. It is 9 (512 points). The choice between 8 and 9 was left to the first synthesis, and its figures are given under Implementation figures.
+
+Data flow
+---------
+
+Samples enter the framer over valid/ready. The framer writes each accepted sample into the history memory H and, once enough of a hop has arrived, reads a window of 512 samples (256 old, 256 new) at one sample per cycle into the FFT. The FFT emits the 512 bins of a frame in bit-reversed order at one bin per cycle. That stream goes to three consumers at once: the packer writes each bin into the bin frame buffer, the detector updates the smoothed power of the bin, and the span extractor accumulates the block exponents of the frame's spans. After the frame's last bin the span extractor writes the frame record (timestamp, flags, sent map and span descriptors) into P, and the packer then builds the frame's packets from the record and the bin frame buffer and writes them into the egress FIFO.
+
+Frames
+~~~~~~
+
+A frame is one window through the transform. Frames are numbered in the order in which they leave the FFT, from 0 after a core reset or an enable. Period n is the time from the first bin of frame n to the first bin of frame n+1. Periods are at least 512 cycles long, and exactly 512 while the DDC delivers at the nominal rate. Units downstream of the FFT act on frame boundaries, not on a fixed cycle count, so a period can stretch when the DDC pauses.
+
+=========================== ===========================================================================
+Unit                        Work in period n
+=========================== ===========================================================================
+Framer                      reads the window of frame n+1 (or n+2, depending on DDC phase) into the FFT
+FFT                         emits frame n
+Packer (bin frame writes)   writes frame n into bin frame buffer F[n mod 2]
+Detector                    updates S from frame n and writes the bin map that applies to frame n+2
+Span extractor              scans the map that applies to frame n+1 and keeps its spans in registers
+Exponent accumulation       compares frame n's bins with frame n's spans, then writes frame n's record
+Packer                      packs frame n-1 from F[(n-1) mod 2] and the record of frame n-1
+=========================== ===========================================================================
+
+The map applied to frame n is therefore decided from the smoothed power up to frame n-2. The spans of frame n are final before its first bin leaves the FFT, so every block exponent is complete when the frame ends and each bin is read from F once.
+
+Input framer
+------------
+
+Samples are complex, 16-bit two's complement, with I in ``ddc_data[31:16]`` and Q in ``ddc_data[15:0]``. A sample is accepted in a cycle in which ``ddc_valid`` and ``ddc_ready`` are both high.
+
+Sample count and timestamp
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The framer counts accepted samples in a 64-bit counter that is cleared by a core reset and by nothing else. The count of a sample is the counter value before it is accepted, so the first sample after a reset has count 0. A frame's timestamp is the count of the first sample of its window.
+
+Windows
+~~~~~~~
+
+After a core reset or an enable, let s0 be the count of the first sample accepted. Window w covers the 512 samples with counts s0 + 256w to s0 + 256w + 511, in that order. Its first half repeats the second half of window w-1, and its second half (the hop of window w) is new. Window 0 consists of 512 new samples, and its hop is its second half like any other.
+
+Let a(w) be the cycle in which the sample with count s0 + 256w + 319 is accepted, so that 64 samples of the hop are in. The read of window w starts in cycle r(w), the first cycle after a(w) that comes after the last cycle of the previous read. It then runs for exactly 512 consecutive cycles, one sample per cycle, and never stalls: the sample s0 + 256w + j is read in cycle r(w) + j from H address (s0 + 256w + j) mod 512.
+
+If r(w) - a(w) is more than 250, window w is skipped. A skipped window is not read, it produces no frame, and it counts as an underrun. The framer then goes on with window w+1 under the same rules, with the same previous read. The limit keeps every frame that is sent within the latency bound below.
+
+Underrun
+~~~~~~~~
+
+The sample that is read in cycle r(w) + j must have been accepted in an earlier cycle. If it was accepted in that cycle or later, the frame is an underrun frame. The read goes on, and the frame passes through the FFT and the detector, but the detector leaves its state unchanged, no data packet of the frame is sent, and its context packet carries the underrun flag with an empty map and no spans.
+
+Flow control
+~~~~~~~~~~~~
+
+The sample with count c is written to H address c mod 512 and overwrites the sample with count c-512. ``ddc_ready`` is high when the block is enabled and the framer is not being restarted, and the next sample would overwrite no sample that a read still needs. While window w is being read, with p samples of it read so far, the oldest needed sample has count s0 + 256w + min(p, 256). Between reads it is the first sample of the next window to be read. A write and a read of the same address in one cycle never occur, because the read of a sample that is being accepted in that cycle is an underrun and is not issued to the memory.
+
+Frame information
+~~~~~~~~~~~~~~~~~
+
+When the read of a window starts, the framer copies the frame-shaping configuration (scale schedule, smoothing, threshold shift, hysteresis and parity enable) into the frame's information. That copy travels with the frame through the FFT, the detector, the span extractor and the packer, so a register write takes effect at the next window read and never within a frame. The information also holds the timestamp, the frame number (16 bits, from 0 after a reset or an enable), the frame's underrun flag, a skipped flag (at least one window was skipped since the previous frame) and the underrun count (16 bits, underrun frames and skipped windows since the last core reset, this frame included).
+
+FFT
+---
+
+The FFT is a radix-2\ :sup:`2` single-path delay feedback pipeline with decimation in frequency. It takes 512 samples in natural order and emits 512 bins in bit-reversed order. Stage s (1 to 9) has a delay line of 2\ :sup:`9-s` words. The delay lines of stages 1 to 3 (256, 128 and 64 words) are the SRAMs D0, D1 and D2, and the 63 words of stages 4 to 9 are flip-flops. Frames enter as 512 contiguous samples, separated by any number of idle cycles. Every stage follows its own frame start, so the bins of a frame also leave as 512 contiguous outputs.
+
+Arithmetic
+~~~~~~~~~~
+
+The result is defined by the following in-place computation on an array x of 512 complex values with 16-bit two's complement parts. The pipeline must give exactly these values.
+
+Functions used below, where sat(v) clamps v to the range -32768 to 32767 and every shift is arithmetic (rounding towards minus infinity):
+
+==================== =======================================================================================
+Function             Definition
+==================== =======================================================================================
+bf(v, s)             for each part of the 17-bit sum or difference v: v >> 1 if bit s-1 of the frame's scale schedule is 1, else sat(v)
+neg_j(z)             (re, im) becomes (im, sat(-re))
+cmul(z, w)           re = sat((z.re w.re - z.im w.im + 2\ :sup:`14`) >> 15), im = sat((z.re w.im + z.im w.re + 2\ :sup:`14`) >> 15)
+W[e]                 (round(32768 cos(2 pi e / 512)), round(-32768 sin(2 pi e / 512))), 17-bit signed, round(v) = floor(v + 0.5)
+bitrev(k)            the 9-bit index k with its bits in reverse order
+==================== =======================================================================================
+
+The computation, for pairs p = 1 to 4 with L = 512 / 4\ :sup:`p-1` (512, 128, 32, 8):
+
+1. Stage 2p-1. In each block of L elements, for j = 0 to L/2-1, with a at offset j and b at offset j + L/2, write bf(a + b) at j and bf(a - b) at j + L/2.
+2. Stage 2p. In each block of L/2 elements, for j = 0 to L/4-1, with a at offset j and b at offset j + L/4, first replace b by neg_j(b) if the block is the second half of its block of L, then write bf(a + b) at j and bf(a - b) at j + L/4.
+3. Twiddles. For every position, with q its offset in its block of L, b1 = 1 if q >= L/2, b2 = 1 if (q mod L/2) >= L/4 and j = q mod L/4, replace the element by cmul(element, W[e]) with e = (512/L) j (b1 + 2 b2) mod 512.
+
+Stage 9 then takes the pairs (2i, 2i+1) and writes bf(a + b) and bf(a - b). Position k of the array then holds bin bitrev(k), and the bins leave in position order.
+
+W[0] is (32768, 0), so cmul with it returns its input unchanged, and the pipeline may bypass those multiplications. The twiddle table is generated by a script and committed with it.
+
+Scaling and overflow
+~~~~~~~~~~~~~~~~~~~~
+
+The scale schedule (register ``SCALE``) has one bit for each stage. With every bit set, the output is the DFT divided by 512 and no stage can saturate. A frame in which any butterfly, neg_j or cmul saturates is an overflow frame. The flag leaves the FFT with the frame's last bin and is carried in the frame's context packet. A full-scale corner rotated by a twiddle (32767 + j32767 times W[64]) reaches 46,340, so saturation after the multiplications is needed even with every stage scaled.
+
+Detector
+--------
+
+The detector handles each bin in the order in which it leaves the FFT. It reads the bin's state word from S (port B) and its threshold from T, and writes the new state word to S (port A) a few cycles later. Each bin is visited once per frame, always in the same order, so the read and the write of one address never overlap and no bypass is needed.
+
+The state word of bin k is ``{occupied, smoothed[30:0]}``. With the frame's smoothing a (0 to 15), threshold shift t (0 to 15) and hysteresis h (0 to 7), and the bin's threshold T[k] (16-bit unsigned):
+
+==================== =====================================================================================
+Quantity             Definition
+==================== =====================================================================================
+power                min(I\ :sup:`2` + Q\ :sup:`2`, 2\ :sup:`31` - 1)
+smoothed'            smoothed + ((power - smoothed) >> a), a signed difference and an arithmetic shift
+on level             T[k] << t (31 bits)
+occupied'            if occupied: smoothed' >= (on level >> h), else: smoothed' > on level
+map bit              occupied', in the map that applies to the frame two frames later
+==================== =====================================================================================
+
+After a core reset or an enable, the first frame that is not an underrun frame initializes every bin: smoothed' is the power and occupied' is 0. Until then map bits are 0. An underrun frame changes no state word, and its map bits are the bins' current occupied bits (0 before initialization).
+
+Bin maps
+~~~~~~~~
+
+The detector holds two 512-bit map registers. While it writes the map of frame n+2 into one, the span extractor reads the map of frame n+1 from the other. When the detector has written the last bin of a frame it raises ``map_ready`` for one cycle and the two swap roles. Both are cleared by a reset or an enable, so frames 0 and 1 have empty maps.
+
+Threshold access from the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T is a single-port memory read by the detector in every cycle of a frame. A ring access to T waits in a pending register. It is carried out in the cycle in which the detector reads that bin's threshold: a write is written to T in place of the read, and the detector uses the written value for that bin; a read returns the value that the detector reads. While no frame passes through the detector, the access is carried out at once. Every access therefore ends within one frame period. The threshold access path and T are clocked by the free-running core clock, so it works while the datapath is disabled. T holds no defined value after power-up, and the host must write every threshold before it enables the block.
+
+Span extractor
+--------------
+
+When ``map_ready`` rises the extractor scans the completed map (the one that applies to the next frame but one from the detector's view, that is, to frame n+1 during period n) in natural bin order, two bins per cycle, 256 cycles in all.
+
+Runs and merging
+~~~~~~~~~~~~~~~~
+
+A run is a maximal range of consecutive set bits. The number of runs R is counted (0 to 256). If R is 16 or less, each run is a span. Otherwise the gaps between consecutive runs are ranked by length, a longer gap ranking higher and, between gaps of equal length, the one at lower bins ranking higher. The 15 highest-ranking gaps are kept. The spans are then the ranges from the first run's first bin to the last run's last bin, split at the kept gaps, so exactly 16 remain. The extractor keeps the 15 best gaps during the scan by dropping the lowest-ranking one whenever a 16th arrives, and needs no pass after the scan. The spans are final a few cycles after the scan, well before the first bin of the frame that they apply to.
+
+Block exponents
+~~~~~~~~~~~~~~~
+
+At a frame's first bin the spans of that frame are copied into a second set of registers, and every bin of the frame is compared with all 16 spans. For each span the extractor accumulates the bitwise OR of m(I) and m(Q) over its bins, with m(x) = x for x >= 0 and m(x) = -x - 1 otherwise. The exponent e of a span is the smallest value from 0 to 4 for which that OR is below 2\ :sup:`11+e`. A bin is scaled to x >> e, which always fits in 12 bits.
+
+The extractor also records which bins fall in any span. That sent map equals the union of the spans.
+
+Frame record
+~~~~~~~~~~~~
+
+After the frame's last bin the extractor writes the frame's record into P, 18 words of 64 bits at base 32 times the record slot (frame number mod 2), and raises ``record_ready`` with the slot. For an underrun frame the record holds no span and an empty map.
+
+====== ===========================================================================================
+Word   Contents
+====== ===========================================================================================
+0      timestamp
+1      bit 0 underrun, bit 1 overflow, bit 2 parity enable, bit 3 skipped, bits 8 to 12 span count (0 to 16), bits 16 to 24 runs found, bits 32 to 47 frame number, bits 48 to 63 underrun count
+2-9    sent map, word 2+i holds bins 64i to 64i+63 with bin 64i+j in bit j
+10-17  span descriptors, word 10+i holds span 2i in bits 0 to 31 and span 2i+1 in bits 32 to 63
+====== ===========================================================================================
+
+A descriptor holds the first bin in bits 0 to 8, the last bin in bits 16 to 24 and the exponent in bits 28 to 30. Spans are in ascending bin order, and descriptors beyond the span count are zero. The packer reads P through the extractor, which grants a read in any cycle in which it does not write.
+
+Packer
+------
+
+The packer writes every bin of the FFT stream into F[n mod 2] at the bin's natural index, through port A. For frame n-1 it then works from F[(n-1) mod 2], reading two bins per cycle through ports A and B, so it must end before the first bin of frame n+1, which is at least 512 cycles after frame n-1's last bin. The worst frame needs about 350 cycles.
+
+When a record is ready, the packer reads its header and descriptors and computes the frame's exact length in beats: 12 for the context packet, plus, for each span of L bins, 3 header beats and ceil(L/2) data beats. If that is more than the free space of the egress FIFO, the whole frame is dropped: no packet of it is written, the drop counter is incremented and the next context packet carries the dropped flag. Otherwise the context packet and then one data packet per span are written, in span order, at up to one beat per cycle. The packer never waits for the FIFO within a frame. Without backpressure no frame is dropped at any occupancy.
+
+Packet formats
+~~~~~~~~~~~~~~
+
+Packets are sequences of 32-bit words. Beat i of a packet carries word 2i in ``egress_tdata[31:0]`` and word 2i+1 in ``egress_tdata[63:32]``. A packet with an odd number of words ends with a beat whose upper half is zero and whose ``egress_tkeep`` is ``8'h0f``. Every other beat has ``egress_tkeep`` at ``8'hff``. ``egress_tlast`` marks the last beat of each packet. The formats are given bit by bit in the Interface document.
+
+Each packet starts with the VITA 49.2 header word and the stream identifier (register ``STREAM_ID``). The timestamp is a 64-bit fractional timestamp of the sample-count kind (TSI = 0, TSF = 1). Data packets and context packets each have their own 4-bit packet count, which starts at 0 after a core reset.
+
+The context packet (24 words) carries the frame's timestamp, status, sent map and drop count. Each span's data packet (6 + L words) carries the timestamp, the span's place and exponent, and its L bins with I and Q as 12-bit values sign-extended to 16 bits.
+
+Egress FIFO
+-----------
+
+The FIFO holds 512 beats of 64 bits in E0 (low half) and E1 (high half). It stores only data. The AXI4-Stream side finds the packet boundaries from the size field of each packet's header word, so ``egress_tlast`` and ``egress_tkeep`` need no storage. The master holds ``egress_tvalid`` and the beat until ``egress_tready`` is high.
+
+After every core reset the master first sends one beat with ``egress_tlast`` high, ``egress_tkeep`` at zero and zero data. The sink discards a packet whose size field disagrees with the bytes kept up to ``egress_tlast``, and ignores a packet with no byte kept. A packet that a reset cut is then lost alone, and the first context packet after the reset is received.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes, one byte per ``clk_ring`` cycle. A frame is 9 bytes on consecutive cycles with ``ring_in_valid`` high, and frames are separated by at least one idle cycle. The node forwards every byte to ``ring_out_data`` exactly two ring cycles after it arrives, with ``ring_out_valid`` following ``ring_in_valid``. The frame format, the status codes and the register map are in the Interface document.
+
+Byte 0 of a frame is a hop count. Every node decrements it (0 becomes 255). A node that receives hop count 0 is addressed and answers in the same frame: it replaces the status byte and, for a completed read, the data bytes. The configuration registers live in the core domain, so an access is split. The first frame starts the access and is answered busy. A later frame with the same command, address and, for a write, the same data is answered with the result once the core has completed the access. The host repeats a frame that was answered busy or not-ready.
+
+The node holds one request at a time. Its answer is decided from the node's state when the frame's address has been received (byte 3), and the node acts when the frame's ninth byte arrives. A frame shorter than 9 bytes is forwarded and starts nothing.
+
+======================================= ============================================================
+State when the frame is addressed       Answer and action
+======================================= ============================================================
+core in reset                           not-ready; nothing is started
+access in flight                        busy
+result held, frame matches it           the result (done or error), read data for a read; the result is released
+no result, or result does not match     busy; the new access starts and replaces any held result
+======================================= ============================================================
+
+Crossing between the ring and the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node starts an access by toggling the request toggle, with the command, address and write data held stable in registers. The core synchronizes the toggle through ``ifc_sync``, carries out the access, sets the response (status and read data), and then toggles the acknowledge toggle. The node synchronizes the acknowledge, and an access is in flight while the two toggles differ. The node captures the response when it sees them equal again. Both directions use two-stage synchronizers without reset, and every crossing is bounded by one core period.
+
+Only the core adopts the other side's toggle. The request toggle and the held request are not reset by either reset. During a core reset and for three core cycles after it ends, the core copies the synchronized request toggle into its acknowledge toggle, and the response status is reset to not-ready. A request that was in flight at a core reset is therefore completed as not-ready: it is neither carried out nor repeated, and no access is invented. After a ring reset the node treats the request as in flight if the toggles differ, and waits for the acknowledge before it starts another.
+
+Registers and enable
+--------------------
+
+The registers are in the core domain and are reset by a core reset. ``CONTROL.ENABLE`` starts and stops the datapath.
+
+Enable
+~~~~~~
+
+When ``ENABLE`` is set, the datapath clocks run and a one-cycle restart clears the framer, the FFT, the detector's control state and maps, the span extractor and the packer. The sample counter, the counters and the egress FIFO are not cleared. The framer then starts a new first window.
+
+Disable
+~~~~~~~
+
+When ``ENABLE`` is cleared, ``ddc_ready`` falls in the next cycle and no new window read starts. A window read in progress is completed, and every frame in flight is processed and packed. The egress FIFO drains and the packet in progress ends with its ``egress_tlast``. Once every unit is idle, with ``ddc_ready`` and ``egress_tvalid`` low, the clock gates of the framer, FFT, detector datapath, span extractor, packer and egress FIFO close. ``STATUS`` shows the state. The aggregation stages, the ring node, the registers and the threshold access path are never gated, so the bus keeps its two-cycle latency and the ring can enable the block again. Thresholds can be written at once while the block is disabled.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous active-low resets. Each is released through a two-stage ``ifc_reset_sync`` in its own domain. ``test_mode`` bypasses both synchronizers.
+
+=============== ============================ ===================================================================
+Reset           Minimum length               Effect
+=============== ============================ ===================================================================
+``rst_core_n``  4 cycles of ``clk_core``     datapath, registers, counters, sample counter and egress FIFO to their reset state; ``ddc_ready`` and ``egress_tvalid`` low while it lasts; a ring access to the core is answered not-ready
+``rst_ring_n``  4 cycles of ``clk_ring``     ring node answer state and output; ``ring_out_valid`` low while it lasts; the datapath keeps running with its configuration
+both            4 cycles of each clock       as both above
+=============== ============================ ===================================================================
+
+The minimum lengths cover the reset synchronizer (two cycles) and the two-stage toggle synchronizers, which are not reset and hold the true level once their clock has run two cycles. The core's three cycles of adoption after its reset cover the synchronizer's latency, so a toggle seen during adoption is never taken for a new request. The aggregation stages have no reset. A core reset cuts an egress packet in flight, and the first beat after the reset ends it as described under Egress FIFO.
+
+Latency and throughput
+----------------------
+
+Latency is counted from the transfer of the first sample of a window's hop to the last beat of the last packet of that window's frame, without backpressure. The worst frame has 16 spans of odd length that cover nearly every bin.
+
+================================================================== ==========
+Step                                                               Cycles
+================================================================== ==========
+64 samples of the hop before the read starts                       128
+window read and the FFT's last bit-reversed output, with pipeline  about 1,067
+span exponents and record written into P                           about 20
+context packet                                                     12
+16 data packets: 256 data beats, 48 header beats, 16 partial beats 320
+egress FIFO and output register                                    about 4
+total, against a limit of 1,800                                    about 1,551
+================================================================== ==========
+
+A window read can start up to 250 cycles late (see Windows), which keeps every frame that is sent within 1,800 cycles. Throughput is one transform per 512 cycles at any occupancy, because the framer, the FFT and the detector handle one bin per cycle and the packer needs at most about 350 cycles per frame. The bench's workload run measures both figures.
+
+Clocks and modes
+----------------
+
+============ ======================== ============================================= =========== =========
+Mode         ``clk_core``             Ring domain                                   test_mode   scan_en
+============ ======================== ============================================= =========== =========
+``func``     8.138 ns                 ``clk_ring``, 40 ns, asynchronous             0           0
+``shift``    50 ns (20 MHz)           ``clk_core`` through ``ifc_clock_mux``        1           free
+============ ======================== ============================================= =========== =========
+
+In ``shift`` the whole block is on one clock and needs no lockup latch. The mode's constraints leave ``scan_en`` free, so the capture cycle (``test_mode`` at 1, ``scan_en`` at 0) is timed as well, including the paths between the two domains, which are then on one clock and get hold checks.
+
+Test
+~~~~
+
+Every flip-flop is replaced by a scan flip-flop after the floorplan, and six chains, balanced to within one flip-flop, are stitched by placement after a first global placement. ``scan_in`` and ``scan_out`` are on the south edge, and ``scan_out`` is tied low in the RTL until the chains are stitched. Clock gates are ``sg13g2_slgcp_1`` behind ``ifc_clock_gate``, with ``scan_en`` on the test enable. No chain ends on the first stage of a synchronizer.
+
+Memories
+--------
+
+=========== ========================================= ===================== ===========================================
+Instance    Macro                                     Unit                  Port use
+=========== ========================================= ===================== ===========================================
+H           ``RM_IHPSG13_2P_512x32_c2_bm_bist``       ``u_framer.u_hist``   A write (samples), B read (window)
+D0          ``RM_IHPSG13_2P_256x32_c2_bm_bist``       ``u_fft.u_d0``        stage 1 delay line, 256 words
+D1          ``RM_IHPSG13_2P_256x32_c2_bm_bist``       ``u_fft.u_d1``        stage 2 delay line, 128 words
+D2          ``RM_IHPSG13_2P_256x32_c2_bm_bist``       ``u_fft.u_d2``        stage 3 delay line, 64 words
+F0, F1      ``RM_IHPSG13_2P_512x32_c2_bm_bist``       ``u_packer.u_f0/u_f1`` A write (bins), then A and B read (packer)
+S           ``RM_IHPSG13_2P_512x32_c2_bm_bist``       ``u_detector.u_state`` B read, A write a few cycles later
+T           ``RM_IHPSG13_1P_512x16_c2_bm_bist``       ``u_detector.u_thr``  one read per cycle, ring accesses on visit
+E0, E1      ``RM_IHPSG13_2P_512x32_c2_bm_bist``       ``u_egress.u_e0/u_e1`` A write (packer), B read (master)
+P           ``RM_IHPSG13_1P_64x64_c2_bm_bist``        ``u_spans.u_rec``     two frame records, written by the extractor, read by the packer
+=========== ========================================= ===================== ===========================================
+
+The plan kept three records in P, because the span extractor was to write its part of a record a period early. Here the spans stay in registers until the frame ends, so two records are enough, and their base addresses are 0 and 32.
+
+The macros hold no defined data after power-up. The framer reads no sample before it has been written, the detector initializes S on its first frame, T must be written by the host, and the FIFO, F and P are read only where they have been written.
+
+Internal interfaces
+-------------------
+
+The units connect as ``rtl/ifc.sv`` shows. All of them are in the core domain except ``ifc_ring``. Units of the datapath take ``restart``, a one-cycle pulse that returns their control state to its reset value.
+
+================================ =====================================================================================
+Signals                          Timing
+================================ =====================================================================================
+``window_*`` (framer to FFT)     ``window_valid`` high for 512 consecutive cycles per frame, ``window_first`` with sample 0 and ``window_last`` with sample 511; ``window_scale`` is valid with ``window_first``, ``window_info`` with ``window_last``
+``bin_*`` (FFT output)           ``bin_valid`` high for 512 consecutive cycles per frame in bit-reversed order, ``bin_index`` the natural bin index; ``bin_info`` holds the frame's information from ``bin_first`` to ``bin_last``; ``bin_overflow`` is valid with ``bin_last``
+``map_ready``, ``map_pair_*``    ``map_ready`` pulses when a frame's map is complete; the extractor then reads bits 2i and 2i+1 as ``map_pair_bits`` for ``map_pair_index`` i, in the same cycle, until the next ``map_ready``
+``threshold_*``                  ``threshold_request`` is held with the command, bin and data until ``threshold_done`` pulses, with ``threshold_read_data`` valid in that cycle; both sides on the free-running clock
+``record_ready``, ``record_slot`` one-cycle pulse when a record is in P; the slot holds until the next pulse
+``record_read_*``                the packer holds ``record_read_request`` and the address (slot times 32 plus word); the read is taken in a cycle with ``record_read_grant`` high, and ``record_read_valid`` rises with the data two cycles later
+``egress_write*``                one beat per cycle at most; ``egress_free_beats`` is the number of beats that can be written without overflow, counted after the writes of earlier cycles
+``*_busy``                       high while a unit holds a frame, a sample, a beat or a pending output; the datapath clock gates close when ``enable`` is low and every busy is low
+================================ =====================================================================================
+
+Frame information (``frame_info_t`` in ``ifc_pkg``) holds the timestamp, frame number, underrun count, the underrun and skipped flags, and the frame's copy of smoothing, threshold shift, hysteresis and parity enable. The scale schedule travels separately, because the first stage needs it with the first sample.
+
+``map_ready`` must come one cycle after the last map bit of the frame is written, so that the register read through ``map_pair_bits`` is complete.
+
+Implementation figures
+----------------------
+
+The figures below are filled from the runs that made them, and name each run.
