@@ -140,7 +140,9 @@ Byte   Contents
 8      status: sent as 0, set by the addressed node
 ====== =====================================================================================
 
-Every byte leaves on ``ring_out_data`` exactly two ``clk_ring`` cycles after it arrived, and ``ring_out_valid`` follows ``ring_in_valid`` with the same delay. The addressed node changes only byte 0 (decremented), byte 8 (status), and bytes 4 to 7 of a read that is answered done (read data) or error (zero). Bytes after the ninth are forwarded unchanged. A frame of fewer than 9 bytes is forwarded with its hop count decremented and starts no access. While ``rst_ring_n`` is low, and for two ring cycles after the node leaves reset, ``ring_out_valid`` is low.
+Every byte leaves on ``ring_out_data`` exactly two ``clk_ring`` cycles after it arrived, and ``ring_out_valid`` follows ``ring_in_valid`` with the same delay. The addressed node changes only byte 0 (decremented), byte 8 (status), and bytes 4 to 7 of a read that is answered done (read data) or error (zero). Bytes after the ninth are forwarded unchanged. A frame of fewer than 9 bytes is forwarded with its hop count decremented and starts no access. Bits 6 to 0 of the command are ignored. A frame matches a held result when its command bit and address are equal and, for a write, its data too.
+
+The node leaves reset on the second rising edge of ``clk_ring`` after ``rst_ring_n`` rises. Bytes that arrive before then are dropped, ``ring_out_valid`` is low until two cycles after that edge, and the first valid byte after it starts a frame. A frame cut by a ring reset is therefore forwarded short and starts nothing. A ring reset discards a held result.
 
 Status codes
 ~~~~~~~~~~~~
@@ -175,7 +177,7 @@ ring access to T while the block is disabled        carried out at once
 P: the extractor's write and the packer's read      the write goes first, the read waits one cycle; the order is invisible at the ports
 S: the detector's read and write                    always to different bins in one cycle; no conflict can occur
 register write while a frame is in flight           frame-shaping fields apply from the next window read; others at once
-ring access during a core reset                     not ready; nothing is started
+ring access during a core reset                     not ready; nothing is started (a frame addressed within about three ring cycles of the reset's assertion may still be answered busy, and is then either completed as not ready or carried out once the reset has ended)
 access in flight when the core is reset             completed as not ready, never carried out afterwards
 ring reset while an access is in flight             the access completes in the core, the node captures its result after the reset, and a repeat of the frame is answered with it
 ring access in the first ring cycle after either reset ends   answered by the rules above; the node takes frames from its first cycle out of reset

@@ -90,7 +90,7 @@ When the read of a window starts, the framer copies the frame-shaping configurat
 FFT
 ---
 
-The FFT is a radix-2\ :sup:`2` single-path delay feedback pipeline with decimation in frequency. It takes 512 samples in natural order and emits 512 bins in bit-reversed order. Stage s (1 to 9) has a delay line of 2\ :sup:`9-s` words. The delay lines of stages 1 to 3 (256, 128 and 64 words) are the SRAMs D0, D1 and D2, and the 63 words of stages 4 to 9 are flip-flops. Frames enter as 512 contiguous samples, separated by any number of idle cycles. Every stage follows its own frame start, so the bins of a frame also leave as 512 contiguous outputs.
+The FFT is a radix-2\ :sup:`2` single-path delay feedback pipeline with decimation in frequency. It takes 512 samples in natural order and emits 512 bins in bit-reversed order. Stage s (1 to 9) has a delay line of 2\ :sup:`9-s` words. The delay lines of stages 1 to 3 (256, 128 and 64 words) are the SRAMs D0, D1 and D2, and the 63 words of stages 4 to 9 are flip-flops. Frames enter as 512 contiguous samples, separated by any number of idle cycles. Every stage follows its own frame start, so the bins of a frame also leave as 512 contiguous outputs. The first bin leaves 530 cycles after the first sample enters, and the last bin 1,041 cycles after it. A restart discards every frame inside, and no partial output follows it.
 
 Arithmetic
 ~~~~~~~~~~
@@ -122,7 +122,7 @@ W[0] is (32768, 0), so cmul with it returns its input unchanged, and the pipelin
 Scaling and overflow
 ~~~~~~~~~~~~~~~~~~~~
 
-The scale schedule (register ``SCALE``) has one bit for each stage. With every bit set, the output is the DFT divided by 512 and no stage can saturate. A frame in which any butterfly, neg_j or cmul saturates is an overflow frame. The flag leaves the FFT with the frame's last bin and is carried in the frame's context packet. A full-scale corner rotated by a twiddle (32767 + j32767 times W[64]) reaches 46,340, so saturation after the multiplications is needed even with every stage scaled.
+The scale schedule (register ``SCALE``) has one bit for each stage. With every bit set, the output is the DFT divided by 512 and no butterfly can saturate, but neg_j of a real part of -32768 and the twiddle multiplications still can. A frame in which any butterfly, neg_j or cmul saturates is an overflow frame. The flag leaves the FFT with the frame's last bin and is carried in the frame's context packet. A full-scale corner rotated by a twiddle (32767 + j32767 times W[64]) reaches 46,340, so saturation after the multiplications is needed even with every stage scaled.
 
 Detector
 --------
@@ -146,7 +146,7 @@ After a core reset or an enable, the first frame that is not an underrun frame i
 Bin maps
 ~~~~~~~~
 
-The detector holds two 512-bit map registers. While it writes the map of frame n+2 into one, the span extractor reads the map of frame n+1 from the other. When the detector has written the last bin of a frame it raises ``map_ready`` for one cycle and the two swap roles. Both are cleared by a reset or an enable, so frames 0 and 1 have empty maps.
+The detector holds two 512-bit map registers. While it writes the map of frame n+2 into one, the span extractor reads the map of frame n+1 from the other. When the detector has written the last bin of a frame it raises ``map_ready`` for one cycle, 8 cycles after the frame's last bin, and the two swap roles. The extractor starts a reset or an enable with two empty span sets, so frames 0 and 1 have no spans.
 
 Threshold access from the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +173,7 @@ The extractor also records which bins fall in any span. That sent map equals the
 Frame record
 ~~~~~~~~~~~~
 
-After the frame's last bin the extractor writes the frame's record into P, 18 words of 64 bits at base 32 times the record slot (frame number mod 2), and raises ``record_ready`` with the slot. For an underrun frame the record holds no span and an empty map.
+After the frame's last bin the extractor writes the frame's record into P, 18 words of 64 bits at base 32 times the record slot (frame number mod 2), and raises ``record_ready`` with the slot. For an underrun frame the record holds no span, no run and an empty map.
 
 ====== ===========================================================================================
 Word   Contents

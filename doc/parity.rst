@@ -1,0 +1,87 @@
+Context packet parity
+---------------------
+
+In the final revision the timestamp and the sent map of a context packet can be protected by four parity bytes of a Reed-Solomon code. The parity is enabled by ``CONTROL.PARITY``, which is copied into the frame information at the window read like the other frame-shaping fields, so it is fixed before the packer's drop check. A context packet with parity has 25 words instead of 24, with the parity in word 24, and bit 4 of its frame status is set. A context packet without parity is the same as in the base revision.
+
+Code
+~~~~
+
+The code is RS(76,72) over GF(2\ :sup:`8`), shortened from RS(255,251). It corrects up to two symbol errors in the 76 bytes that it covers. Shortening by 179 symbols and the family of two-error-correcting RS(n, n-4) codes are described in "Low-energy heterogeneous digit-serial Reed-Solomon codecs", section 4.1. Field elements use the polynomial basis of section 2 of the same document.
+
+=========================== ===========================================================================
+Parameter                   Value
+=========================== ===========================================================================
+Field polynomial            x\ :sup:`8` + x\ :sup:`4` + x\ :sup:`3` + x\ :sup:`2` + 1 (0x11D), primitive element a = x (0x02)
+Symbol                      one byte, bit i is the coefficient of a\ :sup:`i`
+Generator                   g(x) = (x + a\ :sup:`0`)(x + a\ :sup:`1`)(x + a\ :sup:`2`)(x + a\ :sup:`3`) = x\ :sup:`4` + 0x0F x\ :sup:`3` + 0x36 x\ :sup:`2` + 0x78 x + 0x40
+Message                     72 symbols, m(x) of degree 71 at most
+Parity                      p(x) = m(x) x\ :sup:`4` mod g(x), 4 symbols
+Codeword                    c(x) = m(x) x\ :sup:`4` + p(x), 76 symbols, systematic
+=========================== ===========================================================================
+
+Byte order
+~~~~~~~~~~
+
+The message is taken from the context packet's words as they are sent: words 2 and 3 (the timestamp), then words 6 to 21 (the sent map), 18 words in all. Each word gives four bytes, bits 31 to 24 first. The codeword is the sequence of these 72 bytes followed by the four bytes of word 24, and byte i of the sequence (i from 0 to 75) is the coefficient of x\ :sup:`75-i`. The first byte sent is therefore the highest-degree coefficient, and the symbols that shortening removes are zero coefficients above it.
+
+========== ============================== =================================================
+Bytes      Words                          Degree
+========== ============================== =================================================
+0 to 7     2 and 3, timestamp bits 63-0   x\ :sup:`75` to x\ :sup:`68`
+8 to 71    6 to 21, sent map              x\ :sup:`67` to x\ :sup:`4`
+72 to 75   24, parity                     x\ :sup:`3` to x\ :sup:`0`
+========== ============================== =================================================
+
+Map word 6+i holds bin 32i+j in bit j, so byte 8 holds bins 31 (bit 7) to 24 (bit 0) and byte 11 holds bins 7 to 0. Words 0, 1, 4, 5, 22 and 23 are not covered.
+
+Word 24 holds the parity with the highest-degree coefficient in the top byte:
+
+======= ====================================================
+Bits    Contents
+======= ====================================================
+31-24   p\ :sub:`3`, coefficient of x\ :sup:`3`
+23-16   p\ :sub:`2`, coefficient of x\ :sup:`2`
+15-8    p\ :sub:`1`, coefficient of x
+7-0     p\ :sub:`0`, coefficient of 1
+======= ====================================================
+
+The header's size field is 25. The packet is 13 beats long, and its last beat carries word 24 in ``egress_tdata[31:0]`` with ``egress_tdata[63:32]`` zero and ``egress_tkeep`` at ``8'h0f``.
+
+The sink checks a packet by evaluating the syndromes S\ :sub:`j` = c(a\ :sup:`j`) for j from 0 to 3 over all 76 bytes. All four are zero when no byte has been corrupted. S\ :sub:`0` is the XOR of the 76 bytes.
+
+Examples
+~~~~~~~~
+
+The examples below are printed by ``scripts/gen_rs_parity.py --examples``. Words are given in hexadecimal.
+
+============ ==========================================================================
+Word 24      Message
+============ ==========================================================================
+710D760A     bytes 0x00 to 0x47 in order (word 2 is 00010203, word 21 is 44454647)
+E80A2DCF     timestamp 0123456789ABCDEF, words 8 and 9 FFFFFFFF (bins 64 to 127), other map words zero
+0F367840     every byte zero except the last (word 21 is 00000001)
+============ ==========================================================================
+
+In the third example the parity is x\ :sup:`4` mod g(x), which is the low part of the generator.
+
+Encoder
+~~~~~~~
+
+``ifc_rs_encoder`` takes the message as nine blocks of eight bytes, at most one block per cycle. Block 0 is words 2 and 3, and block k (1 to 8) is words 2k+4 and 2k+5, with the earlier word in the upper half of ``message``. The encoder holds the remainder r(x) of the blocks so far and updates it in one cycle as
+
+r'(x) = (r(x) x\ :sup:`8` + b(x) x\ :sup:`4`) mod g(x) = (c(x) x\ :sup:`4`) mod g(x),
+
+where b(x) is the block, with its first byte as the coefficient of x\ :sup:`7`, and c(x) = r(x) x\ :sup:`4` + b(x) is the block with the remainder added to its first four bytes. The second form is a GF(2) matrix from the 64 bits of c to the 32 bits of r', with 25 to 36 inputs to each output bit. The matrix is generated into ``ifc_rs_matrix`` by ``scripts/gen_rs_parity.py``, which first checks it against long division and by the syndromes of 2,000 random codewords.
+
+================ ===== ===== ==========================================================================
+Port             Dir   Width Description
+================ ===== ===== ==========================================================================
+``clk``          in    1     core clock
+``reset_n``      in    1     asynchronous reset, active low, clears the remainder
+``start``        in    1     discards the remainder; a block in the same cycle is the first of a message
+``valid``        in    1     ``message`` holds a block
+``message``      in    64    eight message bytes, the first in bits 63 to 56
+``parity``       out   32    the remainder, which is the parity (word 24) after the ninth block
+================ ===== ===== ==========================================================================
+
+The parity appears in the cycle after the ninth block and holds until the next block or ``start``. The encoder does not count blocks, because the packer knows where the context packet stands. The matrix sits between the input and the remainder register with no other register, so the packer drives ``message``, ``valid`` and ``start`` from flip-flops.
