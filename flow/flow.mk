@@ -1,0 +1,287 @@
+# layout stages, each restartable from the database of the one before
+FLOW_DIR := $(BUILD)/$(TOP)
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+PLACE_DIR := $(FLOW_DIR)/place
+FLOW_SDC ?= $(SDC_FUNC)
+FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(wildcard flow/outline.tcl) $(LAYOUT_HOOKS)
+FLOW_KIT = $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+FLOW_MODES = func $(SDC_FUNC) shift $(SDC_SHIFT)
+LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_MODES="$(FLOW_MODES)" FLOW_HOOKS="$(LAYOUT_HOOKS)"
+FLOW_VERSION = $(or $(LAYOUT_VERSION),true); echo threads $(THREADS) sdc $(FLOW_SDC)
+
+PLACED_DEF := $(PLACE_DIR)/$(TOP)_placed.def
+GLOBAL_DEF := $(PLACE_DIR)/$(TOP)_global.def
+SCAN_CHAINS := $(PLACE_DIR)/scan_chains.txt
+PICTURE := $(PLACE_DIR)/$(TOP)_placed.png
+
+.PHONY: floorplan place picture check-floorplan check-floorplan-bad ci-place freeze-outline
+
+floorplan: $(FLOORPLAN_DIR)/4_grid.odb
+
+place: $(PLACE_DIR)/6_placed.odb $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/drop.rpt
+
+picture: $(PICTURE)
+
+ci-place: $(PLACE_DIR)/ci_checks.pass
+
+# at RTL freeze the measured outline becomes the fixed one
+freeze-outline: $(FLOORPLAN_DIR)/1_floorplan.odb
+	cp $(FLOORPLAN_DIR)/outline.tcl flow/outline.tcl
+
+# $(1) stage script, $(2) log; tools/tools.mk gives LAYOUT, the command that runs a script
+define layout_run
+	@test -n "$(LAYOUT)" || { echo "LAYOUT is not set"; exit 1; }
+	$(FLOW_ENV) $(LAYOUT) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@grep -h "^flow:" $(2) || true
+endef
+
+# floorplan, macros, pins and grid
+$(FLOORPLAN_DIR)/1_floorplan.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FLOW_VERSION),$(SYNTH_NETLIST) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(FLOW_KIT) flow/floorplan.tcl flow/scan_swap.tcl)
+
+$(FLOORPLAN_DIR)/1_floorplan.odb: $(FLOORPLAN_DIR)/1_floorplan.sha256
+	$(call layout_run,flow/floorplan.tcl,$(FLOORPLAN_DIR)/1_floorplan.log)
+
+$(FLOORPLAN_DIR)/2_macros.sha256: $(FLOORPLAN_DIR)/1_floorplan.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/macros.tcl)
+
+$(FLOORPLAN_DIR)/2_macros.odb: $(FLOORPLAN_DIR)/2_macros.sha256
+	$(call layout_run,flow/macros.tcl,$(FLOORPLAN_DIR)/2_macros.log)
+
+$(FLOORPLAN_DIR)/3_pins.sha256: $(FLOORPLAN_DIR)/2_macros.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/pins.tcl)
+
+$(FLOORPLAN_DIR)/3_pins.odb: $(FLOORPLAN_DIR)/3_pins.sha256
+	$(call layout_run,flow/pins.tcl,$(FLOORPLAN_DIR)/3_pins.log)
+
+$(FLOORPLAN_DIR)/4_grid.sha256: $(FLOORPLAN_DIR)/3_pins.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/grid.tcl)
+
+$(FLOORPLAN_DIR)/4_grid.odb: $(FLOORPLAN_DIR)/4_grid.sha256
+	$(call layout_run,flow/grid.tcl,$(FLOORPLAN_DIR)/4_grid.log)
+
+# bus stages, first global placement and scan chains
+$(PLACE_DIR)/5_global.sha256: $(FLOORPLAN_DIR)/4_grid.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/global_place.tcl flow/agg_place.tcl flow/scan_stitch.tcl)
+
+$(PLACE_DIR)/5_global.odb: $(PLACE_DIR)/5_global.sha256
+	$(call layout_run,flow/global_place.tcl,$(PLACE_DIR)/5_global.log)
+
+$(GLOBAL_DEF) $(SCAN_CHAINS): $(PLACE_DIR)/5_global.odb
+
+# timed placement, repair and legal placement
+$(PLACE_DIR)/6_placed.sha256: $(PLACE_DIR)/5_global.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/place.tcl)
+
+$(PLACE_DIR)/6_placed.odb: $(PLACE_DIR)/6_placed.sha256
+	$(call layout_run,flow/place.tcl,$(PLACE_DIR)/6_placed.log)
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACE_DIR)/6_placed.odb
+
+$(PLACE_DIR)/timing.sha256: $(PLACE_DIR)/6_placed.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(SLOW_LIBS) $(FAST_LIBS) flow/settings.tcl flow/report_timing.tcl)
+
+$(PLACE_DIR)/timing.rpt: $(PLACE_DIR)/timing.sha256
+	$(call layout_run,flow/report_timing.tcl,$(PLACE_DIR)/timing.log)
+
+$(PLACE_DIR)/drop.sha256: $(PLACE_DIR)/6_placed.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(SLOW_LIBS) flow/settings.tcl flow/report_drop.tcl)
+
+$(PLACE_DIR)/drop.rpt: $(PLACE_DIR)/drop.sha256
+	@rm -f $@
+	$(call layout_run,flow/report_drop.tcl,$(PLACE_DIR)/drop.log)
+
+# checks in CI after global placement
+$(PLACE_DIR)/ci_checks.sha256: $(PLACE_DIR)/5_global.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/ci_checks.tcl)
+
+$(PLACE_DIR)/ci_checks.pass: $(PLACE_DIR)/ci_checks.sha256
+	@rm -f $@
+	$(call layout_run,flow/ci_checks.tcl,$(PLACE_DIR)/ci_checks.log)
+	@touch $@
+
+# picture and the project's own floorplan check, both in OpenROAD from the DEF
+VIEW_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+PICTURE_RESOLUTION ?= 2.0
+
+$(PLACE_DIR)/picture.sha256: $(PLACED_DEF) FORCE
+	$(call content_stamp,echo $(PICTURE_RESOLUTION),$< scripts/picture.tcl)
+
+$(PICTURE): $(PLACE_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(VIEW_LEFS)" PICTURE_DEF=$(PLACED_DEF) PICTURE_FILE=$@ \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_init -no_splash -exit -threads 1 scripts/picture.tcl \
+	  > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+CHECK_ENV = CHECK_LEFS="$(VIEW_LEFS)" CHECK_NETLIST=$(SYNTH_NETLIST) CHECK_CHAINS=$(SCAN_CHAINS)
+CHECK_RUN = openroad -no_init -no_splash -exit -threads 1 scripts/check_floorplan.tcl
+
+# checks run every time they are asked for
+check-floorplan: $(PLACED_DEF) $(SCAN_CHAINS)
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(CHECK_RUN) > $(PLACE_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -h "^check:" $(PLACE_DIR)/check_floorplan.log; \
+	  test $$status -eq 0 && grep -q "^check: PASS all" $(PLACE_DIR)/check_floorplan.log
+
+# the check must fail on a placement with a rotated macro, a pin on the wrong edge and a cell in a halo
+BAD_DEF := $(FLOW_DIR)/check/floorplan_bad.def
+
+$(BAD_DEF): $(PLACED_DEF) tests/cases/floorplan_bad.tcl
+	@mkdir -p $(dir $@)
+	CHECK_LEFS="$(VIEW_LEFS)" CHECK_DEF=$(PLACED_DEF) BAD_DEF=$@ openroad -no_init -no_splash -exit -threads 1 \
+	  tests/cases/floorplan_bad.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+check-floorplan-bad: $(BAD_DEF) $(SCAN_CHAINS)
+	$(CHECK_ENV) CHECK_DEF=$(BAD_DEF) $(CHECK_RUN) > $(FLOW_DIR)/check/floorplan_bad.log 2>&1; status=$$?; \
+	  grep -h "^check: FAIL" $(FLOW_DIR)/check/floorplan_bad.log; \
+	  test $$status -ne 0 && grep -q "^check: FAIL orientation" $(FLOW_DIR)/check/floorplan_bad.log \
+	  && grep -q "^check: FAIL pin sides" $(FLOW_DIR)/check/floorplan_bad.log \
+	  && grep -q "^check: FAIL halos" $(FLOW_DIR)/check/floorplan_bad.log
+	@echo "check-floorplan-bad: the check failed on the bad placement, as it must"
+
+# clock tree, routing and finishing, each restartable from the database of the one before
+CTS_DIR := $(FLOW_DIR)/cts
+ROUTE_DIR := $(FLOW_DIR)/route
+FINAL_DIR := $(FLOW_DIR)/final
+VIEWS_DIR := $(FLOW_DIR)/views
+CORNER_KIT = $(SLOW_LIBS) $(FAST_LIBS)
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+FINAL_PICTURE := $(FINAL_DIR)/$(TOP).png
+
+.PHONY: cts global-route route final gds views final-picture
+
+cts: $(CTS_DIR)/8_cts.odb
+
+global-route: $(ROUTE_DIR)/9_global_route.odb
+
+route: $(ROUTE_DIR)/11_repaired.odb
+
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DIR)/timing.rpt $(FINAL_DIR)/drop.rpt
+
+gds: $(FINAL_GDS)
+
+final-picture: $(FINAL_PICTURE)
+
+# clock tree with its macro branches, then repair in both modes at both corners
+$(CTS_DIR)/7_tree.sha256: $(PLACE_DIR)/6_placed.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/clock_tree.tcl)
+
+$(CTS_DIR)/7_tree.odb: $(CTS_DIR)/7_tree.sha256
+	$(call layout_run,flow/clock_tree.tcl,$(CTS_DIR)/7_tree.log)
+
+$(CTS_DIR)/8_cts.sha256: $(CTS_DIR)/7_tree.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/clock_repair.tcl)
+
+$(CTS_DIR)/8_cts.odb: $(CTS_DIR)/8_cts.sha256
+	$(call layout_run,flow/clock_repair.tcl,$(CTS_DIR)/8_cts.log)
+
+# global route, antennas and repair; the stage fails on overflow, so detailed routing never starts on it
+$(ROUTE_DIR)/9_global_route.sha256: $(CTS_DIR)/8_cts.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/global_route.tcl)
+
+$(ROUTE_DIR)/9_global_route.odb: $(ROUTE_DIR)/9_global_route.sha256
+	$(call layout_run,flow/global_route.tcl,$(ROUTE_DIR)/9_global_route.log)
+
+$(ROUTE_DIR)/10_routed.sha256: $(ROUTE_DIR)/9_global_route.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/detail_route.tcl)
+
+$(ROUTE_DIR)/10_routed.odb: $(ROUTE_DIR)/10_routed.sha256
+	$(call layout_run,flow/detail_route.tcl,$(ROUTE_DIR)/10_routed.log)
+
+# repair on extracted wires, then the touched nets routed again
+$(ROUTE_DIR)/11_repaired.sha256: $(ROUTE_DIR)/10_routed.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/repair_routed.tcl)
+
+$(ROUTE_DIR)/11_repaired.odb: $(ROUTE_DIR)/11_repaired.sha256
+	$(call layout_run,flow/repair_routed.tcl,$(ROUTE_DIR)/11_repaired.log)
+
+# fill, final database, DEF and netlist
+$(FINAL_DIR)/12_final.sha256: $(ROUTE_DIR)/11_repaired.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/finish.tcl)
+
+$(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
+	$(call layout_run,flow/finish.tcl,$(FINAL_DIR)/12_final.log)
+
+$(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DIR)/12_final.odb
+
+# extracted timing of every mode and corner, with the parasitics of each corner
+$(FINAL_DIR)/timing.sha256: $(FINAL_DIR)/12_final.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/report_final.tcl)
+
+$(FINAL_DIR)/timing.rpt: $(FINAL_DIR)/timing.sha256
+	@rm -f $@
+	$(call layout_run,flow/report_final.tcl,$(FINAL_DIR)/timing.log)
+
+$(FINAL_DIR)/drop.sha256: $(FINAL_DIR)/12_final.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/report_drop.tcl)
+
+$(FINAL_DIR)/drop.rpt: FLOW_ENV += FLOW_REPORT_STAGE="final 12_final.odb"
+$(FINAL_DIR)/drop.rpt: $(FINAL_DIR)/drop.sha256
+	@rm -f $@
+	$(call layout_run,flow/report_drop.tcl,$(FINAL_DIR)/drop.log)
+
+# GDS: the final DEF with the kit's cells and the macros merged in
+KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+$(FINAL_DIR)/lefs.txt: $(FINAL_DIR)/12_final.odb
+
+$(FINAL_DIR)/gds.sha256: $(FINAL_DEF) $(FINAL_DIR)/lefs.txt FORCE
+	$(call content_stamp,klayout -v,$< $$(cat $(FINAL_DIR)/lefs.txt) $(KIT_GDS) $(KIT_MAP) scripts/merge_gds.py)
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	@rm -f $@
+	klayout -zz -rd design=$(FINAL_DEF) -rd out=$@ -rd top=$(TOP) -rd map=$(KIT_MAP) \
+	  -rd lefs="$$(cat $(FINAL_DIR)/lefs.txt)" -rd gds="$(KIT_GDS)" -r scripts/merge_gds.py \
+	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@grep -h "^merge:" $(FINAL_DIR)/gds.log
+
+# small picture of the final layout for the README
+$(FINAL_DIR)/picture.sha256: $(FINAL_DEF) FORCE
+	$(call content_stamp,echo 4.0,$< scripts/picture.tcl)
+
+$(FINAL_PICTURE): $(FINAL_DIR)/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(VIEW_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ \
+	  PICTURE_RESOLUTION=4.0 openroad -no_init -no_splash -exit -threads 1 scripts/picture.tcl \
+	  > $(FINAL_DIR)/picture.log 2>&1 || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+	@test -s $@
+
+# hand-off views: GDS, LEF abstract, timing model of each corner, netlist, parasitics and constraints
+VIEW_CORNERS := slow typical fast
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef))
+
+views: $(VIEW_FILES)
+
+# the constraints without the outside driver, which a timing model would count into every arc
+$(VIEWS_DIR)/constraints/func.sdc: $(SDC_FUNC) $(SDC_PORTS)
+	@mkdir -p $(dir $@)
+	cp $(SDC_FUNC) $@
+	sed '/^set_driving_cell/d' $(SDC_PORTS) > $(dir $@)ports.sdc
+
+$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/func.sdc FORCE
+	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/12_final.odb $(VIEWS_DIR)/constraints/func.sdc \
+	  $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) flow/views.tcl)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/views.sha256
+	$(call layout_run,flow/views.tcl,$(VIEWS_DIR)/$*.log)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: FLOW_ENV += FLOW_VIEW_CORNER=$*
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func.sdc: $(VIEWS_DIR)/$(TOP)_slow.lib
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DIR)/timing.rpt
+	@mkdir -p $(dir $@)
+	cp $(FINAL_DIR)/$(TOP)_$*.spef $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@

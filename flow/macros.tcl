@@ -1,0 +1,109 @@
+source flow/common.tcl
+
+read_db [stage_file floorplan 1_floorplan.odb]
+
+set block [ord::get_db_block]
+lassign [core_box] core_left core_bottom core_right core_top
+set core_height [expr {$core_top - $core_bottom}]
+set west_inner [expr {$core_left + [column_width west]}]
+set east_inner [expr {$core_right - [column_width east]}]
+set centre [expr {($west_inner + $east_inner) / 2.0}]
+
+proc snap {value} {
+  return [expr {round($value / 0.005) * 0.005}]
+}
+
+# lower left corner of each macro
+set masters {}
+foreach {name instance master column orientation} $macro_table {
+  dict set masters $name $master
+}
+set corners {}
+foreach column {west east} {
+  foreach {name bottom} [column_positions $column $core_height] {
+    set master [dict get $masters $name]
+    lassign [macro_size $master] width height
+    if {$column eq "west"} {
+      set left $core_left
+      if {$name in $inner_end_macros} {
+        set left [expr {$west_inner - $width}]
+      }
+    } else {
+      set left [expr {$core_right - $width}]
+    }
+    dict set corners $name [list [snap $left] [snap [expr {$core_bottom + $bottom}]]]
+  }
+}
+
+# centre strip: P under the spans band, D0 over the input band, D1 on D0's back
+lassign [macro_size RM_IHPSG13_1P_64x64_c2_bm_bist] width height
+dict set corners P [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_top - $spans_band_height - $height}]]]
+lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] width height
+dict set corners D0 [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_bottom + $input_band_height}]]]
+dict set corners D1 [list [snap [expr {$centre - $width / 2.0}]] \
+  [snap [expr {$core_bottom + $input_band_height + $height + $back_to_back_gap}]]]
+
+foreach {name instance master column orientation} $macro_table {
+  set inst [find_macro $instance $master]
+  lassign [dict get $corners $name] left bottom
+  $inst setOrient $orientation
+  $inst setLocation [dbu $left] [dbu $bottom]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "flow: %-3s %-40s %s at %.3f %.3f to %.3f %.3f" $name [$inst getName] $orientation \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# rows under the macros go; halos and the gaps between macros are blocked
+cut_rows
+foreach {name instance master column orientation} $macro_table {
+  set box [[find_macro $instance $master] getBBox]
+  set pin_edge_up [expr {$orientation eq "MX"}]
+  set left [expr {[microns [$box xMin]] - $macro_halo}]
+  set right [expr {[microns [$box xMax]] + $macro_halo}]
+  set bottom [expr {[microns [$box yMin]] - ($pin_edge_up ? $macro_halo : $pin_edge_keepout)}]
+  set top [expr {[microns [$box yMax]] + ($pin_edge_up ? $pin_edge_keepout : $macro_halo)}]
+  set left [expr {max($left, $core_left)}]
+  set right [expr {min($right, $core_right)}]
+  set bottom [expr {max($bottom, $core_bottom)}]
+  set top [expr {min($top, $core_top)}]
+  odb::dbBlockage_create $block [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+}
+
+# the gaps beside a centre macro carry every route between the band beyond it and the rest of the
+# strip, so the placer keeps its cells out of them
+foreach name $channel_mouth_macros {
+  foreach {macro_name instance master column orientation} $macro_table {
+    if {$macro_name eq $name} {
+      set box [[find_macro $instance $master] getBBox]
+      set facing $orientation
+    }
+  }
+  set bottom [microns [$box yMin]]
+  set top [microns [$box yMax]]
+  set west $core_left
+  set east $core_right
+  foreach {other instance master column orientation} $macro_table {
+    set other_box [[find_macro $instance $master] getBBox]
+    if {$other eq $name || [microns [$other_box yMax]] <= $bottom || [microns [$other_box yMin]] >= $top} {
+      continue
+    }
+    if {[$other_box xMax] <= [$box xMin]} {
+      set west [expr {max($west, [microns [$other_box xMax]])}]
+    } elseif {[$other_box xMin] >= [$box xMax]} {
+      set east [expr {min($east, [microns [$other_box xMin]])}]
+    }
+  }
+  set lower [expr {$bottom - $macro_halo}]
+  set upper [expr {$facing eq "MX" ? $core_top : $top + $macro_halo}]
+  foreach {left right} [list $west [microns [$box xMin]] [microns [$box xMax]] $east] {
+    set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $macro_halo}]] [dbu $lower] \
+      [dbu [expr {$right - $macro_halo}]] [dbu $upper]]
+    $blockage setSoft
+    puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f beside %s" [expr {$left + $macro_halo}] $lower \
+      [expr {$right - $macro_halo}] $upper $name]
+  }
+}
+
+save_stage floorplan 2_macros.odb
+

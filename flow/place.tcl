@@ -1,0 +1,17 @@
+source flow/common.tcl
+
+load_stage place 5_global.odb
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
+set_dont_use $dont_use_cells
+
+global_placement -timing_driven -incremental -density $placement_density
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_connect
+
+save_stage place 6_placed.odb
+write_def [stage_file place ifc_placed.def]
+write_verilog [stage_file place ifc_placed.v]

@@ -1,0 +1,136 @@
+# kit
+set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the flow platform's technology and cell views, which sign-off reads the DEF with, so that the
+# generated vias of the grid name rules that it knows
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
+set sram_masters {
+  RM_IHPSG13_2P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+set sram_lefs {}
+foreach master $sram_masters {
+  lappend sram_lefs $kit_root/sg13g2_sram/lef/$master.lef
+}
+set slow_corner slow_1p08V_125C
+set fast_corner fast_1p32V_m40C
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# floorplan
+set site CoreSite
+set target_utilization 0.48
+set utilization_tolerance 0.02
+set target_aspect 1.9
+set min_aspect 1.8
+set max_aspect 2.2
+set min_core_height 1200.0
+
+# tracks and routing layers
+set track_x_pitch 0.48
+set track_y_pitch 0.42
+set bottom_routing_layer Metal1
+set top_routing_layer Metal5
+
+# macro spacing
+set macro_halo 20.0
+set pin_edge_keepout 4.0
+set back_to_back_gap 10.0
+set min_pin_channel 150.0
+
+# macro table: name, hierarchical instance, master, column, orientation, north to south
+set macro_table {
+  E0 u_egress.u_e0     RM_IHPSG13_2P_512x32_c2_bm_bist west   R0
+  F0 u_packer.u_f0     RM_IHPSG13_2P_512x32_c2_bm_bist west   MX
+  S  u_detector.u_state RM_IHPSG13_2P_512x32_c2_bm_bist west   R0
+  T  u_detector.u_thr   RM_IHPSG13_1P_512x16_c2_bm_bist west   MX
+  E1 u_egress.u_e1     RM_IHPSG13_2P_512x32_c2_bm_bist east   R0
+  F1 u_packer.u_f1     RM_IHPSG13_2P_512x32_c2_bm_bist east   MX
+  D2 u_fft.u_d2        RM_IHPSG13_2P_256x32_c2_bm_bist east   R0
+  H  u_framer.u_hist   RM_IHPSG13_2P_512x32_c2_bm_bist east   MX
+  P  u_spans.u_rec     RM_IHPSG13_1P_64x64_c2_bm_bist  centre MX
+  D1 u_fft.u_d1        RM_IHPSG13_2P_256x32_c2_bm_bist centre MX
+  D0 u_fft.u_d0        RM_IHPSG13_2P_256x32_c2_bm_bist centre R0
+}
+
+# macros at the centre strip's end of their tier
+set inner_end_macros {T}
+
+# centre macros whose side gaps carry the routes past them, kept free of cells
+set channel_mouth_macros {P}
+
+# centre strip bands, from the core edge to the nearest macro pin edge
+set spans_band_height 150.0
+set input_band_height 200.0
+
+# bus corridor and pins
+set bus_corridor_centre 100.0
+set bus_corridor_height 130.0
+set bus_pin_layer Metal5
+set bus_pin_pitch 0.84
+set edge_pin_layer Metal4
+set edge_pin_pitch 9.6
+set pin_width 0.2
+set pin_length 1.0
+
+# power grid
+set rail_width 0.44
+set macro_strap_width 1.6
+set macro_strap_pitch 12.6
+set supply_strap_width 4.0
+set supply_strap_pitch 50.4
+set supply_strap_offset 12.6
+set ir_drop_limit_pct 3.0
+
+# scan
+set scan_chain_count 6
+set scan_cell_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set sync_first_stage_regexp {(^|\.)[^.]*sync[^.]*\.stage1(\[[0-9]+\])?(\$.*)?$}
+set scan_band_height 20.0
+set scan_out_buffer sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# aggregation stages
+set agg_rows 36
+set agg_column_spacing 1.5
+set agg_west_offset 6.0
+
+# placement
+set placement_density 0.58
+set region_density_limit 0.65
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# timing report
+set ocv_derate 0.05
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_leaf_fanout 8
+set small_clock_buffer sg13g2_buf_4
+set sram_clock_advance 0.4
+set sram_clock_tolerance 0.05
+set sram_clock_segment 250.0
+set sram_clock_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set hold_margin 0.1
+set port_buffer sg13g2_buf_4
+set gate_delay_stages 4
+set gate_delay_buffer sg13g2_buf_4
+
+# global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set routed_setup_margin 0.1
+
+# finishing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}

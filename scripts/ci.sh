@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# the checks of every landing, in order; each step is run even after a failure
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_verdict() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  tail -40 "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -Eq "SIGNOFF (PASS|OPEN|PARTIAL)"
+}
+
+mkdir -p build/ci
+
+# function: lock, design and bench, and the mutants once the bench passes
+step bench signoff_verdict build/ci/bench.log signoff/ifc.toml --only lock,design,bench,mutants
+
+# synthesis and layout through placement, with the flow's own checks
+step place make ci-place
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+
+# constraints and taps on the placed design, in both modes
+step early signoff_verdict build/ci/early.log signoff/ifc.toml --early build/ifc/place/ifc_placed.def
+
+# the placed netlist against the RTL
+step equivalence make equiv
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ] || { echo "failed:$failures"; exit 1; }

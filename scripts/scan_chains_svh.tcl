@@ -1,0 +1,58 @@
+#!/usr/bin/env tclsh
+lassign $argv chain_file netlist output
+
+# chain file
+set lengths {}
+set members {}
+set channel [open $chain_file]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\d+) (\d+) (\S+)$} $line -> chain position name]} {
+    puts "scan: FAIL unparsed line in $chain_file: $line"
+    exit 1
+  }
+  set due [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : 0}]
+  if {$position != $due} {
+    puts "scan: FAIL chain $chain lists position $position where $due is due"
+    exit 1
+  }
+  dict set lengths $chain [expr {$position + 1}]
+  lappend members $chain $position $name
+}
+close $channel
+
+set chains [dict size $lengths]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {![dict exists $lengths $chain]} {
+    puts "scan: FAIL chains are not numbered 0 to [expr {$chains - 1}]"
+    exit 1
+  }
+}
+
+# every scan flip-flop of the netlist must be on a chain
+set channel [open $netlist]
+set scan_flops [regexp -all -line {^\s*sg13g2_sdf\S+\s} [read $channel]]
+close $channel
+if {$scan_flops != [llength $members] / 3} {
+  puts "scan: FAIL the netlist has $scan_flops scan flip-flops and the chain file [expr {[llength $members] / 3}]"
+  exit 1
+}
+
+set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+set channel [open $output w]
+puts $channel "localparam int CHAINS = $chains;"
+puts $channel "localparam int LONGEST = $longest;"
+puts $channel "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join [lmap chain [lsort -integer [dict keys $lengths]] {dict get $lengths $chain}] {, }]};"
+puts $channel "wire \[LONGEST-1:0\] chain_state \[CHAINS\];"
+dict for {chain length} $lengths {
+  if {$length < $longest} {
+    puts $channel "assign chain_state\[$chain\]\[LONGEST-1:$length\] = '0;"
+  }
+}
+foreach {chain position name} $members {
+  puts $channel "assign chain_state\[$chain\]\[$position\] = dut.\\$name .Q;"
+}
+close $channel
+puts "scan: $chains chains of [join [dict values $lengths] { }] flip-flops, $scan_flops scan flip-flops in the netlist"
