@@ -75,17 +75,17 @@ If r(w) - a(w) is more than 250, window w is skipped. A skipped window is not re
 Underrun
 ~~~~~~~~
 
-The sample that is read in cycle r(w) + j must have been accepted in an earlier cycle. If it was accepted in that cycle or later, the frame is an underrun frame. The read goes on, and the frame passes through the FFT and the detector, but the detector leaves its state unchanged, no data packet of the frame is sent, and its context packet carries the underrun flag with an empty map and no spans.
+The sample that is read in cycle r(w) + j must have been accepted in an earlier cycle. If it was accepted in that cycle or later, the frame is an underrun frame, and the missing sample enters the transform as zero. The read goes on, and the frame passes through the FFT and the detector, but the detector leaves its state unchanged, no data packet of the frame is sent, and its context packet carries the underrun flag with an empty map and no spans.
 
 Flow control
 ~~~~~~~~~~~~
 
-The sample with count c is written to H address c mod 512 and overwrites the sample with count c-512. ``ddc_ready`` is high when the block is enabled and the framer is not being restarted, and the next sample would overwrite no sample that a read still needs. While window w is being read, with p samples of it read so far, the oldest needed sample has count s0 + 256w + min(p, 256). Between reads it is the first sample of the next window to be read. A write and a read of the same address in one cycle never occur, because the read of a sample that is being accepted in that cycle is an underrun and is not issued to the memory.
+The sample with count c is written to H address c mod 512 and overwrites the sample with count c-512. ``ddc_ready`` is a register. It is high in a cycle when, in the cycle before, the block was enabled, the restart that follows an enable had been taken, and the next sample would overwrite no sample that a read still needs. A read starts only if the block was enabled in the cycle before it, and a read in progress is completed when the enable falls. While window w is being read, with p samples of it read so far, the oldest needed sample has count s0 + 256w + min(p, 256). Between reads it is the first sample of the next window to be read. A write and a read of the same address in one cycle never occur, because the read of a sample that is being accepted in that cycle is an underrun and is not issued to the memory.
 
 Frame information
 ~~~~~~~~~~~~~~~~~
 
-When the read of a window starts, the framer copies the frame-shaping configuration (scale schedule, smoothing, threshold shift, hysteresis and parity enable) into the frame's information. That copy travels with the frame through the FFT, the detector, the span extractor and the packer, so a register write takes effect at the next window read and never within a frame. The information also holds the timestamp, the frame number (16 bits, from 0 after a reset or an enable), the frame's underrun flag, a skipped flag (at least one window was skipped since the previous frame) and the underrun count (16 bits, underrun frames and skipped windows since the last core reset, this frame included).
+When the read of a window starts, the framer copies the frame-shaping configuration (scale schedule, smoothing, threshold shift, hysteresis and parity enable) into the frame's information. That copy travels with the frame through the FFT, the detector, the span extractor and the packer, so a register write takes effect at the next window read and never within a frame. The information also holds the timestamp, the frame number (16 bits, from 0 after a reset or an enable, counting windows that are read, so a skipped window gets no number), the frame's underrun flag, a skipped flag (at least one window was skipped since the previous frame) and the underrun count (16 bits, underrun frames and skipped windows since the last core reset, this frame included).
 
 FFT
 ---
@@ -191,7 +191,7 @@ Packer
 
 The packer writes every bin of the FFT stream into F[n mod 2] at the bin's natural index, through port A. For frame n-1 it then works from F[(n-1) mod 2], reading two bins per cycle through ports A and B, so it must end before the first bin of frame n+1, which is at least 512 cycles after frame n-1's last bin. The worst frame needs about 350 cycles.
 
-When a record is ready, the packer reads its header and descriptors and computes the frame's exact length in beats: 12 for the context packet, plus, for each span of L bins, 3 header beats and ceil(L/2) data beats. If that is more than the free space of the egress FIFO, the whole frame is dropped: no packet of it is written, the drop counter is incremented and the next context packet carries the dropped flag. Otherwise the context packet and then one data packet per span are written, in span order, at up to one beat per cycle. The packer never waits for the FIFO within a frame. Without backpressure no frame is dropped at any occupancy.
+When a record is ready, the packer reads its header and descriptors and computes the frame's exact length in beats: 12 for the context packet, plus, for each span of L bins, 3 header beats and ceil(L/2) data beats. If that is more than the free space of the egress FIFO, the whole frame is dropped: no packet of it is written, the drop counter is incremented and the next context packet carries the dropped flag. Otherwise the context packet and then one data packet per span are written, in span order, at up to one beat per cycle. The packer never waits for the FIFO within a frame. Without backpressure no frame is dropped at any occupancy. The packet counts, the drop count and the pending dropped flag are kept through a restart and cleared only by a core reset.
 
 Packet formats
 ~~~~~~~~~~~~~~
@@ -269,17 +269,21 @@ Latency and throughput
 
 Latency is counted from the transfer of the first sample of a window's hop to the last beat of the last packet of that window's frame, without backpressure. The worst frame has 16 spans of odd length that cover nearly every bin.
 
-================================================================== ==========
-Step                                                               Cycles
-================================================================== ==========
-64 samples of the hop before the read starts                       128
-window read and the FFT's last bit-reversed output, with pipeline  about 1,067
-span exponents and record written into P                           about 20
-context packet                                                     12
-16 data packets: 256 data beats, 48 header beats, 16 partial beats 320
-egress FIFO and output register                                    about 4
-total, against a limit of 1,800                                    about 1,551
-================================================================== ==========
+=================================================================== ==========
+Step                                                                Cycles
+=================================================================== ==========
+64 samples of the hop before the read starts                        128
+read start to the first sample at the transform (H and registers)   4
+first sample in to the last bin out of the transform                1,041
+detector, exponents and record written into P                       12
+record to the first beat: header, descriptors, length and drop      15
+context packet                                                      12
+16 data packets: 256 data beats, 48 header beats, 16 partial beats  320
+egress FIFO and output register                                     4
+total, against a limit of 1,800                                     about 1,536
+=================================================================== ==========
+
+The bench's workload run measures the largest latency directly (``FIGURE latency_cycles``) over frames of full occupancy and frames of 16 odd-length spans. The figure and the run that gave it are in the README.
 
 A window read can start up to 250 cycles late (see Windows), which keeps every frame that is sent within 1,800 cycles. Throughput is one transform per 512 cycles at any occupancy, because the framer, the FFT and the detector handle one bin per cycle and the packer needs at most about 350 cycles per frame. The bench's workload run measures both figures.
 
