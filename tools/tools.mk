@@ -53,3 +53,6 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	@cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -h "Verdict" $(EQUIV_DIR)/eqcheck.out; exit $$status
 	@touch $@
+
+# router-only settings for the layout stages
+LAYOUT_HOOKS := tools/layout_hooks.tcl
