@@ -32,7 +32,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_NETLIST := $(BUILD)/$(TOP)/place/$(TOP)_placed.v
 NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all synth equiv ci-synth ci clean
+.PHONY: all synth equiv ci-synth ci signoff clean
 all: synth
 
 include tools/tools.mk
@@ -47,6 +47,12 @@ equiv: $(EQUIV_DIR)/pass
 ci-synth:
 	$(MAKE) synth
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
+
+# the whole sign-off: layout to GDS and views, the sign-off command, then the project's own checks
+signoff:
+	$(MAKE) final gds views final-picture
+	signoff run signoff/ifc.toml -j $(THREADS) > $(BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(BUILD)/signoff.log; \
+	  $(MAKE) signoff-own || status=1; exit $$status
 
 # every landing's checks
 ci:

@@ -68,12 +68,18 @@ dict for {key pins} $sram_groups {
 }
 dict for {name gate} $delayed {
   set net [$block findNet $name]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
   set location [$gate getLocation]
+  set unit [lindex [split [$gate getName] .] 0]
   set input $net
   for {set index 0} {$index < $gate_delay_stages} {incr index} {
-    set buffer [odb::dbInst_create $block [$db findMaster $gate_delay_buffer] "[$gate getName]_delay_$index"]
-    set output [odb::dbNet_create $block "[$gate getName]_delay_$index"]
+    set buffer [odb::dbInst_create $block [$db findMaster $gate_delay_buffer] "${unit}_delay_$index"]
+    set output [odb::dbNet_create $block "${unit}_delayed_$index"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -222,11 +228,11 @@ dict for {key pins} $sram_groups {
   set best {}
   while {[llength $masters] < 40} {
     set arrival [build_chain $name $root $macro $pins $masters]
-    set error [expr {$arrival - $target}]
-    if {$best eq "" || abs($error) < abs([lindex $best 0])} {
-      set best [list $error $masters $arrival]
+    set offset [expr {$arrival - $target}]
+    if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+      set best [list $offset $masters $arrival]
     }
-    if {$error >= -$sram_clock_tolerance} {
+    if {$offset >= -$sram_clock_tolerance} {
       break
     }
     set stage [lsearch -not -exact [lrange $masters 0 end-1] $slow]
@@ -237,7 +243,7 @@ dict for {key pins} $sram_groups {
     set next [lindex $sram_clock_masters [expr {[lsearch -exact $sram_clock_masters [lindex $masters $stage]] + 1}]]
     lset masters $stage $next
   }
-  lassign $best error masters arrival
+  lassign $best offset masters arrival
   set arrival [build_chain $name $root $macro $pins $masters]
   foreach inst [$block getInsts] {
     if {[string match "sram_clock_buffer_${name}_*" [$inst getName]]} {

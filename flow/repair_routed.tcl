@@ -26,10 +26,11 @@ global_route -end_incremental {*}$global_route_options
 detailed_route -output_drc [stage_file route drc_repaired.rpt] -bottom_routing_layer $bottom_routing_layer \
   -top_routing_layer $top_routing_layer -verbose 1 {*}$route_options
 
+# saved ahead of the extraction, which would drop the router's patches
+save_stage route 11_repaired.odb
+
 read_corner_parasitics route
 foreach scene [scenes] {
   puts [format "flow: %s repaired, setup wns %.3f ns, tns %.3f ns, hold wns %.3f ns" $scene \
     [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] [worst_slack -scene $scene -min]]
 }
-
-save_stage route 11_repaired.odb

@@ -33,6 +33,47 @@ foreach scene [scenes] {
   }
 }
 
+# how far each macro's clock leads the registers that take its read data
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+set channel [open $report a]
+puts $channel "\nmacro clock lead over the registers that take the read data, func mode (ns)"
+puts $channel [format "%-42s %10s %10s" macro slow fast]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [get_cells [$inst getName]]
+  set clock_pin ""
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[sta::is_clock $pin] && [regexp {/[AB]_CLK$} [get_full_name $pin]]} {
+      set clock_pin $pin
+      break
+    }
+  }
+  set capture {}
+  foreach end [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only] {
+    foreach pin [get_pins -of_objects [$end instance]] {
+      if {[sta::is_clock $pin] && [get_full_name [$pin instance]] ne [$inst getName]} {
+        lappend capture $pin
+      }
+    }
+  }
+  set row {}
+  foreach scene {func_slow func_fast} {
+    set sum 0.0
+    foreach pin $capture {
+      set sum [expr {$sum + [clock_arrival $pin $scene]}]
+    }
+    lappend row [expr {$sum / [llength $capture] - [clock_arrival $clock_pin $scene]}]
+  }
+  puts $channel [format "%-42s %10.3f %10.3f" [$inst getName] {*}$row]
+}
+close $channel
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_latency -digits 3 >> $report
 check_setup -unconstrained_endpoints >> $report

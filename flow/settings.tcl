@@ -125,6 +125,7 @@ set gate_delay_stages 4
 set gate_delay_buffer sg13g2_buf_4
 
 # global route
+# share of each layer held back from global routing for the detailed router
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10

@@ -2,9 +2,14 @@ Runs
 ====
 
 Each row is one run of the layout flow on a synthesis of the RTL as it stood at the time. Timing is the
-slow corner with 5 % derate and the constraints' uncertainty, on ideal clocks and placement parasitics.
-Hold is the worst of the slow and fast corners before any hold repair. Overflow is the global placement's
-final density overflow. Routing had not been run, so no DRC count exists yet.
+slow corner with 5 % derate and the constraints' uncertainty. For a placed run it is on ideal clocks and
+placement parasitics, hold is the worst of the slow and fast corners before any hold repair, and overflow is
+the global placement's final density overflow. From the clock tree on, timing is on propagated clocks in the
+functional mode, and hold is the worst of both modes at both corners after repair. A routed run's timing is
+on extracted parasitics, overflow counts the gcell edges that global routing left with more wires than free
+tracks (with the edges above the reserved capacity in brackets), and DRC is the detailed router's violation
+count. Cells are the synthesized area with scan, and for a finished layout the placed standard cells
+without fill.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +59,66 @@ final density overflow. Routing had not been run, so no DRC count exists yet.
      - not routed
      - 2437.92 x 1288.98 um, 889,664 um2
      - :doc:`placement_first`
+   * - Clock tree with the macro clock pins among its sinks
+     - clock tree, no repair
+     - 0.44
+     - 0.000
+     - -0.05 (slow corner only)
+     - not routed
+     - not routed
+     - 2437.92 x 1288.98 um, 889,664 um2
+     - :doc:`clock_tree_first`
+   * - Macro branches from the clock gates, repair at both corners
+     - clock tree
+     - 0.386
+     - 0.000
+     - 0.100
+     - not routed
+     - not routed
+     - 2437.92 x 1288.98 um, 889,664 um2
+     - :doc:`clock_tree_first`
+   * - Four buffers behind each gate of macros
+     - detailed route
+     - 0.723 at global route
+     - 0.000
+     - 0.054
+     - 0 (1,145)
+     - 0
+     - 2437.92 x 1288.98 um, 889,664 um2
+     - :doc:`clock_tree_first`
+   * - Later RTL to the final layout, Metal1 reserve, routes off the tracks
+     - final
+     - 0.084
+     - 0.000
+     - -0.055
+     - 0 (2,426)
+     - 0
+     - 2432.64 x 1285.20 um, 882,156 um2
+     - :doc:`routing_first`
+   * - Repair on extracted wires, routes on the tracks
+     - final
+     - 0.115
+     - 0.000
+     - 0.135
+     - 0 (1,213)
+     - 0
+     - 2432.64 x 1285.20 um, 882,156 um2
+     - :doc:`routing_first`
+   * - A kept buffer at every port
+     - global route, stopped
+     - 0.378 at the clock tree
+     - 0.000
+     - 0.088
+     - 6 (gcell edges short of tracks)
+     - not routed
+     - 2434.08 x 1285.20 um, 883,025 um2
+     - :doc:`routing_first`
+   * - Buffers at ports that meet logic, global route again after repair
+     - final, GDS and views
+     - 0.117 (sign-off 0.490)
+     - 0.000
+     - 0.134 (sign-off 0.113)
+     - 0 (874)
+     - 0
+     - 2434.08 x 1285.20 um, 997,976 um2
+     - :doc:`routing_first`

@@ -9,7 +9,7 @@ OWN_DIR := $(BUILD)/own-checks
 PYTHON ?= python3
 
 # kit views; the layout reads the kit's own technology LEF, whose via rules the DEF names
-KIT_LEFS = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(MACRO_LEFS)
+KIT_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
