@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include scripts/checks.mk
 include tools/checks.mk
+include eco/eco.mk
 
 synth: $(SYNTH_NETLIST)
 

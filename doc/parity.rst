@@ -6,7 +6,7 @@ In the final revision the timestamp and the sent map of a context packet can be 
 Code
 ~~~~
 
-The code is RS(76,72) over GF(2\ :sup:`8`), shortened from RS(255,251). It corrects up to two symbol errors in the 76 bytes that it covers. Shortening by 179 symbols and the family of two-error-correcting RS(n, n-4) codes are described in "Low-energy heterogeneous digit-serial Reed-Solomon codecs", section 4.1. Field elements use the polynomial basis of section 2 of the same document.
+The code is RS(76,72) over GF(2\ :sup:`8`), shortened from RS(255,251). It corrects up to two symbol errors in the 76 bytes that it covers. The two-error-correcting RS(n, n-4) codes shortened from RS(255,251), here by 179 symbols, are described in "Low-energy heterogeneous digit-serial Reed-Solomon codecs", section 4.1. Field elements use the polynomial basis of section 2 of the same document.
 
 =========================== ===========================================================================
 Parameter                   Value
@@ -48,6 +48,20 @@ Bits    Contents
 The header's size field is 25. The packet is 13 beats long, and its last beat carries word 24 in ``egress_tdata[31:0]`` with ``egress_tdata[63:32]`` zero and ``egress_tkeep`` at ``8'h0f``.
 
 The sink checks a packet by evaluating the syndromes S\ :sub:`j` = c(a\ :sup:`j`) for j from 0 to 3 over all 76 bytes. All four are zero when no byte has been corrupted. S\ :sub:`0` is the XOR of the 76 bytes.
+
+Registers and drop check
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision changes two registers of the Interface document. Every other register is as in the base revision.
+
+========== ============ ====== ============ ==========================================================
+Address    Name         Access Reset        Fields
+========== ============ ====== ============ ==========================================================
+0x0000     ``ID``       RO     0x49464302   block identifier, final revision
+0x0001     ``CONTROL``  RW     0x00000000   bit 0 ``ENABLE``; bit 1 ``PARITY``, read-write
+========== ============ ====== ============ ==========================================================
+
+A write of ``PARITY`` takes effect from the next window read, as a write of ``SCALE`` or ``DETECT`` does, and never changes a frame in flight. The packer counts 13 beats for the context packet of a frame with parity when it compares the frame's length with the free space of the egress FIFO. A frame that fits exactly is sent, and a frame one beat longer is dropped whole. With parity the largest latency grows by one cycle, which the bench's workload run measures with parity enabled in every frame.
 
 Examples
 ~~~~~~~~

@@ -1,0 +1,37 @@
+# final revision: the frozen RTL and bench with the context parity patch, in a copy under build/final
+ECO_BUILD := $(BUILD)/final
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/parity.patch
+ECO_ADDED := eco/rtl/ifc_rs_encoder.sv eco/rtl/ifc_rs_matrix.sv
+ECO_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCH) $(ECO_ADDED)
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL)) $(patsubst eco/rtl/%,$(ECO_SRC)/rtl/%,$(ECO_ADDED))
+ECO_CONFIG := signoff/ifc_final.toml
+
+.PHONY: final-src final-bench final-synth eco-inputs
+
+final-src: $(ECO_SRC)/patched
+
+# the copy is redone when an input changes by content, since a fresh checkout dates every file anew
+$(ECO_SRC)/inputs.sha256: eco-inputs
+	@mkdir -p $(ECO_SRC)
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
+	@rm -rf $@ $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	cp $(ECO_ADDED) $(ECO_SRC)/rtl/
+	@touch $@
+
+# the twelve bench runs on the patched copy, as sign-off runs them
+final-bench: final-src
+	@mkdir -p $(ECO_BUILD)
+	signoff run $(ECO_CONFIG) --only design,bench > $(ECO_BUILD)/bench.log 2>&1; status=$$?; \
+	  tail -20 $(ECO_BUILD)/bench.log; \
+	  test $$status -eq 0 && tail -1 $(ECO_BUILD)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
+
+# synthesis of the patched copy into the netlist that the final configuration names
+final-synth: final-src
+	$(MAKE) --no-print-directory synth RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_BUILD)/synth \
+	  SYNTH_NETLIST=$(ECO_BUILD)/synth/$(TOP).v
