@@ -56,4 +56,16 @@ foreach {name instance master column orientation} $macro_table {
 
 pdngen
 
+# the block's supply pins are the TopMetal1 straps alone; macro straps that reach the die edge on Metal5 would
+# otherwise become pins that the chip's grid never joins
+foreach net {VDD VSS} {
+  foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 save_stage floorplan 4_grid.odb

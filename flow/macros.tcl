@@ -55,7 +55,9 @@ foreach {name instance master column orientation} $macro_table {
 }
 
 # rows under the macros go; halos and the gaps between macros are blocked
-cut_rows
+# rows also stop a micron short of every macro, because a filler's Metal1 rail on the row just above a macro
+# edge sits 0.2 um from the macro's own Metal1 and breaks the kit's M1.e
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 foreach {name instance master column orientation} $macro_table {
   set box [[find_macro $instance $master] getBBox]
   set pin_edge_up [expr {$orientation eq "MX"}]

@@ -92,3 +92,40 @@ input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# crossings between the ring node and the registers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_regs.acknowledge_toggle", "u_regs.ready_stages[2]"]
+modes = ["func"]
+reason = "request and acknowledge toggles and the core's ready level, each through a two-stage ifc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_address", "u_ring.request_data"]
+modes = ["func"]
+reason = "request held from before the request toggle until the acknowledge returns; the core takes it after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_code", "u_regs.response_data"]
+modes = ["func"]
+reason = "response set before the acknowledge toggle and held until the next request; the node captures it after the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds each reset pin static while the clock runs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through a two-stage ifc_reset_sync in its own domain"
+
+# the kit's extra rules run on one core and take about half an hour at this size; a release leaves them out
+# above 10,000 cells, and every run prints that they were left out
+[decks]
+extra_rules = false
