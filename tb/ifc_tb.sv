@@ -290,6 +290,25 @@ module ifc_tb;
     return add_table(samples);
   endfunction
 
+  // bin-centred tone of amplitude a, whose bin leaves the transform at (0, -2a) when stages 1 to 8 halve
+  function automatic int make_negative_tone_table(int bin, real amplitude);
+    word_t samples[512];
+    for (int n = 0; n < 512; n++) begin
+      real phase = 2.0 * 3.14159265358979323846 * ((bin * n) % 512) / 512.0;
+      samples[n] = pack_sample($rtoi($floor(amplitude * $sin(phase) + 0.5)), $rtoi($floor(-amplitude * $cos(phase) + 0.5)));
+    end
+    return add_table(samples);
+  endfunction
+
+  // samples from the next hop on come from this table, and the first window made of it alone is returned
+  function automatic int switch_signal(int regime);
+    int hop = int'((sample_count - s0) >> 8) + 1;
+    while (hop_regime.size() > hop) void'(hop_regime.pop_back());
+    while (hop_regime.size() < hop) hop_regime.push_back(hop_regime[hop_regime.size() - 1]);
+    hop_regime.push_back(regime);
+    return hop;
+  endfunction
+
   function automatic word_t sample_value(longint index);
     int hop;
     int regime;
@@ -516,6 +535,9 @@ module ifc_tb;
   int corner_overflow_frames = 0;
   int corner_frames = 0;
   int corner_window = -1;
+  int tone_bin = 40;
+  int tone_window = -1;
+  int tone_clipped_frames = 0;
 
   // egress sink
   int tready_percent = 100;
@@ -1638,6 +1660,13 @@ module ifc_tb;
       corner_frames++;
       if (packets[0].words[5][1]) corner_overflow_frames++;
     end
+    if (tone_window >= 0 && frame.window_index >= tone_window && packets[0].words[5][1])
+      for (int i = 1; i < packets.size(); i++) begin
+        int first = packets[i].words[4][31:16];
+        int length = packets[i].words[4][15:0];
+        if (tone_bin >= first && tone_bin < first + length && packets[i].words[5][7:0] == 4 &&
+            packets[i].words[6 + tone_bin - first][15:0] == 16'hf800) tone_clipped_frames++;
+      end
   endfunction
 
   initial begin : packet_checker
@@ -2370,6 +2399,27 @@ module ifc_tb;
     finish_run();
   endtask
 
+  // the DDC pauses until every frame has left, and the disable then lands between the last sample of the next
+  // window and its first bin, so that only the transform holds a frame while the block drains
+  task automatic disable_behind_lone_frame();
+    frame_record lone;
+    ddc_stop();
+    wait_quiet(40us);
+    ddc_produce = 1;
+    while (!(reads.size() > 0 && sample_count > reads[0].timestamp + 511)) @(posedge clk_core);
+    lone = reads[0];
+    set_enable(0);
+    for (int j = writes.size() - 1; j >= 0; j--) begin
+      int after;
+      if (writes[j].kind != WRITE_ENABLE) continue;
+      after = $rtoi((writes[j].t_lo - lone.read_time) / core_period);
+      note($sformatf("the disable reached the node %0d cycles after the read of frame %0d started", after, lone.frame_number));
+      if (after > 500) fail($sformatf("the disable came %0d cycles after the read of frame %0d started, too late to meet it in the transform alone",
+                                      after, lone.frame_number));
+      break;
+    end
+  endtask
+
   // disable in traffic, thresholds while disabled, enable again
   task automatic run_enable();
     for (int h = 0; h < 200; ) begin
@@ -2381,12 +2431,16 @@ module ifc_tb;
     bring_up(0, detect_word(0, 5, 1), SCALE_RESET);
     start_traffic();
     wait_frames(8);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       logic [31:0] status_value;
       realtime t_lo;
       realtime t_hi;
-      wait_core_cycles($urandom_range(0, 511));
-      set_enable(0);
+      if (round < 2) begin
+        wait_core_cycles($urandom_range(0, 511));
+        set_enable(0);
+      end else begin
+        disable_behind_lone_frame();
+      end
       // frames in flight finish, then both stream ports go quiet
       wait_quiet(40us);
       if (ddc_ready === 1'b1 || egress_tvalid === 1'b1) fail("stream ports not idle after the disable");
@@ -2431,12 +2485,20 @@ module ifc_tb;
       write_register(ADDRESS_SCALE, {23'h0, schedules[i]});
       wait_frames(4);
     end
+
+    // a tone that saturates only the last stage, negative in the imaginary part of a sum, and away from the
+    // frame's last pair (bin 40 leaves at position 40)
+    write_register(ADDRESS_SCALE, {23'h0, 9'h0ff});
+    tone_window = switch_signal(make_negative_tone_table(tone_bin, 20000.0));
+    wait_frames(7);
     ddc_stop();
     wait_quiet(60us);
     check_counters_now();
     if (overflow_frames_seen == 0) fail("no overflow frame was seen");
     if (corner_frames != 1 || corner_overflow_frames != 1)
       fail($sformatf("the rotated corner frame was seen %0d times with overflow %0d times, once each expected", corner_frames, corner_overflow_frames));
+    if (tone_clipped_frames < 3)
+      fail($sformatf("bin %0d was sent clipped at -32768 in %0d overflow frames, three or more expected", tone_bin, tone_clipped_frames));
     finish_run();
   endtask
 
