@@ -17,8 +17,9 @@ R3    serious    a one-sided reset clears one toggle, so an access is      only 
                  repeated or invented                                      toggle and held request survive both resets                   ``+test=resets``
 R4    serious    SRAMs hold garbage after reset, so stale power is sent   no frame before its window holds only accepted samples; the    every run from random memory contents
                  as occupied and window 0 reads unwritten history          detector initializes S on its first frame                     (gate-level runs of sign-off)
-R5    serious    a parity or scale write inside a frame mixes settings     frame-shaping fields copied at the window read and carried     ``+test=config``
-                 or breaks a packet size                                   with the frame
+R5    serious    a parity or scale write inside a frame mixes settings     frame-shaping fields copied at the window read and carried     ``+test=config``; in the final revision
+                 or breaks a packet size                                   with the frame; parity counted in the drop check               also ``+test=backpressure`` (parity
+                                                                                                                                         toggled with the FIFO nearly full)
 R6    serious    the disable gate stops the bus, the ring and threshold    aggregation stages, ring node, registers and threshold path    ``+test=enable``
                  access                                                    never gated
 R7    serious    centre strip at about 93% local density                   units spread into the channels; each region held to 65%       floorplan check in CI

@@ -350,4 +350,45 @@ Frame information (``frame_info_t`` in ``ifc_pkg``) holds the timestamp, frame n
 Implementation figures
 ----------------------
 
-The figures below are filled from the runs that made them, and name each run.
+Synthesis
+~~~~~~~~~
+
+The first synthesis of the complete RTL at 512 points (commit ``daff36a``, run record First synthesis) gave the figures below. The plan estimated about 31,000 placed cells. The count is higher because the plan's unit estimates were low, mainly for the FFT, whose three general twiddle multipliers take about 4,400 cells each in this library, and for the span extractor, whose gap ranking compares a new gap with 15 kept ones in every cycle. A transform of 256 points would remove one butterfly stage, half of every memory's depth and half of each map, which moves the count by little more than a tenth, and it would halve the frequency resolution that the plan was made for. ``LOG2_POINTS`` therefore stays at 9, and the planned size is corrected to the measured one. The locked bound of 1.5 times 62,000 cells is met.
+
+================ ======== =========== =========== ==============
+Unit             Cells    Flip-flops  Area (um2)  Planned cells
+================ ======== =========== =========== ==============
+``u_fft``        25,831   3,523       382,305     15,500
+``u_spans``      9,131    1,230       131,806     2,200
+``u_detector``   5,581    1,721       119,624     3,500
+``u_packer``     2,848    602         50,256      2,000
+``u_framer``     1,435    364         27,398      900
+``u_ring``       665      165         12,677      2,000 with registers
+``u_regs``       601      124         10,457
+``u_egress``     660      205         14,245      500
+``u_agg``        289      288         14,116      300
+total            47,064   8,226       763,372     29,300
+================ ======== =========== =========== ==============
+
+Outline
+~~~~~~~
+
+The outline is computed by the floorplan script from the synthesized netlist. The tallest macro column (E0, F0, S and T with two 150 um channels and the 10 um gap between F0 and S) is 1,160.65 um, and with the halos the core is 1,285.20 um tall. The width then follows from the utilization of 48% over the core outside the macro outlines.
+
+=================================== ========================
+Figure                              Value
+=================================== ========================
+standard-cell area after scan swap  883,025 um2
+macro area                          1,288,499 um2
+core                                2,434.08 x 1,285.20 um
+aspect                              1.89
+utilization outside the macros      48.0%
+bus corridor on Metal5              130 um
+=================================== ========================
+
+The Metal5 corridor for the aggregation bus is 130 um instead of the planned 80 um, because a trial global route with the 144 pins on adjacent tracks overflowed by up to 201% at the edge of H. With a pin on every second track it routes with free tracks left (run record First placements).
+
+Scan port budgets
+~~~~~~~~~~~~~~~~~
+
+In ``shift`` the tester drives ``scan_in`` and ``scan_en`` and strobes ``scan_out`` at 20 ns, 40% of the 50 ns shift cycle, which leaves about 30 ns for the buffer tree of ``scan_en``. In ``func`` the scan pins take the 3.0 ns of the other south-edge pins, and ``scan_en`` and ``test_mode`` are held at 0.

@@ -35,3 +35,17 @@ final-bench: final-src
 final-synth: final-src
 	$(MAKE) --no-print-directory synth RTL="$(ECO_RTL)" SYNTH_DIR=$(ECO_BUILD)/synth \
 	  SYNTH_NETLIST=$(ECO_BUILD)/synth/$(TOP).v
+
+# the final revision's layout, in the base revision's frozen outline and pins, under build/final/layout
+ECO_LAYOUT := $(ECO_BUILD)/layout
+.PHONY: final-layout final-signoff
+
+final-layout: final-src
+	$(MAKE) --no-print-directory final gds views final-picture BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)"
+
+# sign-off of the final revision; its frozen check compares with the base revision's routed layout
+final-signoff: final-layout
+	$(MAKE) --no-print-directory final
+	signoff run $(ECO_CONFIG) -j $(THREADS) > $(ECO_BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(ECO_BUILD)/signoff.log; \
+	  $(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def || status=1; \
+	  exit $$status

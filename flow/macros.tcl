@@ -54,10 +54,23 @@ foreach {name instance master column orientation} $macro_table {
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
 
+# a Metal1 wire at the router's 0.2 um from a macro edge breaks the kit's M1.e against the macro's wide Metal1,
+# which its abstract does not show, so Metal1 keeps half a micron clear above and below every macro; the
+# rails run parallel to those edges and stay outside the bands
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+set clearance [dbu 0.5]
+foreach {name instance master column orientation} $macro_table {
+  set box [[find_macro $instance $master] getBBox]
+  if {[$box yMax] < [dbu $core_top]} {
+    odb::dbObstruction_create $block $metal1 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $clearance}]
+  }
+  if {[$box yMin] > [dbu $core_bottom]} {
+    odb::dbObstruction_create $block $metal1 [$box xMin] [expr {[$box yMin] - $clearance}] [$box xMax] [$box yMin]
+  }
+}
+
 # rows under the macros go; halos and the gaps between macros are blocked
-# rows also stop a micron short of every macro, because a filler's Metal1 rail on the row just above a macro
-# edge sits 0.2 um from the macro's own Metal1 and breaks the kit's M1.e
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows
 foreach {name instance master column orientation} $macro_table {
   set box [[find_macro $instance $master] getBBox]
   set pin_edge_up [expr {$orientation eq "MX"}]

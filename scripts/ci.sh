@@ -33,8 +33,9 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-# function: lock, design and bench, and the mutants once the bench passes
-step bench signoff_verdict build/ci/bench.log signoff/ifc.toml --only lock,design,bench,mutants
+# function: lock, design, bench, coverage and mutants of the base revision, and the final revision's bench
+step bench signoff_verdict build/ci/bench.log signoff/ifc.toml -j 8 --only lock,design,bench,coverage,mutants
+step final-bench make final-bench
 
 # synthesis and layout through placement, with the flow's own checks
 step place make ci-place

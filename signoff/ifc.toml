@@ -1,4 +1,4 @@
-include = "signoff/ifc.limits.toml"
+include = ["signoff/ifc.limits.toml", "signoff/ifc_sources.toml"]
 design = "design.json"
 
 [files]

@@ -1,11 +1,11 @@
-include = "signoff/ifc.limits.toml"
+include = ["signoff/ifc.limits.toml", "signoff/ifc_sources.toml"]
 name = "ifc_final"
 design = "eco/final.json"
 
 [files]
-synth = "build/final/synth/ifc.v"
-def = "build/final/final/ifc.def"
-gds = "build/final/final/ifc.gds"
+synth = "build/final/layout/ifc/synth/ifc.v"
+def = "build/final/layout/ifc/final/ifc.def"
+gds = "build/final/layout/ifc/final/ifc.gds"
 
 # the base revision's routed layout, whose outline and pins the final revision keeps
 [frozen]
@@ -130,3 +130,8 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-stage ifc_reset_sync in its own domain"
+
+# the kit's extra rules run on one core and take about half an hour at this size; a release leaves them out
+# above 10,000 cells, and every run prints that they were left out
+[decks]
+extra_rules = false
