@@ -3,7 +3,7 @@ IF spectral-occupancy compressor
 
 The block takes complex samples from the DDC, transforms overlapping windows of 512 samples, decides for each bin whether the band is occupied, and sends only the occupied runs of bins as block-scaled 12-bit I/Q in VITA 49.2 packets. It is the sending half of the link, one of four such blocks on the satellite-gateway digitizer ASIC, and the receiver rebuilds the band from the packets.
 
-The block is one flat level named ``ifc`` in IHP SG13G2. Its core clock runs at 122.88 MHz (8.138 ns), the sample rate is 61.44 MSPS, and the register ring runs at 25 MHz. Ports are listed in the interface description (the Interface document), which is the reference for everything seen at the ports and in the registers. This document gives the function, the frame schedule, the arithmetic and the implementation.
+The block is one flat level named ``ifc`` in IHP SG13G2, so its sign-off timing is already flat and no separate timing run across a hierarchy exists. Its core clock runs at 122.88 MHz (8.138 ns), the sample rate is 61.44 MSPS, and the register ring runs at 25 MHz. Ports are listed in the interface description (the Interface document), which is the reference for everything seen at the ports and in the registers. This document gives the function, the frame schedule, the arithmetic and the implementation.
 
 Units
 -----
