@@ -347,6 +347,13 @@ Frame information (``frame_info_t`` in ``ifc_pkg``) holds the timestamp, frame n
 
 ``map_ready`` must come one cycle after the last map bit of the frame is written, so that the register read through ``map_pair_bits`` is complete.
 
+Final revision
+--------------
+
+The final revision adds Reed-Solomon parity to the context packet. It is built from the frozen RTL with a patch and two new files (``eco/``), in the base revision's outline and with every pin in place. Its parity, byte order, register bit and drop check are given below. ``ID`` reads 0x49464302 in the final revision.
+
+.. include:: parity.rst
+
 Implementation figures
 ----------------------
 

@@ -47,5 +47,6 @@ final-layout: final-src
 final-signoff: final-layout
 	$(MAKE) --no-print-directory final
 	signoff run $(ECO_CONFIG) -j $(THREADS) > $(ECO_BUILD)/signoff.log 2>&1; status=$$?; tail -60 $(ECO_BUILD)/signoff.log; \
-	  $(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def || status=1; \
+	  $(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
+	    PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def || status=1; \
 	  exit $$status

@@ -6,28 +6,40 @@ The block is the sending half of a satellite gateway's spectrum link. It transfo
 
 ## Targets and results
 
-Figures are from the sign-off run of commit `COMMIT` (run record [First sign-off](runs/signoff_first.rst)) unless the row says otherwise.
+Figures are from the sign-off runs of a clean checkout of commit `4c881cf` (run record [Release](runs/release.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
 
-| Target | Limit | Measured |
-|---|---|---|
-| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.496 ns at the slow corner with 5% OCV and 250 ps uncertainty |
-| Clock, `shift` | 50 ns | setup slack +1.875 ns |
-| Hold, both modes | 0 ns | +0.140 ns at the fast corner |
-| Throughput | one transform per 512 cycles | 512 cycles (`bench_transform_cycles`) |
-| Latency | 1,800 cycles | 1,525 cycles (`bench_latency_cycles`), 16-span frames included |
-| Static IR drop | 3% per rail | 0.033%, fed where the chip's TopMetal2 straps cross the TopMetal1 straps |
-| Utilization | 48% | 47.1% at placement (floorplan check) |
-| Cells | 93,000 synthesized (1.5 x 62,000) | 47,064 synthesized, 59,522 placed |
-| Clock slew at typical | 150 ps | 71 ps |
-| Port skew | 300 ps (500 with macros) | 240 ps |
-| Coverage | 90% of lines and branches | 99.9% and 99.6% |
-| Mutants | 85% of all, 70% of control | 86.7% and 100% |
-| DRC, LVS, routing, antennas | none | none (kit's extra rules left out, as at a release) |
-| Power, workload | | 37.7 mW |
+| Target | Limit | Base revision | Final revision |
+|---|---|---|---|
+| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.496 ns | +0.560 ns |
+| Clock, `shift` | 50 ns | setup slack +1.875 ns | +1.829 ns |
+| Hold, both modes, fast corner | 0 ns | +0.140 ns | +0.137 ns |
+| Throughput | one transform per 512 cycles | 512 cycles | 512 cycles |
+| Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles |
+| Static IR drop | 3% per rail | FINAL_IR_BASE | FINAL_IR_FINAL |
+| Utilization | 48% base, about 52% final | 48.0% at the floorplan, 47.1% placed | 48.6% at the floorplan |
+| Cells | 93,000 synthesized (1.5 x 62,000) | 47,064 synthesized, 59,522 placed | 47,794 synthesized, 60,029 placed |
+| Clock slew at typical | 150 ps | 71 ps | 63 ps |
+| Port skew | 300 ps (500 with macros) | 240 ps | 174 ps |
+| Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% |
+| Mutants, all and control | 85%, 70% | 96.7%, 100% | 100%, 95% |
+| DRC, LVS, routing, antennas | none | none | none |
+| Pins and outline | as the base revision | | unchanged |
+| Power, workload | | 37.7 mW | 38.3 mW |
+
+Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. The kit's extra DRC rules are left out, as at a release.
 
 ## Status
 
-STATUS
+Both revisions pass sign-off from one clean build. The base revision (``ifc``, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (``ifc_final``, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the frozen RTL) each gave SIGNOFF PASS, and the project's own checks passed on both (run record [Release](runs/release.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout. No item is pending.
+
+The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had called for no further change, with line and branch coverage above 90% (coverage has been part of CI since). The outline was fixed then from the measured cell area at 48% utilization and is kept in the generated `flow/outline.tcl`. The final revision changes no file of the frozen RTL.
+
+What is weak or left out:
+
+- The kit's extra DRC rules ran once, on the first routed layout, and found nothing. Every later run leaves them out, as a release does above 10,000 cells, because they run on one core for about half an hour here.
+- The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet.
+- One surviving mutant of the default draw and one of a second draw are equivalent at the ports; the argument is in the run record [Surviving mutants](runs/mutants.rst).
+- The final revision adds 1.6% to the synthesized cells and reaches 48.6% utilization, against the requirements' estimate of 8% more logic and about 52%.
 
 ## Use
 
