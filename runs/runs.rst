@@ -122,3 +122,30 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 997,976 um2
      - :doc:`routing_first`
+   * - First whole sign-off of that layout
+     - sign-off: crossings unlisted, one M1.e marker at F0
+     - 0.490
+     - 0.000
+     - 0.128
+     - 0
+     - 1
+     - 2434.08 x 1285.20 um, 997,976 um2
+     - :doc:`signoff_first`
+   * - Clean checkout of ``4c881cf``, base revision
+     - sign-off: SIGNOFF PASS
+     - 0.496
+     - 0.000
+     - 0.140
+     - 0
+     - 0
+     - 2434.08 x 1285.20 um, 1,001,992 um2
+     - :doc:`release`
+   * - Clean checkout of ``4c881cf``, final revision
+     - sign-off: SIGNOFF PASS, pins and outline frozen
+     - 0.560
+     - 0.000
+     - 0.137
+     - 0
+     - 0
+     - 2434.08 x 1285.20 um, 1,014,420 um2
+     - :doc:`release`

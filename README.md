@@ -15,7 +15,7 @@ Figures are from the sign-off runs of a clean checkout of commit `4c881cf` (run 
 | Hold, both modes, fast corner | 0 ns | +0.140 ns | +0.137 ns |
 | Throughput | one transform per 512 cycles | 512 cycles | 512 cycles |
 | Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles |
-| Static IR drop | 3% per rail | FINAL_IR_BASE | FINAL_IR_FINAL |
+| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.035% | 0.045% |
 | Utilization | 48% base, about 52% final | 48.0% at the floorplan, 47.1% placed | 48.6% at the floorplan |
 | Cells | 93,000 synthesized (1.5 x 62,000) | 47,064 synthesized, 59,522 placed | 47,794 synthesized, 60,029 placed |
 | Clock slew at typical | 150 ps | 71 ps | 63 ps |
@@ -51,6 +51,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make place` | floorplan, grid, scan, placement |
 | `make final gds views` | clock tree, routing, final DEF and netlist, GDS, LEF, Liberty, SPEF and SDC |
 | `make signoff` | everything above from a clean build, the sign-off command, and the project's own checks |
+| `make final-signoff` | the final revision from the patch in `eco/`: copy, layout, sign-off and own checks |
 | `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions |
 
 `build/` is a link to a folder outside the checkout, made by hand (`ln -s /var/cache/ifc-build build`), or a plain folder.
