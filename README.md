@@ -30,7 +30,7 @@ Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50
 
 ## Status
 
-Both revisions pass sign-off from one clean build. The base revision (``ifc``, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (``ifc_final``, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the frozen RTL) each gave SIGNOFF PASS, and the project's own checks passed on both (run record [Release](runs/release.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout. No item is pending.
+Both revisions pass sign-off from one clean build. The base revision (``ifc``, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (``ifc_final``, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the frozen RTL) each gave SIGNOFF PASS, and the project's own checks passed on both (run record [Release](runs/release.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout. No item is pending. Commit `4c881cf` is tagged `ifc-base-1` and `ifc-final-1`.
 
 The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had called for no further change, with line and branch coverage above 90% (coverage has been part of CI since). The outline was fixed then from the measured cell area at 48% utilization and is kept in the generated `flow/outline.tcl`. The final revision changes no file of the frozen RTL.
 
