@@ -156,27 +156,49 @@ foreach bterm [$block getBTerms] {
 }
 report "pin sides" $faults "$pins signal pins in $::env(CHECK_DEF)"
 
-# pin positions, recorded and compared with a reference layout
+# pin positions, recorded and compared with a reference layout and with the first release's list. The
+# record gives the outline, then each pin shape by edge and along it, so that the pin order shows too.
+proc pin_edge {block box} {
+  set die [$block getDieArea]
+  if {[$box yMax] == [$die yMax]} {
+    return [list north [$box xMin]]
+  } elseif {[$box xMax] == [$die xMax]} {
+    return [list east [expr {-[$box yMin]}]]
+  } elseif {[$box yMin] == [$die yMin]} {
+    return [list south [expr {-[$box xMin]}]]
+  } elseif {[$box xMin] == [$die xMin]} {
+    return [list west [$box yMin]]
+  }
+  return [list inside 0]
+}
+
 proc pin_record {block file} {
-  set lines {}
+  set die [$block getDieArea]
+  set shapes {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend lines [list [$bterm getName] [[$box getTechLayer] getName] [microns $block [$box xMin]] \
-          [microns $block [$box yMin]] [microns $block [$box xMax]] [microns $block [$box yMax]]]
+        lassign [pin_edge $block $box] edge position
+        set rank [lsearch {north east south west inside} $edge]
+        lappend shapes [list $rank $position [list $edge [$bterm getName] [[$box getTechLayer] getName] \
+          [microns $block [$box xMin]] [microns $block [$box yMin]] [microns $block [$box xMax]] \
+          [microns $block [$box yMax]]]]
       }
     }
   }
-  set lines [lsort $lines]
+  set lines [list [list outline [microns $block [$die xMin]] [microns $block [$die yMin]] \
+    [microns $block [$die xMax]] [microns $block [$die yMax]]]]
+  set shapes [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $shapes]]]
+  foreach shape $shapes {
+    lappend lines [lindex $shape 2]
+  }
   set channel [open $file w]
   puts $channel [join $lines \n]
   close $channel
   return $lines
 }
 
-set record [pin_record $block $::env(CHECK_PINS)]
-if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne ""} {
-  set reference [pin_record [read_layout $::env(CHECK_REFERENCE_DEF)] $::env(CHECK_REFERENCE_PINS)]
+proc compare_pins {record reference name summary} {
   set faults {}
   foreach line $record {
     if {$line ni $reference} {
@@ -188,9 +210,36 @@ if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne "
       lappend faults "only in the reference: $line"
     }
   }
-  report "pin positions" $faults "[llength $record] pin shapes against $::env(CHECK_REFERENCE_DEF)"
+  if {[llength $faults] == 0 && $record ne $reference} {
+    lappend faults "the same shapes in another order"
+  }
+  report $name $faults $summary
+}
+
+set record [pin_record $block $::env(CHECK_PINS)]
+if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne ""} {
+  set reference [pin_record [read_layout $::env(CHECK_REFERENCE_DEF)] $::env(CHECK_REFERENCE_PINS)]
+  compare_pins $record $reference "pin positions" "[llength $record] lines against $::env(CHECK_REFERENCE_DEF)"
 } else {
-  puts "check: pin positions recorded, [llength $record] pin shapes, no reference given"
+  puts "check: pin positions recorded, [llength $record] lines, no reference given"
+}
+
+# the committed list keeps comment lines, which the comparison skips
+if {$::env(CHECK_RELEASE_PINS) ne ""} {
+  set channel [open $::env(CHECK_RELEASE_PINS)]
+  set release {}
+  foreach line [split [string trim [read $channel]] \n] {
+    if {![string match "#*" $line]} {
+      lappend release $line
+    }
+  }
+  close $channel
+  if {[llength $release] == 0} {
+    error "no pin shapes in $::env(CHECK_RELEASE_PINS)"
+  }
+  compare_pins $record $release "release pins" "[llength $record] lines against $::env(CHECK_RELEASE_PINS)"
+} else {
+  puts "check: release pins not compared, no list given"
 }
 
 if {$failed} {
