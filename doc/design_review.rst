@@ -52,3 +52,20 @@ S5    serious    the extractor cannot merge 256 runs before the next       two b
 S6    serious    no timing mode checks hold between the two domains in     the shift mode's constraints leave ``scan_en`` free, so the     sign-off timing in mode ``shift``
                  the scan capture cycle                                    capture cycle is timed with both domains on ``clk_core``
 ===== ========== ========================================================= =============================================================== =========================================
+
+Power change of release 1.1
+---------------------------
+
+Two register structures that load in every cycle were changed for workload power, and the change was reviewed before its RTL was written, in the same way, from the requirements, the plan and this specification. The FFT's flip-flop delay lines of stages 4 to 6 (32, 16 and 8 words) become circular buffers: a pointer steps in every cycle, the word at the pointer is read and then written, and each word is loaded once in its line's length through its own enable, which synthesis turns into a clock gate. The detector's map being filled takes 16 bits at a time from a 15-bit collecting register at the position of the group's last bin, instead of shifting all its bits in every cycle. Both keep every port's value in every cycle.
+
+===== ========== ========================================================= =============================================================== =========================================
+Id    Severity   Failing case                                              Fix                                                             Covered by
+===== ========== ========================================================= =============================================================== =========================================
+P1    minor      a multiplexer tree with pointer bit 0 on its first level  the read is an AND-OR of the words with the decoded one-hot     sign-off's workload power, run record
+                 switches 448 select pins in every cycle, about 1.45 mW,   word enables, of which two change in a cycle                    Power of release 1.1
+                 a third of what the three lines draw
+P2    minor      the group at positions 496 to 511 would be written into   the map being filled holds 496 bits (groups 0 to 30), and the   every bench run (map checked against the
+                 bits that the 511-bit map register does not have          last group goes straight into the completed map                 union of the frame's spans)
+===== ========== ========================================================= =============================================================== =========================================
+
+The review also worked the delay of each line from any pointer value and across the wrap, frames with and without gaps, a restart in mid-frame and in mid-group, underrun frames, four-state start-up, scan shift and capture through the new gates, and the area in the centre strip, and found no fault there. It left two questions to the layout: the latency that the new gates add behind the FFT's own gate, and the slack of the read path into the next butterfly.
