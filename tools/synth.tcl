@@ -6,8 +6,11 @@ read_liberty {*}$setting(liberty)
 read_lef {*}$setting(lef)
 set_thread_count $setting(threads)
 
-# cells that the physical flow bars too
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# cells that the physical flow bars too, but for the clock gate with a test enable, which synthesis puts
+# before every register bank that has an enable; its test enable is tied low here and taken to scan_en
+# when the chains are stitched
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_clock_gating -cells sg13g2_slgcp_1
 
 # registers by name, as the proofs pair them
 set_register_policy keep
@@ -27,6 +30,7 @@ read_sdc -read_dir /opt/signoff $setting(sdc)
 set_dont_touch [get_cells {u_*_gate.u_cell u_ring_clock_mux.u_cell}]
 
 synthesize -stages $out/stages -removed $out/removed.txt
+write_hints $out/hints
 
 report_results > $out/results.txt
 report_checks -path_count 20 > $out/paths.txt

@@ -17,18 +17,18 @@ endef
 FORCE:
 
 # synthesis
-SYNTH_INPUTS = $(RTL) $(SDC_FUNC) $(SDC_PORTS) /opt/signoff/sdc.tcl tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+SYNTH_INPUTS = $(RTL) $(SDC_SYNTH) $(SDC_FUNC) $(SDC_PORTS) /opt/signoff/sdc.tcl tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(GATESYN) --version,$(SYNTH_INPUTS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@rm -rf $@ $(SYNTH_DIR)/stages
+	@rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	@printf '%s\n' $(RTL) > $(SYNTH_DIR)/rtl.f
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl out $(SYNTH_DIR) threads $(THREADS) \
-	  sdc $(SDC_FUNC) rtl $(SYNTH_DIR)/rtl.f liberty "$(SLOW_LIBS)" lef "$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	  sdc $(SDC_SYNTH) rtl $(SYNTH_DIR)/rtl.f liberty "$(SLOW_LIBS)" lef "$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+	@grep -h "FLOW-040\|PROOF-001\|SEQ-011" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.txt
 
 # equivalence of NETLIST with the RTL
@@ -47,7 +47,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
 	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	@tclsh tools/remove_port.tcl $(NETLIST) $(EQUIV_DIR)/in/netlist.v scan_out
-	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	@sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|" -e 's|,]|]|' \
 	  -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIV_WALL)|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	@cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$?; \
