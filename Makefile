@@ -7,14 +7,16 @@ PDK_ROOT ?= /opt/pdk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
   RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
-TYPICAL_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
-# the flow platform's technology and cell views, which sign-off also reads, so that via rules match by name
+# the flow platform's technology, cell views and cell Liberty, which sign-off also reads, so that via rules
+# match by name and every stage times the cells as sign-off does
 FLOW_HOME ?= /opt/orfs/flow
+CELL_LIB_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SLOW_LIBS := $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_LIBS := $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+TYPICAL_LIBS := $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 TECH_LEF := $(PLATFORM_LEF)/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_LEF)/sg13g2_stdcell.lef
@@ -23,6 +25,7 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 # design
 RTL := rtl/ifc_pkg.sv $(filter-out rtl/ifc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/func.sdc
+SDC_SYNTH := constraints/synth.sdc
 SDC_SHIFT := constraints/shift.sdc
 SDC_PORTS := constraints/ports.sdc
 

@@ -13,8 +13,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test controls
-# hold test_mode low, so that the clock mux passes clk_ring and both reset synchronizers stay in the path
-set_case_analysis 0 [get_ports test_mode]
+if {[info exists timed_test_inputs]} {
+  # synthesis times test_mode as an input instead, see the resets below, and the clock mux's test arc is cut
+  set_disable_timing -from A1 -to X [get_cells u_ring_clock_mux.u_cell]
+} else {
+  # hold test_mode low, so that the clock mux passes clk_ring and both reset synchronizers stay in the path
+  set_case_analysis 0 [get_ports test_mode]
+}
 # hold scan_en low, so that every scan flip-flop and clock gate takes its functional input
 set_case_analysis 0 [get_ports scan_en]
 
@@ -46,7 +51,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
 # asynchronous resets
-# bound the wire from each reset pin to its synchronizer by one core period and skip the hold check, because
-# the reset is asserted at any time and released by the synchronizer in its own domain
-set_max_delay -ignore_clock_latency 8.138 -from [get_ports {rst_core_n rst_ring_n}]
+if {[info exists timed_test_inputs]} {
+  # every register's reset passes the synchronizers' test bypass, and synthesis gates the clock of no register
+  # whose reset path holds a pin under case analysis or set_max_delay, so these pins are timed as inputs there
+  set_input_delay {*}$core_clock -max 0.0 [get_ports {rst_core_n test_mode}]
+  set_input_delay {*}$ring_clock -max 0.0 [get_ports rst_ring_n]
+} else {
+  # bound the wire from each reset pin to its synchronizer by one core period, because the reset is asserted at
+  # any time and released by the synchronizer in its own domain
+  set_max_delay -ignore_clock_latency 8.138 -from [get_ports {rst_core_n rst_ring_n}]
+}
+# no hold check on the reset pins, for the same reason
 set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]

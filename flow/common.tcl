@@ -18,8 +18,8 @@ proc stage_file {stage name} {
 }
 
 proc corner_libraries {corner} {
-  global kit_root sram_masters
-  set files [list $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}.lib]
+  global kit_root cell_lib_root sram_masters
+  set files [list $cell_lib_root/sg13g2_stdcell_${corner}.lib]
   # the kit characterizes the fast SRAM views at -55 C, beside cells at -40 C
   set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
   foreach master $sram_masters {

@@ -239,14 +239,12 @@ $(FINAL_SPEFS) &: $(FINAL_DIR)/parasitics.sha256
 	  > $(FINAL_DIR)/parasitics.log 2>&1 || { tail -20 $(FINAL_DIR)/parasitics.log; exit 1; }
 	@grep -h "^flow:" $(FINAL_DIR)/parasitics.log
 
-# extracted timing of each mode at each corner, one session each, with the cell Liberty that sign-off reads
+# extracted timing of each mode at each corner, one session each
 FINAL_SCENES := $(foreach mode,$(filter-out %.sdc,$(FLOW_MODES)),$(mode)_slow $(mode)_fast)
-PLATFORM_LIBS = $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
-  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
 
 $(FINAL_DIR)/timing.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_SPEFS) FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(FINAL_DIR)/parasitics.sha256 $(FLOW_SDC_FILES) $(FLOW_SETTINGS) \
-	  $(CORNER_KIT) $(PLATFORM_LIBS) flow/report_final.tcl)
+	  $(CORNER_KIT) flow/report_final.tcl)
 
 $(FINAL_DIR)/timing_%.rpt: FLOW_ENV += FLOW_SCENE=$*
 $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/timing.sha256
@@ -329,12 +327,12 @@ $(VIEWS_DIR)/constraints/shift.sdc: $(SDC_SHIFT) $(VIEWS_DIR)/constraints/ports.
 
 $(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/func.sdc FORCE
 	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/12_final.odb $(FINAL_DIR)/parasitics.sha256 \
-	  $(VIEWS_DIR)/constraints/func.sdc $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(PLATFORM_LIBS) \
+	  $(VIEWS_DIR)/constraints/func.sdc $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) \
 	  flow/views.tcl)
 
 $(VIEWS_DIR)/shift.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/shift.sdc FORCE
 	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/12_final.odb $(FINAL_DIR)/parasitics.sha256 \
-	  $(VIEWS_DIR)/constraints/shift.sdc $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(PLATFORM_LIBS) \
+	  $(VIEWS_DIR)/constraints/shift.sdc $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) \
 	  flow/views.tcl)
 
 $(FUNC_VIEWS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/views.sha256

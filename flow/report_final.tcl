@@ -6,13 +6,7 @@ set scene $::env(FLOW_SCENE)
 lassign [split $scene _] mode corner
 set library [set ${corner}_corner]
 
-# cells as sign-off reads them, from the flow platform's Liberty, beside the kit's SRAM views. The kit's own
-# cell Liberty is a later revision whose wider pin capacitance ranges read data paths about 4 % slower.
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set libraries [lreplace [corner_libraries $library] 0 0 $platform_lib/sg13g2_stdcell_$library.lib]
-foreach file $libraries {
-  read_liberty $file
-}
+read_corner $library
 read_db [stage_file final 12_final.odb]
 set ::clock_tree_built 1
 
@@ -54,7 +48,7 @@ puts $channel [format "%-12s %10.3f %10.3f %10.3f %10.3f" $scene {*}$row]
 puts $channel [format "\n%s, extracted parasitics at %s times the nominal capacitance, %g %% derate, propagated clocks" \
   $scene [dict get $corner_capacitance $corner] [expr {100 * $ocv_derate}]]
 puts $channel "\n$scene, libraries"
-foreach file $libraries {
+foreach file [corner_libraries $library] {
   puts $channel "  $file"
 }
 puts $channel [format "\n%s, limit violations: slew %d, capacitance %d, fanout %d" $scene {*}$limits]

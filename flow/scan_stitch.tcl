@@ -160,6 +160,28 @@ foreach chain_flops $ordered {
   incr chain
 }
 
+# clock gates that synthesis added hold their test enable low, and take scan_en like the instantiated ones
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set iterm [$inst findITerm SCE]
+  set net [$iterm getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && ![regexp {^sg13g2_tielo} [[[$driver getInst] getMaster] getName]]} {
+      error "flow: test enable of [$inst getName] is driven by [[$driver getInst] getName], not a tie cell"
+    }
+  }
+  $iterm disconnect
+  $iterm connect $scan_enable
+  incr gates
+}
+puts "flow: $gates clock gates from synthesis take scan_en"
+
 # remove tie cells that nothing reads any more
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {

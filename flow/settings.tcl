@@ -1,8 +1,11 @@
 # kit
 set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 # the flow platform's technology and cell views, which sign-off reads the DEF with, so that the
-# generated vias of the grid name rules that it knows
+# generated vias of the grid name rules that it knows, and its cell Liberty, which sign-off times with.
+# The kit's own cell Liberty is a later revision whose wider pin capacitance ranges read data paths about
+# 4 % slower, so repairs against it overshoot.
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set cell_lib_root $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lef $platform_lef/sg13g2_stdcell.lef
 set sram_masters {

@@ -5,11 +5,7 @@ set corner $::env(FLOW_VIEW_CORNER)
 set mode $::env(FLOW_VIEW_MODE)
 set library [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set views $build_dir/views
-# the cell Liberty that sign-off reads, beside the kit's SRAM views
-set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-foreach file [lreplace [corner_libraries $library] 0 0 $platform_lib/sg13g2_stdcell_$library.lib] {
-  read_liberty $file
-}
+read_corner $library
 read_db [stage_file final 12_final.odb]
 set ::clock_tree_built 1
 

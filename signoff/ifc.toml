@@ -125,6 +125,11 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-stage ifc_reset_sync in its own domain"
 
+# workload power, 15% below release 1.0's 37.7 mW
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
 # the kit's extra rules run on one core and take about half an hour at this size; a release leaves them out
 # above 10,000 cells, and every run prints that they were left out
 [decks]

@@ -136,6 +136,11 @@ reason = "asynchronous reset pins, each released through a two-stage ifc_reset_s
 figure = "synth_cells"
 max = 50830
 
+# workload power, 15% below release 1.0's 38.3 mW
+[[goal]]
+figure = "power_mw"
+max = 32.5
+
 # the kit's extra rules run on one core and take about half an hour at this size; a release leaves them out
 # above 10,000 cells, and every run prints that they were left out
 [decks]
