@@ -16,6 +16,7 @@
     "rtl/ifc_fft_shift_delay.sv",
     "rtl/ifc_fft_sram_delay.sv",
     "rtl/ifc_fft_twiddles.sv",
+    "rtl/ifc_fft_word_delay.sv",
     "rtl/ifc_framer.sv",
     "rtl/ifc_packer.sv",
     "rtl/ifc_regs.sv",

@@ -92,6 +92,8 @@ FFT
 
 The FFT is a radix-2\ :sup:`2` single-path delay feedback pipeline with decimation in frequency. It takes 512 samples in natural order and emits 512 bins in bit-reversed order. Stage s (1 to 9) has a delay line of 2\ :sup:`9-s` words. The delay lines of stages 1 to 3 (256, 128 and 64 words) are the SRAMs D0, D1 and D2, and the 63 words of stages 4 to 9 are flip-flops. Frames enter as 512 contiguous samples, separated by any number of idle cycles. Every stage follows its own frame start, so the bins of a frame also leave as 512 contiguous outputs. The first bin leaves 530 cycles after the first sample enters, and the last bin 1,041 cycles after it. A restart discards every frame inside, and no partial output follows it.
 
+The flip-flop lines of stages 4 to 6 (32, 16 and 8 words, ``ifc_fft_word_delay``) are circular buffers. A pointer steps in every cycle of the FFT's clock, and the word at the pointer is read and then written with the new value, so the read returns the value written exactly one line length earlier, whatever the pointer's start value. Each word is loaded through its own enable, the one-hot decode of the pointer, and synthesis gates its clock. A word's flip-flops are therefore clocked once in the line's length. The read is an AND-OR of the words with these enables, in which two enables change in a cycle, rather than a multiplexer tree on the pointer bits. The pointer has the asynchronous core reset and no restart, because the delay does not depend on it. The lines of stages 7 to 9 (4, 2 and 1 words, ``ifc_fft_shift_delay``) are shift registers.
+
 Arithmetic
 ~~~~~~~~~~
 
@@ -146,7 +148,7 @@ After a core reset or an enable, the first frame that is not an underrun frame i
 Bin maps
 ~~~~~~~~
 
-The detector holds two 512-bit map registers. While it writes the map of frame n+2 into one, the span extractor reads the map of frame n+1 from the other. When the detector has written the last bin of a frame it raises ``map_ready`` for one cycle, 8 cycles after the frame's last bin, and the two swap roles. The extractor starts a reset or an enable with two empty span sets, so frames 0 and 1 have no spans.
+The detector fills the map of frame n+2 while the span extractor reads the map of frame n+1 from the completed map, a 512-bit register. Position p of a map holds bin bitrev(p), the p-th bin that leaves the FFT. The map being filled is written 16 bits at a time. A 15-bit collecting register shifts in the map bit of every valid bin, and with the bin at position 16g + 15 (g from 0 to 30) the collecting register and that bin's map bit are written into bits 16g to 16g + 15 of a 496-bit register through the group's own enable. With the frame's last bin (position 511) the completed map loads that bin's map bit, the collecting register and the 496 bits at once. The detector then raises ``map_ready`` for one cycle, 8 cycles after the frame's last bin. No map register is cleared, because every frame writes every group before its last bin. The extractor starts a reset or an enable with two empty span sets, so frames 0 and 1 have no spans.
 
 Threshold access from the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,7 +304,7 @@ In ``shift`` the whole block is on one clock and needs no lockup latch. The mode
 Test
 ~~~~
 
-Every flip-flop is replaced by a scan flip-flop after the floorplan, and six chains, balanced to within one flip-flop, are stitched by placement after a first global placement. ``scan_in`` and ``scan_out`` are on the south edge, and ``scan_out`` is tied low in the RTL until the chains are stitched. Clock gates are ``sg13g2_slgcp_1`` behind ``ifc_clock_gate``, with ``scan_en`` on the test enable. No chain ends on the first stage of a synchronizer.
+Every flip-flop is replaced by a scan flip-flop after the floorplan, and six chains, balanced to within one flip-flop, are stitched by placement after a first global placement. ``scan_in`` and ``scan_out`` are on the south edge, and ``scan_out`` is tied low in the RTL until the chains are stitched. Clock gates are ``sg13g2_slgcp_1`` behind ``ifc_clock_gate``, with ``scan_en`` on the test enable. Synthesis adds the same cell before every register bank that is written through an enable, where the enable is timed to the bank's clock without an exception. Its test enable is tied low in the synthesized netlist and joined to ``scan_en`` when the chains are stitched. No chain ends on the first stage of a synchronizer, and every chain ends on a flip-flop of ``clk_core``, because the functional constraints time ``scan_out`` against that clock.
 
 Memories
 --------

@@ -16,6 +16,7 @@
     "build/final/src/rtl/ifc_fft_shift_delay.sv",
     "build/final/src/rtl/ifc_fft_sram_delay.sv",
     "build/final/src/rtl/ifc_fft_twiddles.sv",
+    "build/final/src/rtl/ifc_fft_word_delay.sv",
     "build/final/src/rtl/ifc_framer.sv",
     "build/final/src/rtl/ifc_packer.sv",
     "build/final/src/rtl/ifc_regs.sv",

@@ -293,6 +293,7 @@ module ifc_detector
   logic       occupied_next;
   logic       valid_7;
   logic       last_7;
+  logic [8:0] index_7;
   logic       map_bit_7;
 
   assign occupied_next = ~fresh_6 & (occupied_6 ? (smoothed_6 >= off_level_6) : (smoothed_6 > on_level_6));
@@ -330,23 +331,44 @@ module ifc_detector
 
   always_ff @(posedge clk) begin
     last_7 <= last_6;
-    s_write_address <= index_6;
+    index_7 <= index_6;
     s_write_data <= {occupied_next, smoothed_6};
     map_bit_7 <= underrun_6 ? occupied_6 : occupied_next;
   end
 
+  assign s_write_address = index_7;
+
   // bin maps
-  // bits shift in from the top in visiting order, so position p holds bin bitrev(p). No enable is needed because
-  // the 511 cycles before a frame's last bin carry its other bins, and no clear because the extractor reads a map
-  // only after map_ready
-  logic [POINTS-2:0] map_filling;
-  logic [POINTS-1:0] map_complete;
-  logic [7:0]        reversed_pair;
+  // position p holds bin bitrev(p), the p-th bin of the frame. Bits are collected in visiting order and written
+  // 16 at a time with the last bin of each group, and the last group goes straight into the completed map. Every
+  // frame writes every group before its last bin and the extractor reads a map only after map_ready, so nothing
+  // is cleared.
+  logic [8:0]         position_7;
+  logic               group_end;
+  logic [14:0]        map_collecting;
+  logic [POINTS-17:0] map_filling;
+  logic [POINTS-1:0]  map_complete;
+  logic [7:0]         reversed_pair;
+
+  always_comb begin
+    for (int b = 0; b < 9; b++) begin
+      position_7[b] = index_7[8-b];
+    end
+  end
+
+  assign group_end = valid_7 & (&position_7[3:0]);
 
   always_ff @(posedge clk) begin
-    map_filling <= {map_bit_7, map_filling[POINTS-2:1]};
+    if (valid_7) begin
+      map_collecting <= {map_bit_7, map_collecting[14:1]};
+    end
+    for (int g = 0; g < POINTS / 16 - 1; g++) begin
+      if (group_end && position_7[8:4] == 5'(g)) begin
+        map_filling[16*g +: 16] <= {map_bit_7, map_collecting};
+      end
+    end
     if (valid_7 & last_7) begin
-      map_complete <= {map_bit_7, map_filling};
+      map_complete <= {map_bit_7, map_collecting, map_filling};
     end
   end
 

@@ -263,7 +263,7 @@ module ifc_fft
     .b_read_data(d2_read_data)
   );
 
-  // stages 4 to 9, delay lines in flip-flops
+  // stages 4 to 9, delay lines in flip-flops, circular up to stage 6
   ifc_fft_butterfly #(.DELAY_BITS(5), .ROTATE(1'b1)) u_stage4 (
     .clk(clk),
     .reset_n(reset_n),
@@ -281,8 +281,9 @@ module ifc_fft
     .out_overflow(turn_overflow[2])
   );
 
-  ifc_fft_shift_delay #(.WORDS(32)) u_delay4 (
+  ifc_fft_word_delay #(.WORDS(32)) u_delay4 (
     .clk(clk),
+    .reset_n(reset_n),
     .write_data(delay_write_data[4]),
     .read_data(delay_read_data[4])
   );
@@ -318,8 +319,9 @@ module ifc_fft
     .out_overflow(stage_overflow[6])
   );
 
-  ifc_fft_shift_delay #(.WORDS(16)) u_delay5 (
+  ifc_fft_word_delay #(.WORDS(16)) u_delay5 (
     .clk(clk),
+    .reset_n(reset_n),
     .write_data(delay_write_data[5]),
     .read_data(delay_read_data[5])
   );
@@ -341,8 +343,9 @@ module ifc_fft
     .out_overflow(turn_overflow[3])
   );
 
-  ifc_fft_shift_delay #(.WORDS(8)) u_delay6 (
+  ifc_fft_word_delay #(.WORDS(8)) u_delay6 (
     .clk(clk),
+    .reset_n(reset_n),
     .write_data(delay_write_data[6]),
     .read_data(delay_read_data[6])
   );
