@@ -27,7 +27,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
 # the twelve bench runs on the patched copy, as sign-off runs them
 final-bench: final-src
 	@mkdir -p $(ECO_BUILD)
-	signoff run $(ECO_CONFIG) --only design,bench > $(ECO_BUILD)/bench.log 2>&1; status=$$?; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench > $(ECO_BUILD)/bench.log 2>&1; status=$$?; \
 	  tail -20 $(ECO_BUILD)/bench.log; \
 	  test $$status -eq 0 && tail -1 $(ECO_BUILD)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
 

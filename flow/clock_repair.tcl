@@ -6,13 +6,9 @@ load_scenes cts 7_tree.odb
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer
 set_dont_use $dont_use_cells
 
-# a buffer of its own between every port and the logic behind it, kept through the repairs that
-# follow; a port may meet registers and macros directly
+# a buffer of its own between every port and the registers or logic behind it, kept through the
+# repairs that follow; a port may meet macros directly
 set block [ord::get_db_block]
-set registers {}
-foreach cell [all_registers -cells] {
-  dict set registers [get_full_name $cell] 1
-}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -28,8 +24,7 @@ foreach bterm [$block getBTerms] {
   set logic 0
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set name [string map {\\ {}} [$inst getName]]
-    if {[[$inst getMaster] isBlock] || [dict exists $registers $name]} {
+    if {[[$inst getMaster] isBlock]} {
       continue
     }
     if {![$inst isDoNotTouch] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
@@ -43,8 +38,26 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT"} {
     set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
       -buffer_name port_buffer -net_name port]
+    set side X
   } else {
     set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port]
+    set side A
+  }
+
+  # the buffer stands beside the cells that it serves, because the bus pins lie over the macro columns
+  set inst [$block findInst [get_full_name $buffer]]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm $side] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && ![string match *antenna* [[$other getMaster] getName]]} {
+      lassign [$other getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   }
   set_dont_touch $buffer
   incr buffered

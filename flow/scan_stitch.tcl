@@ -130,6 +130,46 @@ foreach members $chains {
   lappend ordered $chain_flops
 }
 
+# a chain ends on a flip-flop of the core clock, because scan_out is timed against clk_core in the functional
+# mode and a ring flip-flop there would make a crossing. The last plain core flip-flop of the chain moves to
+# its end, so that no synchronizer pair is split.
+proc on_ring_clock {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {1} {
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      break
+    }
+    set net [[$gate findITerm CLK] getNet]
+  }
+  return [expr {$gate ne "" && [$gate getName] eq "u_ring_clock_mux.u_cell"}]
+}
+
+set moved 0
+for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
+  set chain_flops [lindex $ordered $chain]
+  if {![on_ring_clock [lindex $chain_flops end]]} {
+    continue
+  }
+  for {set index [expr {[llength $chain_flops] - 1}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $chain_flops $index]
+    if {![on_ring_clock $flop] && ![dict exists $follower $flop] && $flop ni $seconds} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "flow: chain $chain has no plain flip-flop of the core clock to end on"
+  }
+  lset ordered $chain [linsert [lreplace $chain_flops $index $index] end $flop]
+  incr moved
+}
+puts "flow: $moved chains moved a core flip-flop to their end"
+
 # stitch
 set scan_enable [port_net scan_en]
 set buffer_master [$db findMaster $scan_out_buffer]
