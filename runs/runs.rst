@@ -185,3 +185,48 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 1,014,420 um2
      - :doc:`release_1_0`
+   * - Clock gating from synthesis, the platform's cell Liberty in every stage
+     - final layout, sign-off's power check only: 35.03 mW
+     - 0.202
+     - 0.000
+     - 0.114
+     - not read
+     - 0
+     - 2434.08 x 1285.20 um, 42,776 cells synthesized
+     - :doc:`power_release_1_1`
+   * - Timing-driven placement keeps no buffers of its own
+     - sign-off: SIGNOFF FAIL, 64 bus ports with no buffer; power 34.43 mW
+     - 0.498
+     - 0.000
+     - 0.102
+     - 0 (1,366)
+     - 0
+     - 2434.08 x 1285.20 um, 970,593 um2
+     - :doc:`power_release_1_1`
+   * - Delay lines and map written through enables, a buffer at every port, base revision
+     - sign-off: SIGNOFF PASS; power 31.47 mW
+     - 0.310
+     - 0.000
+     - 0.089
+     - 0 (2,071)
+     - 0
+     - 2434.08 x 1285.20 um, 1,031,880 um2
+     - :doc:`power_release_1_1`
+   * - The same, final revision
+     - sign-off: SIGNOFF FAIL, scan chain 2 ends on the ring's reset synchronizer; power 31.42 mW
+     - 0.446
+     - 0.000
+     - 0.125
+     - 0 (1,227)
+     - 0
+     - 2434.08 x 1285.20 um, 1,044,387 um2
+     - :doc:`power_release_1_1`
+   * - Chains end on core flip-flops, final revision
+     - sign-off: SIGNOFF PASS; power 31.48 mW
+     - 0.463
+     - 0.000
+     - 0.129
+     - 0 (1,144)
+     - 0
+     - 2434.08 x 1285.20 um, 1,047,197 um2
+     - :doc:`power_release_1_1`
