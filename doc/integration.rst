@@ -74,17 +74,17 @@ between ``clk_core`` and ``clk_ring``                   the two clocks, since ev
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.0 build of both revisions (run record Release 1.0).
+The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.1 build of both revisions (run record Release 1.1). The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches, so the insertion is about 0.4 ns longer at the slow corner than in release 1.0 (1.746 to 2.490 ns for the base revision).
 
 ============ ======= ================= =================
 Clock        Corner  Base revision     Final revision
 ============ ======= ================= =================
-``clk_core`` slow    1.746 to 2.490 ns 1.690 to 2.408 ns
-``clk_core`` typical 1.108 to 1.611 ns 1.061 to 1.560 ns
-``clk_core`` fast    0.756 to 1.102 ns 0.721 to 1.079 ns
-``clk_ring`` slow    0.934 to 0.961 ns 0.845 to 0.936 ns
-``clk_ring`` typical 0.594 to 0.607 ns 0.554 to 0.604 ns
-``clk_ring`` fast    0.397 to 0.404 ns 0.382 to 0.414 ns
+``clk_core`` slow    2.099 to 2.880 ns 2.270 to 3.067 ns
+``clk_core`` typical 1.318 to 1.887 ns 1.426 to 1.954 ns
+``clk_core`` fast    0.899 to 1.318 ns 0.939 to 1.311 ns
+``clk_ring`` slow    0.838 to 0.895 ns 0.927 to 0.965 ns
+``clk_ring`` typical 0.535 to 0.572 ns 0.612 to 0.643 ns
+``clk_ring`` fast    0.361 to 0.385 ns 0.426 to 0.449 ns
 ============ ======= ================= =================
 
 Operation
@@ -101,11 +101,11 @@ The block has full scan in six chains of equal length, stitched by placement aft
 Figure                   Base revision Final revision
 ======================== ============= ==============
 chains                   6             6
-flip-flops in each chain 1,371         1,377
-flip-flops in all chains 8,226         8,262
+flip-flops in each chain 1,373         1,379
+flip-flops in all chains 8,238         8,274
 ======================== ============= ==============
 
-The figures are read from the scan chain files of both layouts in the release 1.0 build (run record Release 1.0), whose scan shift simulation passed through every chain of both revisions.
+The figures are read from the scan chain files of both layouts in the release 1.1 build (run record Release 1.1), whose scan shift simulation passed through every chain of both revisions. Every chain ends on a flip-flop of ``clk_core``.
 
 ======= ============== ============= =========== ======================================
 Phase   ``clk_core``   ``test_mode`` ``scan_en`` ``clk_ring`` and reset pins
@@ -114,4 +114,4 @@ shift   50 ns (20 MHz) 1             1           ``clk_ring`` low, both resets i
 capture 50 ns (20 MHz) 1             0           ``clk_ring`` low, both resets inactive
 ======= ============== ============= =========== ======================================
 
-With ``test_mode`` at 1 the clock mux passes ``clk_core`` to the ring domain and both reset synchronizers are bypassed, so the whole block is on one clock and no chain needs a lockup latch. The clock gates take ``scan_en`` on their test enable, so every gated register is clocked while the chains shift. Capture is timed at the shift clock only and is not at speed. The budgets of the scan pins are given in the Specification under Scan port budgets, and the chip times the scan pins with the shift views and ``ifc_shift.sdc``.
+With ``test_mode`` at 1 the clock mux passes ``clk_core`` to the ring domain and both reset synchronizers are bypassed, so the whole block is on one clock and no chain needs a lockup latch. Every clock gate, the six of the units and the 1,017 (base) or 1,028 (final) that synthesis adds before register banks, takes ``scan_en`` on its test enable, so every gated register is clocked while the chains shift. In capture the gates follow their functional enables. Capture is timed at the shift clock only and is not at speed. The budgets of the scan pins are given in the Specification under Scan port budgets, and the chip times the scan pins with the shift views and ``ifc_shift.sdc``.

@@ -4,35 +4,35 @@ The block is the sending half of a satellite gateway's spectrum link. It transfo
 
 ![Final layout of the base revision](runs/ifc_layout.png)
 
-The base revision's final layout from the release 1.0 build, drawn by `make readme-pictures` with signal routing hidden except for the aggregation bus. The bus enters on the east edge over H, is registered at the centre and again by the west edge, and runs in the Metal5 corridor that the grid leaves free of straps. The global route's congestion over the same floorplan is in [runs/ifc_congestion.png](runs/ifc_congestion.png).
+The base revision's final layout from the release 1.1 build, drawn by `make readme-pictures` with signal routing hidden except for the aggregation bus. The bus enters on the east edge over H, is registered at the centre and again by the west edge, and runs in the Metal5 corridor that the grid leaves free of straps. The global route's congestion over the same floorplan is in [runs/ifc_congestion.png](runs/ifc_congestion.png).
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.0, both revisions built from a clean checkout of commit `e500483` (run record [Release 1.0](runs/release_1_0.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
+Figures are from the sign-off runs of release 1.1, both revisions built from a clean checkout of commit `7992e29` (run record [Release 1.1](runs/release_1_1.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
 
 | Target | Limit | Base revision | Final revision |
 |---|---|---|---|
-| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.496 ns | +0.560 ns |
-| Clock, `shift` | 50 ns | setup slack +1.875 ns | +1.829 ns |
-| Hold, both modes, fast corner | 0 ns | +0.140 ns | +0.137 ns |
+| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.310 ns | +0.463 ns |
+| Clock, `shift` | 50 ns | setup slack +1.760 ns | +2.053 ns |
+| Hold, both modes, fast corner | 0 ns | +0.089 ns | +0.129 ns |
 | Throughput | one transform per 512 cycles | 512 cycles | 512 cycles |
 | Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles |
-| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.035% | 0.045% |
-| Utilization | 48% base, about 52% final | 48.0% at the floorplan, 47.1% placed | 48.6% at the floorplan |
-| Cells, requirements' estimate | about 31,000 placed | 59,522 placed | 60,029 placed |
-| Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 47,064 synthesized | 47,794 synthesized, against its own bound of 50,830 |
-| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 71 ps | 63 ps |
-| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 110.8 ps, 110.8 ps | 99.0 ps, 99.0 ps |
-| Port skew | 300 ps (500 with macros) | 240 ps | 174 ps |
+| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.035% | 0.036% |
+| Utilization | 48% base, about 52% final | 48.4% at the floorplan, 48.1% placed | 49.1% at the floorplan |
+| Cells, requirements' estimate | about 31,000 placed | 59,090 placed | 60,065 placed |
+| Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 45,072 synthesized | 45,868 synthesized, against its own bound of 50,830 |
+| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 74 ps | 66 ps |
+| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 117.7 ps, 117.7 ps | 103.1 ps, 103.1 ps |
+| Port skew | 300 ps (500 with macros) | 203 ps | 232 ps |
 | Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% |
-| Mutants, all and control | 85%, 70% | 96.7%, 100% | 100%, 95% |
+| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% |
 | DRC, LVS, routing, antennas | none | none | none |
-| Pins and outline | as the base revision | | unchanged |
-| Power, workload | | 37.7 mW | 38.3 mW |
+| Pins and outline | as the base revision, and as release 1.0 | as release 1.0 | unchanged |
+| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final | 31.47 mW (release 1.0: 37.67) | 31.48 mW (release 1.0: 38.30) |
 
 Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. The kit's extra DRC rules are left out, as at a release.
 
-The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, mainly because the FFT's twiddle multipliers and the span extractor's gap ranking are larger than planned, and the specification corrects the planned size to that figure (Specification, Implementation figures). Layout then adds 12,458 cells to the base revision: 5,632 timing-repair buffers, 2,573 hold buffers, 1,440 clock-tree cells, 1,184 scan-enable and scan-out buffers, and 1,629 other buffers, antenna diodes and tie cells. Sign-off's size check counts synthesized cells without buffers and ties (44,775) against 1.5 times the locked 62,000.
+The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, mainly because the FFT's twiddle multipliers and the span extractor's gap ranking are larger than planned, and the specification corrects the planned size to that figure (Specification, Implementation figures). Release 1.1 synthesizes 45,072, since a bank behind a clock gate needs no multiplexer to hold its value. Layout then adds 14,018 cells to the base revision: 4,294 repair buffers, 2,935 hold buffers, 2,154 clock-tree cells, 1,331 scan-enable and scan-out buffers, 430 port buffers, and 2,874 antenna diodes and tie cells. Sign-off's size check counts synthesized cells without buffers and ties (43,695) against 1.5 times the locked 62,000.
 
 ## Releases
 
@@ -40,23 +40,29 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 |---|---|---|---|---|
 | 1.0 | base, `ifc` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
 | 1.0 | final, `ifc_final` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
+| 1.1 | base, `ifc` | `7992e29` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
+| 1.1 | final, `ifc_final` | `7992e29` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
 
 A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit.
 
 ## Status
 
-Both revisions pass sign-off from one clean build. The base revision (`ifc`, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (`ifc_final`, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the frozen RTL) each gave SIGNOFF PASS in the plain run and at the release bars, and the project's own checks passed on both (run record [Release 1.0](runs/release_1_0.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout. No item is pending.
+Both revisions of release 1.1 pass sign-off from one clean build. The base revision (`ifc`, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (`ifc_final`, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the RTL) each gave SIGNOFF PASS in the plain run and at the release bars, and the project's own checks passed on both (run record [Release 1.1](runs/release_1_1.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout, and both keep those of release 1.0, which the own pin check compares with the committed list `tests/cases/pins_release_1_0.txt`. No item is pending.
 
-The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had called for no further change, with line and branch coverage above 90% (coverage has been part of CI since). The outline was fixed then from the measured cell area at 48% utilization, is kept in the generated `flow/outline.tcl`, and is among the locked limits. The final revision changes no file of the frozen RTL.
+Release 1.1 lowers the workload power of both revisions by 16 to 18%, to 31.47 and 31.48 mW, against its own goals of 32.0 and 32.5 mW (run record [Power of release 1.1](runs/power_release_1_1.rst)). Synthesis gates the clock of every register bank that has a timed enable, the FFT's flip-flop delay lines of stages 4 to 6 and the detector's map being filled are written through enables instead of shifting in every cycle (Design review, Power change of release 1.1), the placement keeps no buffers of its own, and every stage reads the cell Liberty that sign-off reads. The function at the ports is unchanged, and the locked testbench passes on both revisions.
+
+The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had called for no further change, with line and branch coverage above 90% (coverage has been part of CI since). The outline was fixed then from the measured cell area at 48% utilization, is kept in the generated `flow/outline.tcl`, and is among the locked limits. Release 1.1 changed two units' register structures for power after a design review, and the final revision's patch applies to them unchanged. The final revision changes no file of the base RTL.
 
 What is weak or left out:
 
 - The kit's extra DRC rules ran once, on the first routed layout, and found nothing. Every later run leaves them out, as a release does above 10,000 cells, because they run on one core for about half an hour here.
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
-- Synthesis and the layout's repair stages read the kit's cell Liberty, while sign-off and the flow's final report read the flow platform's earlier revision, whose pin capacitances make data paths about 4% faster. The repair therefore works to about 0.3 ns more setup than sign-off needs and leaves extra buffers in the layout (run record [Timing against sign-off](runs/timing_agreement.rst)).
-- The global route leaves about 850 gcell edges above the reserved capacity, mostly in the gap between E0 and P, though none short of real tracks, and detailed routing is clean.
-- Surviving mutants of both revisions are equivalent at the ports; the arguments are in the run record [Surviving mutants](runs/mutants.rst).
-- The final revision adds 1.6% to the synthesized cells and reaches 48.6% utilization, against the requirements' estimate of 8% more logic and about 52%.
+- The global route of release 1.1 leaves 2,071 gcell edges above the reserved capacity in the base revision and 1,144 in the final revision (855 in release 1.0), though none short of real tracks, and detailed routing is clean.
+- Most of the remaining workload power is clocked or accessed whenever the FFT runs or in every cycle: the SRAM delay lines D0 to D2 (6.2 mW), the aggregation stages (2.7 mW), the clock tree's trunk, and the FFT's pipeline registers. The configuration registers (0.6 mW) get no clock gate, because their writes come across the ring crossing under a timing exception. The 1,017 clock gates that synthesis adds serve four or five registers each and draw 0.64 mW.
+- The clock gates add about 0.4 ns to the block's clock insertion at the slow corner, which the chip's tree must balance (Integration notes, Clock insertion).
+- Synthesis reads its own constraints, `constraints/synth.sdc`, which time `test_mode` and the reset pins as inputs where the functional constraints hold and bound them. With the functional constraints it gates no register (run record Power of release 1.1).
+- No mutant survived release 1.1's sign-off runs. The survivors of earlier runs were equivalent at the ports; the arguments are in the run record [Surviving mutants](runs/mutants.rst).
+- The final revision adds 1.8% to the synthesized cells and reaches 49.1% utilization, against the requirements' estimate of 8% more logic and about 52%.
 - Sign-off judges no Liberty view of the block, since the block has no level above it here (Integration notes, Timing models).
 
 ## Use
@@ -71,7 +77,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make signoff` | both revisions from a clean build: the base revision's layout, views and pictures, the final revision's layout from the patch in `eco/`, the sign-off command and the project's own checks on each; it prints the four verdict lines and fails if any is not a pass |
 | `make release` | `make signoff`, then the sign-off command's release bars on both revisions |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
-| `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions |
+| `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list |
+| `make release-pins RELEASE_DEF=DEF RELEASE=N` | the committed pin list of a release, from its base revision's routed DEF |
 | `make readme-pictures` | the layout and congestion pictures in `runs/`, from the final DEF and the global route |
 
 `build/` is a link to a folder outside the checkout, made by hand (`ln -s /var/cache/ifc-build build`), or a plain folder.
