@@ -151,7 +151,8 @@ check-floorplan-bad: $(BAD_DEF) $(SCAN_CHAINS)
 	  grep -h "^check: FAIL" $(FLOW_DIR)/check/floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q "^check: FAIL orientation" $(FLOW_DIR)/check/floorplan_bad.log \
 	  && grep -q "^check: FAIL pin sides" $(FLOW_DIR)/check/floorplan_bad.log \
-	  && grep -q "^check: FAIL halos" $(FLOW_DIR)/check/floorplan_bad.log
+	  && grep -q "^check: FAIL halos" $(FLOW_DIR)/check/floorplan_bad.log \
+	  && grep -q "^check: FAIL scan chains" $(FLOW_DIR)/check/floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the bad placement, as it must"
 
 # clock tree, routing and finishing, each restartable from the database of the one before

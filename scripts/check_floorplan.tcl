@@ -435,12 +435,13 @@ foreach net [$block getNets] {
 }
 report "routing layers" $layer_faults "signals, pins and tracks on [join $routing_layers {, }]"
 
-# loads of a net on pins of this name, through buffers and inverters, each with the number of inversions
+# loads of a net on pins of this name, through buffers, delay cells and inverters, each with the number of
+# inversions; hold repair puts delay cells on the chains where a flip-flop's output also serves logic
 proc repeater_output {inst} {
-  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] match kind]} {
+  if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName] match kind]} {
     return {}
   }
-  set net [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+  set net [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
   return [list $net [expr {$kind eq "inv"}]]
 }
 proc loads_through {net pin masters depth {inversions 0}} {

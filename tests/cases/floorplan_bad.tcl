@@ -1,5 +1,6 @@
 # a placement that the floorplan check must refuse: H turned R180, agg_in[0]
-# moved to the north edge, and one cell inside the halo of E1
+# moved to the north edge, one cell inside the halo of E1, and an AND gate
+# in a scan chain
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
@@ -35,6 +36,28 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {[$macro xMin] - 10 * [$block getDbUnitsPerMicron]}] [expr {[$macro yMin] + 30 * 3780}]
     break
   }
+}
+
+# the scan input of the first chained flip-flop found now passes an AND gate
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+    continue
+  }
+  set net [$scan_input getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_and2_1] bad_chain_gate]
+  set gated [odb::dbNet_create $block bad_chain_net]
+  $scan_input disconnect
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $net
+  [$gate findITerm X] connect $gated
+  $scan_input connect $gated
+  $gate setLocation {*}[$inst getLocation]
+  $gate setPlacementStatus PLACED
+  break
 }
 
 write_def $::env(BAD_DEF)
