@@ -11,10 +11,7 @@ The workload run lasts 95,763 core cycles. It carries 46 frames and 528 ring acc
 Synthesis gates nothing under the functional constraints
 ---------------------------------------------------------
 
-Synthesis can put a clock gate before every register bank that is written through an enable. With the functional constraints it gated none (``tools/synthesis_gating.log``)::
-
-   Note: [SEQ-011] module ifc: 0 clock gates for 0 bits, of which 0 keep a multiplexer; no gate for 0 bits in
-   small sets and 881 with a late or untimed enable
+Synthesis can put a clock gate before every register bank that is written through an enable. With the functional constraints it gated none, and counted 881 register bits whose enable it read as late or untimed (log excerpt ``synthesis_gating.log`` with the tool notes).
 
 Each unit synthesized alone got its gates. The cause is the reset: every register's asynchronous reset passes the reset synchronizers' test bypass, whose select ``test_mode`` is held by case analysis and whose pin path is bounded by ``set_max_delay``, and synthesis gates no register whose reset it reads as untimed. Either one alone kept every gate out. The synthesis constraints (``constraints/synth.sdc``) are now the functional ones with ``test_mode`` and the reset pins timed as inputs, and the clock mux's test arc cut instead. Layout and sign-off keep the functional constraints. The stitching of the chains joins each new gate's test enable to ``scan_en``.
 
@@ -30,7 +27,7 @@ Sign-off then failed one electrical item::
    fail port_buffers: 64 ports meet logic with no buffer or pad between: agg_in[101], agg_in[104], agg_in[106],
    agg_in[109], agg_in[110] and 59 more
 
-The port buffer step had left out ports that meet only registers, since the aggregation bus meets its first stage directly. Until then a hold buffer had stood between every such pin and its flip-flop, and with less repair 64 of them had none. Every port that meets a register or logic now gets a kept buffer, placed beside the cells that it serves, because the bus pins lie over the macro columns where 144 buffers had crowded the routes before (run record First routing). That is 430 buffers, which draw 0.58 mW with the bus toggling in every cycle.
+The port buffer step had left out ports that meet only registers, since the aggregation bus meets its first stage directly. Until then a hold or repair buffer had stood between each such pin and its flip-flop, and with less repair 64 of them had none. Every port that meets a register or logic now gets a kept buffer, placed beside the cells that it serves, because the bus pins lie over the macro columns where 144 buffers had crowded the routes before (run record First routed layouts). That is 430 buffers, which draw 0.58 mW with the bus toggling in every cycle.
 
 Registers that move data in every cycle
 ---------------------------------------

@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is both revisions from one clean build of commit ``7992e29``, after the power work of run record Power of release 1.1. A fresh clone of that commit, with an empty build folder, ran ``make release THREADS=8``. It synthesized and laid out the base revision, ran its sign-off and own checks beside the final revision's layout, judged the final revision against the base revision's routed DEF, and then ran the release bars on both revisions side by side. The whole build took 60 minutes.
+Release 1.1 is both revisions from one clean build of commit ``c7618fc``, after the power work of run record Power of release 1.1. A fresh clone of that commit, with an empty build folder, ran ``make release THREADS=8``. It synthesized and laid out the base revision, ran its sign-off and own checks beside the final revision's layout, judged the final revision against the base revision's routed DEF, and then ran the release bars on both revisions side by side. The whole build took 72 minutes.
 
 .. code-block:: text
 
@@ -40,5 +40,7 @@ The clock-pin slew at the slow corner comes from the flow's final report, the ot
 The flow's final report read the same setup slack as sign-off within 1 ps in the functional mode at the slow corner (0.309 and 0.462 ns against 0.310 and 0.463 ns). Its static drop report read 0.085% and 0.044% against sign-off's 0.035% and 0.036%. The base revision's figure is about twice that of release 1.0 (0.043%). Its cause was not looked into, since both analyses stay far below the 3% limit. The global route of the base revision left 2,071 gcell edges above the reserved capacity by 4,435 tracks, and the final revision's 1,144 by 2,516, all with free tracks.
 
 The build also wrote the hand-off views of both revisions and the README's pictures. The layout picture and the congestion picture in ``runs/`` were drawn from this build's base revision.
+
+A first clean build of the commit before it, ``7992e29``, gave the same six verdict lines in 60 minutes, and both final DEFs of the two builds are identical. CI then failed its floorplan check on that commit. Hold repair at placement had put a delay cell between two flip-flops of scan chain 4, and the check traced chains through buffers and inverters only. ``c7618fc`` lets the check pass delay cells and adds a logic gate in a chain to the check's bad placement, which the check refuses. It changes no layout, and CI passed on it (7 passed, 0 failed, 9 minutes).
 
 Not run: the kit's extra DRC rules, which a release leaves out above 10,000 cells, and DRC density. The static drop is fed at the modelled TopMetal2 crossings of ``signoff/ifc_sources.toml``. No Liberty view is judged by sign-off.

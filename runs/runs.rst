@@ -230,7 +230,7 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 1,047,197 um2
      - :doc:`power_release_1_1`
-   * - Release 1.1, base revision, clean checkout of ``7992e29``
+   * - First clean build of release 1.1, base revision, checkout of ``7992e29``
      - sign-off: SIGNOFF PASS, also at the release bars; power 31.47 mW
      - 0.310
      - 0.000
@@ -239,7 +239,25 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 1,031,880 um2
      - :doc:`release_1_1`
-   * - Release 1.1, final revision, clean checkout of ``7992e29``
+   * - First clean build of release 1.1, final revision, checkout of ``7992e29``
+     - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen; power 31.48 mW
+     - 0.463
+     - 0.000
+     - 0.129
+     - 0 (1,144)
+     - 0
+     - 2434.08 x 1285.20 um, 1,047,197 um2
+     - :doc:`release_1_1`
+   * - Release 1.1, base revision, clean checkout of ``c7618fc``
+     - sign-off: SIGNOFF PASS, also at the release bars; power 31.47 mW
+     - 0.310
+     - 0.000
+     - 0.089
+     - 0 (2,071)
+     - 0
+     - 2434.08 x 1285.20 um, 1,031,880 um2
+     - :doc:`release_1_1`
+   * - Release 1.1, final revision, clean checkout of ``c7618fc``
      - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen; power 31.48 mW
      - 0.463
      - 0.000

@@ -8,7 +8,7 @@ The base revision's final layout from the release 1.1 build, drawn by `make read
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.1, both revisions built from a clean checkout of commit `7992e29` (run record [Release 1.1](runs/release_1_1.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
+Figures are from the sign-off runs of release 1.1, both revisions built from a clean checkout of commit `c7618fc` (run record [Release 1.1](runs/release_1_1.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
 
 | Target | Limit | Base revision | Final revision |
 |---|---|---|---|
@@ -40,8 +40,8 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 |---|---|---|---|---|
 | 1.0 | base, `ifc` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
 | 1.0 | final, `ifc_final` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
-| 1.1 | base, `ifc` | `7992e29` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
-| 1.1 | final, `ifc_final` | `7992e29` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
+| 1.1 | base, `ifc` | `c7618fc` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
+| 1.1 | final, `ifc_final` | `c7618fc` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
 
 A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit.
 
