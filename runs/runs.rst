@@ -31,7 +31,7 @@ without fill.
      - 0.0996
      - not routed
      - 2440.32 x 1285.20 um, 886,685 um2
-     - :doc:`placement_first`
+     - First placements
    * - Bus corridor of 130 um, input band of 200 um
      - placed
      - -0.617
@@ -40,7 +40,7 @@ without fill.
      - 0.0995
      - not routed
      - 2435.52 x 1288.98 um, 888,118 um2
-     - :doc:`placement_first`
+     - First placements
    * - Setup repair at placement, scan enable fanout of 8
      - placed, trial global route
      - 0.342
@@ -49,7 +49,7 @@ without fill.
      - 0.0997
      - not routed
      - 2441.76 x 1288.98 um, 892,010 um2
-     - :doc:`placement_first`
+     - First placements
    * - The same flow on later RTL, 8,228 flip-flops
      - placed
      - 0.529
@@ -58,7 +58,7 @@ without fill.
      - 0.0999
      - not routed
      - 2437.92 x 1288.98 um, 889,664 um2
-     - :doc:`placement_first`
+     - First placements
    * - Clock tree with the macro clock pins among its sinks
      - clock tree, no repair
      - 0.44
@@ -67,7 +67,7 @@ without fill.
      - not routed
      - not routed
      - 2437.92 x 1288.98 um, 889,664 um2
-     - :doc:`clock_tree_first`
+     - First clock trees
    * - Macro branches from the clock gates, repair at both corners
      - clock tree
      - 0.386
@@ -76,7 +76,7 @@ without fill.
      - not routed
      - not routed
      - 2437.92 x 1288.98 um, 889,664 um2
-     - :doc:`clock_tree_first`
+     - First clock trees
    * - Four buffers behind each gate of macros
      - detailed route
      - 0.723 at global route
@@ -85,7 +85,7 @@ without fill.
      - 0 (1,145)
      - 0
      - 2437.92 x 1288.98 um, 889,664 um2
-     - :doc:`clock_tree_first`
+     - First clock trees
    * - Later RTL to the final layout, Metal1 reserve, routes off the tracks
      - final
      - 0.084
@@ -94,7 +94,7 @@ without fill.
      - 0 (2,426)
      - 0
      - 2432.64 x 1285.20 um, 882,156 um2
-     - :doc:`routing_first`
+     - First routed layouts
    * - Repair on extracted wires, routes on the tracks
      - final
      - 0.115
@@ -103,7 +103,7 @@ without fill.
      - 0 (1,213)
      - 0
      - 2432.64 x 1285.20 um, 882,156 um2
-     - :doc:`routing_first`
+     - First routed layouts
    * - A kept buffer at every port
      - global route, stopped
      - 0.378 at the clock tree
@@ -112,7 +112,7 @@ without fill.
      - 6 (gcell edges short of tracks)
      - not routed
      - 2434.08 x 1285.20 um, 883,025 um2
-     - :doc:`routing_first`
+     - First routed layouts
    * - Buffers at ports that meet logic, global route again after repair
      - final, GDS and views
      - 0.117 (sign-off 0.490)
@@ -121,7 +121,7 @@ without fill.
      - 0 (874)
      - 0
      - 2434.08 x 1285.20 um, 997,976 um2
-     - :doc:`routing_first`
+     - First routed layouts
    * - First whole sign-off of that layout
      - sign-off: crossings unlisted, one M1.e marker at F0
      - 0.490
@@ -130,7 +130,7 @@ without fill.
      - 0
      - 1
      - 2434.08 x 1285.20 um, 997,976 um2
-     - :doc:`signoff_first`
+     - First sign-off
    * - Clean checkout of ``4c881cf``, base revision
      - sign-off: SIGNOFF PASS
      - 0.496
@@ -139,7 +139,7 @@ without fill.
      - 0
      - 0
      - 2434.08 x 1285.20 um, 1,001,992 um2
-     - :doc:`release`
+     - First release build
    * - Clean checkout of ``4c881cf``, final revision
      - sign-off: SIGNOFF PASS, pins and outline frozen
      - 0.560
@@ -148,7 +148,7 @@ without fill.
      - 0
      - 0
      - 2434.08 x 1285.20 um, 1,014,420 um2
-     - :doc:`release`
+     - First release build
    * - Final timing report on sign-off's extraction and cell Liberty, one mode and corner a session
      - final report of the ``4c881cf`` layout, layout unchanged
      - 0.495 (sign-off 0.496)
@@ -157,7 +157,7 @@ without fill.
      - unchanged
      - unchanged
      - 2434.08 x 1285.20 um, 1,001,992 um2
-     - :doc:`timing_agreement`
+     - Timing against sign-off
    * - Static drop report with the kit's resistances, held activity and sign-off's feeds
      - drop report of the ``4c881cf`` layout, layout unchanged
      - not timed
@@ -166,7 +166,7 @@ without fill.
      - unchanged
      - unchanged
      - 2434.08 x 1285.20 um, 1,001,992 um2
-     - :doc:`ir_drop`
+     - Static IR drop, flow against sign-off
    * - Release 1.0, base revision, clean checkout of ``e500483``
      - sign-off: SIGNOFF PASS, also at the release bars
      - 0.496
@@ -175,7 +175,7 @@ without fill.
      - 0
      - 0
      - 2434.08 x 1285.20 um, 1,001,992 um2
-     - :doc:`release_1_0`
+     - Release 1.0
    * - Release 1.0, final revision, clean checkout of ``e500483``
      - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen
      - 0.560
@@ -184,7 +184,7 @@ without fill.
      - 0
      - 0
      - 2434.08 x 1285.20 um, 1,014,420 um2
-     - :doc:`release_1_0`
+     - Release 1.0
    * - Clock gating from synthesis, the platform's cell Liberty in every stage
      - final layout, sign-off's power check only: 35.03 mW
      - 0.202
@@ -193,7 +193,7 @@ without fill.
      - not read
      - 0
      - 2434.08 x 1285.20 um, 42,776 cells synthesized
-     - :doc:`power_release_1_1`
+     - Power of release 1.1
    * - Timing-driven placement keeps no buffers of its own
      - sign-off: SIGNOFF FAIL, 64 bus ports with no buffer; power 34.43 mW
      - 0.498
@@ -202,7 +202,7 @@ without fill.
      - 0 (1,366)
      - 0
      - 2434.08 x 1285.20 um, 970,593 um2
-     - :doc:`power_release_1_1`
+     - Power of release 1.1
    * - Delay lines and map written through enables, a buffer at every port, base revision
      - sign-off: SIGNOFF PASS; power 31.47 mW
      - 0.310
@@ -211,7 +211,7 @@ without fill.
      - 0 (2,071)
      - 0
      - 2434.08 x 1285.20 um, 1,031,880 um2
-     - :doc:`power_release_1_1`
+     - Power of release 1.1
    * - The same, final revision
      - sign-off: SIGNOFF FAIL, scan chain 2 ends on the ring's reset synchronizer; power 31.42 mW
      - 0.446
@@ -220,7 +220,7 @@ without fill.
      - 0 (1,227)
      - 0
      - 2434.08 x 1285.20 um, 1,044,387 um2
-     - :doc:`power_release_1_1`
+     - Power of release 1.1
    * - Chains end on core flip-flops, final revision
      - sign-off: SIGNOFF PASS; power 31.48 mW
      - 0.463
@@ -229,7 +229,7 @@ without fill.
      - 0 (1,144)
      - 0
      - 2434.08 x 1285.20 um, 1,047,197 um2
-     - :doc:`power_release_1_1`
+     - Power of release 1.1
    * - First clean build of release 1.1, base revision, checkout of ``7992e29``
      - sign-off: SIGNOFF PASS, also at the release bars; power 31.47 mW
      - 0.310
@@ -238,7 +238,7 @@ without fill.
      - 0 (2,071)
      - 0
      - 2434.08 x 1285.20 um, 1,031,880 um2
-     - :doc:`release_1_1`
+     - Release 1.1
    * - First clean build of release 1.1, final revision, checkout of ``7992e29``
      - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen; power 31.48 mW
      - 0.463
@@ -247,7 +247,7 @@ without fill.
      - 0 (1,144)
      - 0
      - 2434.08 x 1285.20 um, 1,047,197 um2
-     - :doc:`release_1_1`
+     - Release 1.1
    * - Release 1.1, base revision, clean checkout of ``c7618fc``
      - sign-off: SIGNOFF PASS, also at the release bars; power 31.47 mW
      - 0.310
@@ -256,7 +256,7 @@ without fill.
      - 0 (2,071)
      - 0
      - 2434.08 x 1285.20 um, 1,031,880 um2
-     - :doc:`release_1_1`
+     - Release 1.1
    * - Release 1.1, final revision, clean checkout of ``c7618fc``
      - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen; power 31.48 mW
      - 0.463
@@ -265,4 +265,4 @@ without fill.
      - 0 (1,144)
      - 0
      - 2434.08 x 1285.20 um, 1,047,197 um2
-     - :doc:`release_1_1`
+     - Release 1.1
