@@ -35,9 +35,9 @@ foreach column {west east} {
   }
 }
 
-# centre strip: P under the spans band, D0 over the input band, D1 on D0's back
+# centre strip: P under the egress band, D0 over the input band, D1 on D0's back
 lassign [macro_size RM_IHPSG13_1P_64x64_c2_bm_bist] width height
-dict set corners P [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_top - $spans_band_height - $height}]]]
+dict set corners P [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_top - $egress_band_height - $height}]]]
 lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] width height
 dict set corners D0 [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_bottom + $input_band_height}]]]
 dict set corners D1 [list [snap [expr {$centre - $width / 2.0}]] \

@@ -53,7 +53,7 @@ set macro_table {
   F1 u_packer.u_f1     RM_IHPSG13_2P_512x32_c2_bm_bist east   MX
   D2 u_fft.u_d2        RM_IHPSG13_2P_256x32_c2_bm_bist east   R0
   H  u_framer.u_hist   RM_IHPSG13_2P_512x32_c2_bm_bist east   MX
-  P  u_spans.u_rec     RM_IHPSG13_1P_64x64_c2_bm_bist  centre MX
+  P  u_spans.u_rec     RM_IHPSG13_1P_64x64_c2_bm_bist  centre R0
   D1 u_fft.u_d1        RM_IHPSG13_2P_256x32_c2_bm_bist centre MX
   D0 u_fft.u_d0        RM_IHPSG13_2P_256x32_c2_bm_bist centre R0
 }
@@ -64,8 +64,10 @@ set inner_end_macros {T}
 # centre macros whose side gaps carry the routes past them, kept free of cells
 set channel_mouth_macros {P}
 
-# centre strip bands, from the core edge to the nearest macro pin edge
-set spans_band_height 150.0
+# centre strip bands, from the north edge to P and from the south edge to D0. P has its pins down, so that the
+# band above it holds little more than the egress output registers. With P's pins up under a 150 um band, every
+# route between the band and the rest of the strip had to pass the gaps of 131 and 148 um beside P.
+set egress_band_height 60.0
 set input_band_height 200.0
 
 # bus corridor and pins
