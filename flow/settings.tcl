@@ -66,9 +66,11 @@ set channel_mouth_macros {P}
 
 # centre strip bands, from the north edge to P and from the south edge to D0. P has its pins down, so that the
 # band above it holds little more than the egress output registers. With P's pins up under a 150 um band, every
-# route between the band and the rest of the strip had to pass the gaps of 131 and 148 um beside P.
+# route between the band and the rest of the strip had to pass the gaps of 131 and 148 um beside P. The input
+# band is 240 um so that the twiddle multiplier of FFT stage 6 fits under D0. In a 200 um band it stood east of
+# D0 and D1 and pushed that of stage 2 under D0's east end, where the bus and the DDC inputs pass.
 set egress_band_height 60.0
-set input_band_height 200.0
+set input_band_height 240.0
 
 # bus corridor and pins
 set bus_corridor_centre 100.0
