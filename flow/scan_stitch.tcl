@@ -242,15 +242,52 @@ foreach inst [$block getInsts] {
 # neighbours; it is kept from repairs, which treat the held scan_en as a constant
 # and string its buffers into long chains
 set buffer_master [$db findMaster $scan_enable_buffer]
-set loads {}
+set position {}
 foreach chain_flops $ordered {
   foreach flop $chain_flops {
-    lappend loads [$flop findITerm SCE]
+    dict set position $flop [dict size $position]
   }
 }
+
+# the other loads, the clock gates, go beside the first register in chain order that they clock, or the
+# nearest one, because a buffer that served gates from across the die crossed every channel with its net
+set beside {}
 foreach iterm [$scan_enable getITerms] {
-  if {$iterm ni $loads} {
-    lappend loads $iterm
+  set inst [$iterm getInst]
+  if {[dict exists $position $inst]} {
+    continue
+  }
+  set nearest ""
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set other [$load getInst]
+      if {[dict exists $position $other] && ($nearest eq "" || [dict get $position $other] < $nearest)} {
+        set nearest [dict get $position $other]
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    lassign [centre $inst] x y
+    set shortest ""
+    dict for {flop index} $position {
+      lassign [centre $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$shortest eq "" || $distance < $shortest} {
+        set shortest $distance
+        set nearest $index
+      }
+    }
+  }
+  dict lappend beside $nearest $iterm
+}
+set loads {}
+dict for {flop index} $position {
+  lappend loads [$flop findITerm SCE]
+  if {[dict exists $beside $index]} {
+    lappend loads {*}[dict get $beside $index]
   }
 }
 set level 0
