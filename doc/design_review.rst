@@ -69,3 +69,39 @@ P2    minor      the group at positions 496 to 511 would be written into   the m
 ===== ========== ========================================================= =============================================================== =========================================
 
 The review also worked the delay of each line from any pointer value and across the wrap, frames with and without gaps, a restart in mid-frame and in mid-group, underrun frames, four-state start-up, scan shift and capture through the new gates, and the area in the centre strip, and found no fault there. It left two questions to the layout: the latency that the new gates add behind the FFT's own gate, and the slack of the read path into the next butterfly.
+
+Spare cells of release 1.2
+--------------------------
+
+The spare-cell plan (Specification, Spare cells) was reviewed before any release carried it, from the requirements, the plan, this specification, the insertion script and a first placement with the spares, with the changes of the Specification's table worked through on the synthesized read path of the registers. The plan and its insertion were then changed as below.
+
+===== ========== ========================================================= =============================================================== =========================================
+Id    Severity   Failing case                                              Fix                                                             Covered by
+===== ========== ========================================================= =============================================================== =========================================
+M1    serious    the floorplan check counts the spare flip-flops as scan   the floorplan check leaves the spares to the own spare check,   ``make check-floorplan`` in CI, ``make
+                 flip-flops on no chain, so every landing fails            which holds their scan pins tied                                spares``
+M2    serious    a clock gate in every cluster puts about 130 more sinks   the sequential kinds stand in every other cluster of every      sign-off's workload power and goal
+                 on the core clock's tree, about 0.35 mW of the base       other lattice row and in the control units' clusters, with a
+                 revision's 0.53 mW below its goal                         reach of their own of 400 um
+M3    minor      the reach is judged at the first placement only, and      the own spare check measures the reach on each revision's final ``make spares``
+                 repair buffers placed later lie up to 168 um from a       layout, the insertion keeps a margin for drift, and the
+                 spare; the derivation left out the input slew and the     derivation counts the slew and sends the packer's worst paths
+                 driver's share of the wire                                through the buffer
+M4    minor      the ring node's cluster is clocked from ``clk_core``, so  the ring node's clusters take the clock of its registers        ``make spares`` (clock pins)
+                 a ring register made from it would cross domains without
+                 a listed scheme
+M5    minor      moving a spare flip-flop's clock pin onto a leaf of the   a change drives the cluster gate's enable instead, and the leaf Metal-only changes, Procedure
+                 tree can take the leaf past the fanout limit of 8         stays as built
+M6    minor      each tie drives 8 inputs, the fanout limit, and no        ties take 7 inputs at most, and every cluster has a high tie    ``make spares`` (ties)
+                 cluster has a constant 1                                  cell
+M7    minor      a long new net cannot get an antenna diode in a metal-    every cluster has an antenna diode, tied low                    ``make spares`` (counts)
+                 only change
+M8    minor      clusters that the reach calls for stand in the channels   a cluster goes into a channel only where no free place outside  the global route's congestion, run record
+                 beside P, which the floorplan keeps for routes            it is near                                                      Release 1.2
+M9    minor      the spares and their tie nets are marked against repairs, a change clears the mark on the cells that it uses              Metal-only changes, Procedure
+                 and the database refuses to reconnect such pins
+M10   minor      a comparator of several bits needs an XOR2 for each, and  every cluster has two, and the Specification states what one    Specification, Spare cells
+                 a cluster had one                                         bit needs
+===== ========== ========================================================= =============================================================== =========================================
+
+The review found the lattice and reach arithmetic consistent, the spares fixed and unresized through placement, its repair, the clock tree and hold repair, the tree joined to every spare clock gate, the halos and densities within their limits, and the placed netlist with the spares equivalent to the RTL. A sticky status bit set by a datapath event and cleared by a re-enable and by the core reset, read through the registers' read path, fits one control cluster beside the registers. It takes the flip-flop, an AOI21, two inverters and a 2:1 multiplexer on the existing decode of the status address, and a changed bit of the identifier takes a 2:1 multiplexer or a tie.

@@ -417,3 +417,75 @@ Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
 In ``shift`` the tester drives ``scan_in`` and ``scan_en`` and strobes ``scan_out`` at 20 ns, 40% of the 50 ns shift cycle, which leaves about 30 ns for the buffer tree of ``scan_en``. In ``func`` the scan pins take the 3.0 ns of the other south-edge pins, and ``scan_en`` and ``test_mode`` are held at 0.
+
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that a late change can be made in the metal and via layers alone, on the base layers of a signed-off layout. The flow inserts them after the first global placement and fixes their places. They are never in the RTL, where they would give mutants that no test can catch.
+
+Changes to expect
+~~~~~~~~~~~~~~~~~
+
+The spares are sized for the changes that this block can expect after its base layers are out. Each is small and lies in the control logic, and each needs the cells below for one bit.
+
+============================================== =============================== =====================================================================
+Change                                         Units                           Cells for one bit
+============================================== =============================== =====================================================================
+a register field or status bit behind the ring registers, ring node            a flip-flop with its domain's reset, a set or clear term (AOI21 or
+                                                                               OAI21 and an inverter), a write decode (NAND2, NOR2), a read term
+                                                                               (MUX2 on the address decode, or AOI21)
+a comparator or a counter's wrap               detector, span extractor,       an XOR2 for each compared bit, a NAND2 and NOR2 tree, a MUX2 for a
+                                               packer                          load value
+a word of a packet header                      packer                          a MUX2 and a select decode (NAND2, NOR2), and a constant from a tie
+                                                                               cell
+a new register bank behind an enable           any                             a clock gate
+a hold repair on a new path                    any                             a delay cell
+a new connection longer than the reach         any                             a buffer
+a new net that breaks the antenna rule         any                             an antenna diode
+============================================== =============================== =====================================================================
+
+Clusters
+~~~~~~~~
+
+The spares come in clusters, 25.92 by 15.12 um and four rows high, of the design's own cells at drive strength 1 but the buffer. Every cluster holds the logic kinds below. Every other cluster of every other lattice row also holds a flip-flop and a clock gate, and the clusters beside the control units' registers hold two flip-flops and a clock gate. Every input is tied low by a tie cell of the cluster, seven inputs at most to a tie, so that a change can tie a freed or new input low on the same tie. Every output is left unconnected, and the cluster's high tie cell serves a change that needs a constant 1.
+
+===================== ========================== ========= ========== =======
+Kind                  Cell                       Logic     Sequential Control
+===================== ========================== ========= ========== =======
+NAND2                 ``sg13g2_nand2_1``         2         2          2
+NOR2                  ``sg13g2_nor2_1``          2         2          2
+inverter              ``sg13g2_inv_1``           2         2          2
+AOI21                 ``sg13g2_a21oi_1``         2         2          2
+OAI21                 ``sg13g2_o21ai_1``         1         1          1
+XOR2                  ``sg13g2_xor2_1``          2         2          2
+2:1 multiplexer       ``sg13g2_mux2_1``          2         2          2
+buffer                ``sg13g2_buf_2``           1         1          1
+delay cell            ``sg13g2_dlygate4sd3_1``   1         1          1
+antenna diode         ``sg13g2_antennanp``       1         1          1
+tie high              ``sg13g2_tiehi``           1         1          1
+flip-flop             ``sg13g2_sdfrbpq_1``                 1          2
+clock gate            ``sg13g2_slgcp_1``                   1          1
+tie low               ``sg13g2_tielo``           5         6          6
+===================== ========================== ========= ========== =======
+
+The flip-flop is the scan flip-flop with asynchronous reset that every register of the design becomes. Its data, reset and scan inputs are tied low, so it holds 0 and stays outside the six scan chains. Its clock comes from the cluster's clock gate, whose enable and test enable are tied low and whose clock pin is on ``clk_core``, or in the ring node's cluster on the ring domain's clock. Sign-off then finds a clock on every register clock pin, as it requires, and the tree reaches one gate in each such cluster while the flip-flops behind it never toggle. A change that uses a flip-flop moves the gate's enable from its tie onto the new register's load enable, or onto the high tie cell, and its test enable onto ``scan_en``, which is the structure that synthesis gives every gated register. The leaf of the clock tree stays as built. The flip-flop's reset pin moves onto its domain's reset, and the flip-flop has no scan access unless the change also stitches it into a chain.
+
+Reach
+~~~~~
+
+Every standard cell lies within 150 um of a spare of each logic kind, and within 400 um of a spare flip-flop and clock gate, measured from centre to centre along both axes.
+
+The logic reach follows from what a new path can afford at the slow corner. Among the control units, the least setup slack on a path into a register is 0.38 ns in the packer, against 0.65 ns in the detector, 0.70 ns in the span extractor, 1.26 ns in the registers and 6.98 ns in the ring node (release 1.1's extracted layout of the base revision). At the slow corner a NAND2 of drive 1 takes about 0.1 ns and 4.3 ns per pF of load, and a routed wire adds 0.17 fF per um. A spliced NAND2 whose new wires run to the cluster and back, up to twice the reach with a fifth added for the route, drives about 60 fF and costs it about 0.4 ns with a realistic input slew. That fits every control unit's worst path but the packer's. Paths with less slack, the slower kinds (NOR2, AOI21 and OAI21, 9 to 11 ns per pF) and longer connections take the cluster's buffer.
+
+A spare flip-flop starts a new register path, which has most of the period to spend. From 400 um away its wires add about 0.6 ns to the paths into and out of it. This lets the sequential kinds sit in fewer clusters, whose clock gates are all that the spares add to the clock tree.
+
+Places
+~~~~~~
+
+The clusters lie on a diamond lattice whose rows are 110 um apart, with points 220 um apart along a row and every other row offset by half that, so that every point of the core is within 110 um of a lattice point. The sequential clusters take every other point of every other row, which puts every point within about 330 um of one. A lattice point that falls on a macro, its halo, a channel kept free of cells or a fixed cell moves to the nearest free place within 110 um, and is dropped where there is none.
+
+The registers of each control unit (the registers, the ring node, the packer, the detector and the span extractor) are then divided into groups of about 300 by their nearest group centre, and each group gets a control cluster beside its register nearest to the group's centre. These regions therefore have more spares near them than the lattice alone gives.
+
+A further cluster is placed, last, at the free place nearest any placed cell or any place in a channel that repair buffers may take, where that point is more than 115 um from a cluster's centre, or more than 362 um from a sequential cluster's. The margins below the reach cover the cluster's own size and the cells that legalization and repair move later. Where no place is free outside the channels, the cluster goes into the channel.
+
+Placement, repair, the clock tree, hold repair, antenna repair and fill keep every spare where it is and at its size, since each is fixed and marked so that no repair touches it. The same marks make the database refuse to reconnect their pins, so a change clears them on the cells that it uses. The run record Release 1.2 gives the number of clusters in each revision and the cost of the spares in area, power and skew.
