@@ -486,6 +486,6 @@ The clusters lie on a diamond lattice whose rows are 110 um apart, with points 2
 
 The registers of each control unit (the registers, the ring node, the packer, the detector and the span extractor) are then divided into groups of about 300 by their nearest group centre, and each group gets a control cluster beside its register nearest to the group's centre. These regions therefore have more spares near them than the lattice alone gives.
 
-A further cluster is placed, last, at the free place nearest any placed cell or any place in a channel that repair buffers may take, where that point is more than 115 um from a cluster's centre, or more than 362 um from a sequential cluster's. The margins below the reach cover the cluster's own size and the cells that legalization and repair move later. Where no place is free outside the channels, the cluster goes into the channel.
+A further cluster is placed, last, at the free place nearest any placed cell or any place in a channel that repair buffers may take, where that point is more than 115 um from a cluster's centre, or more than 364 um from a sequential cluster's. The margins below the reach cover the cluster's own size and the cells that legalization and repair move later. Where no place is free outside the channels, the cluster goes into the channel.
 
 Placement, repair, the clock tree, hold repair, antenna repair and fill keep every spare where it is and at its size, since each is fixed and marked so that no repair touches it. The same marks make the database refuse to reconnect their pins, so a change clears them on the cells that it uses. The run record Release 1.2 gives the number of clusters in each revision and the cost of the spares in area, power and skew.

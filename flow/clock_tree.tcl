@@ -105,10 +105,11 @@ proc db_iterm {pin} {
   return [$inst findITerm [string range $name [expr {$split + 1}] end]]
 }
 
+# a spare flip-flop stays on its cluster's clock gate alone, which the tree reaches
 set direct {}
 foreach pin [all_registers -clock_pins] {
   set iterm [db_iterm $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} {
+  if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] isDoNotTouch]} {
     continue
   }
   set net [$iterm getNet]

@@ -74,7 +74,7 @@ $(GLOBAL_DEF) $(SCAN_CHAINS): $(PLACE_DIR)/5_global.odb
 
 # timed placement, repair and legal placement
 $(PLACE_DIR)/6_placed.sha256: $(PLACE_DIR)/5_global.odb FORCE
-	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/place.tcl)
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(SLOW_LIBS) flow/place.tcl flow/spares.tcl)
 
 $(PLACE_DIR)/6_placed.odb: $(PLACE_DIR)/6_placed.sha256
 	$(call layout_run,flow/place.tcl,$(PLACE_DIR)/6_placed.log)
@@ -111,14 +111,16 @@ VIEW_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 PICTURE_WIDTH ?= 1200
 PICTURE_SOURCES = scripts/picture.tcl scripts/picture.py flow/settings.tcl
 
-# $(1) DEF, $(2) log, $(3) the global router's congestion report for a congestion picture. OpenROAD finds
+# $(1) DEF, $(2) log, $(3) the global router's congestion report for a congestion picture, $(4) 1 for the map
+# of the spare clusters. OpenROAD finds
 # the macros, the bus and its stages by query, and KLayout draws them.
 define draw_picture
 	@rm -f $@
 	PICTURE_LEFS="$(VIEW_LEFS)" PICTURE_DEF=$(1) PICTURE_OBJECTS=$(basename $@)_objects.txt \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/picture.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 	klayout -zz -rd design=$(1) -rd lefs="$(VIEW_LEFS)" -rd objects=$(basename $@)_objects.txt -rd out=$@ \
-	  -rd width=$(PICTURE_WIDTH) -rd congestion="$(3)" -r scripts/picture.py >> $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	  -rd width=$(or $(5),$(PICTURE_WIDTH)) -rd congestion="$(3)" -rd spares="$(4)" -r scripts/picture.py >> $(2) 2>&1 \
+	  || { tail -20 $(2); exit 1; }
 	@grep -h "^picture:" $(2)
 	@test -s $@
 endef
@@ -165,10 +167,12 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_PICTURE := $(FINAL_DIR)/$(TOP).png
+SPARE_PICTURE := $(FINAL_DIR)/$(TOP)_spares.png
+SPARE_PICTURE_WIDTH := 700
 ROUTE_DEF := $(ROUTE_DIR)/$(TOP)_global_route.def
 CONGESTION_PICTURE := $(ROUTE_DIR)/$(TOP)_congestion.png
 
-.PHONY: cts global-route route final gds views final-picture congestion-picture readme-pictures
+.PHONY: cts global-route route final gds views final-picture congestion-picture spare-picture readme-pictures
 
 cts: $(CTS_DIR)/8_cts.odb
 
@@ -183,6 +187,8 @@ gds: $(FINAL_GDS)
 final-picture: $(FINAL_PICTURE)
 
 congestion-picture: $(CONGESTION_PICTURE)
+
+spare-picture: $(SPARE_PICTURE)
 
 # clock tree with its macro branches, then repair in both modes at both corners
 $(CTS_DIR)/7_tree.sha256: $(PLACE_DIR)/6_placed.odb FORCE
@@ -290,6 +296,12 @@ $(FINAL_PICTURE): $(FINAL_DIR)/picture.sha256
 $(ROUTE_DIR)/route_def.sha256: $(ROUTE_DIR)/9_global_route.odb FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< flow/route_def.tcl)
 
+$(FINAL_DIR)/spare_picture.sha256: $(FINAL_DEF) FORCE
+	$(call content_stamp,echo $(SPARE_PICTURE_WIDTH),$< $(PICTURE_SOURCES))
+
+$(SPARE_PICTURE): $(FINAL_DIR)/spare_picture.sha256
+	$(call draw_picture,$(FINAL_DEF),$(FINAL_DIR)/spare_picture.log,,1,$(SPARE_PICTURE_WIDTH))
+
 $(ROUTE_DEF): $(ROUTE_DIR)/route_def.sha256
 	$(call layout_run,flow/route_def.tcl,$(ROUTE_DIR)/route_def.log)
 
@@ -301,9 +313,10 @@ $(CONGESTION_PICTURE): $(ROUTE_DIR)/picture.sha256
 	$(call draw_picture,$(ROUTE_DEF),$(ROUTE_DIR)/picture.log,$(ROUTE_DIR)/congestion_repaired.rpt)
 
 # the copies in runs/, taken when a run is recorded
-readme-pictures: $(FINAL_PICTURE) $(CONGESTION_PICTURE)
+readme-pictures: $(FINAL_PICTURE) $(CONGESTION_PICTURE) $(SPARE_PICTURE)
 	cp $(FINAL_PICTURE) runs/$(TOP)_layout.png
 	cp $(CONGESTION_PICTURE) runs/$(TOP)_congestion.png
+	cp $(SPARE_PICTURE) runs/$(TOP)_spares.png
 
 # hand-off views: GDS, LEF abstract, timing models of each mode and corner, netlist, parasitics and constraints
 VIEW_CORNERS := slow typical fast

@@ -9,6 +9,8 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+source flow/spares.tcl
+
 # the timing-driven spreading keeps none of its own buffers, because it kept about 4,700, mostly single
 # buffers and inverters, and the layout without them draws 0.6 mW less; the repairs below add what timing needs.
 # It also spreads the cells where the routes would overflow.

@@ -115,6 +115,31 @@ set placement_density 0.58
 set region_density_limit 0.65
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# spare cells for a metal-only change: clusters of logic on a diamond lattice whose reach is the row pitch,
+# the sequential kinds in every other cluster of every other row, clusters with two flip-flops beside the
+# registers of each control unit, one for every 300 of them, and more clusters where a placed cell is still
+# out of reach
+set spare_cluster {
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_a21oi_1 2 sg13g2_o21ai_1 1 sg13g2_xor2_1 2
+  sg13g2_mux2_1 2 sg13g2_buf_2 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 1 sg13g2_tiehi 1
+}
+set spare_sequential {sg13g2_sdfrbpq_1 1 sg13g2_slgcp_1 1}
+set spare_control_sequential {sg13g2_sdfrbpq_1 2 sg13g2_slgcp_1 1}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 7
+set spare_clock_gate sg13g2_slgcp_1
+set spare_clock_port clk_core
+set spare_cluster_rows 4
+set spare_reach 150.0
+set spare_sequential_reach 400.0
+set spare_drift 15.0
+set spare_pitch_x 220.0
+set spare_pitch_y 110.0
+set spare_search_radius 100.0
+set spare_control_units {u_regs u_ring u_packer u_detector u_spans}
+set spare_own_clock_units {u_ring}
+set spare_control_registers 300
+
 # timing report
 set ocv_derate 0.05
 

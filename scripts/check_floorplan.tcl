@@ -515,8 +515,9 @@ report "bus stages" $faults "144 first stages near the centre line, 144 second s
 set faults {}
 set flops {}
 set stitched {}
+# spare flip-flops stay off the chains, with their scan pins tied; the spare check judges them
 foreach inst $cells {
-  if {[[$inst getMaster] getName] in $scan_masters} {
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} {
     dict set flops [plain [$inst getName]] $inst
   }
 }

@@ -5,7 +5,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 # arguments by -rd: design (the DEF), lefs (a list separated by spaces), objects (written by picture.tcl),
-# out, width in pixels, and congestion, the global router's report, for the congestion picture
+# out, width in pixels, and congestion, the global router's report, for the congestion picture, or spares=1
+# for the map of the spare clusters
 
 
 # a batch run that ends in sys.exit with a message returns status 0, so failures exit with 1
@@ -15,6 +16,7 @@ def fail(message):
 
 
 congestion_file = globals().get("congestion", "")
+spare_map = globals().get("spares", "") == "1"
 image_width = int(globals().get("width", "1200"))
 
 # objects that picture.tcl found by query
@@ -25,6 +27,7 @@ macro_masters = set()
 fillers = set()
 stages = {"first": [], "second": []}
 bus_nets = set()
+spare_clusters = []
 with open(objects) as channel:
     for line in channel:
         fields = line.split()
@@ -42,11 +45,15 @@ with open(objects) as channel:
             stages[fields[1]].append(db.DBox(*map(float, fields[2:6])))
         elif kind == "bus":
             bus_nets.add(fields[1])
+        elif kind == "spare":
+            spare_clusters.append(db.DBox(*map(float, fields[2:6])))
         else:
             fail(f"unknown line in {objects}: {line.strip()}")
 if die is None or corridor is None or not macros:
     fail(f"{objects} lacks the die, the bus corridor or the macros")
-bus_drawn = not congestion_file
+bus_drawn = not congestion_file and not spare_map
+if spare_map and not spare_clusters:
+    fail(f"{objects} lists no spare clusters")
 
 # cell outlines, and the routing only for the bus
 options = db.LoadLayoutOptions()
@@ -91,6 +98,7 @@ overflow_limits = [2, 4, None]
 overflow_layers = [layer("over by 1 or 2 tracks", 0xffd000, 0xffd000),
                    layer("3 or 4", 0xff7a00, 0xff7a00),
                    layer("5 or more", 0xff1a1a, 0xff1a1a)]
+spare_layer = layer("spare clusters", 0x39ff88, 0x39ff88)
 die_layer = layer("die", 0x000000, 0xb0b0b0, pattern=1)
 text_layer = layer("labels", 0xffffff, 0xffffff)
 
@@ -123,6 +131,14 @@ if bus_drawn:
         for box in boxes:
             top.shapes(stage_layer).insert(box)
             stage_count += 1
+
+# spare clusters, drawn at least 0.6% of the die's width across so that each shows
+spare_size = 0.006 * die.width()
+if spare_map:
+    for box in spare_clusters:
+        shown = db.DBox(box.center().x - max(box.width(), spare_size) / 2, box.center().y - max(box.height(), spare_size) / 2,
+                        box.center().x + max(box.width(), spare_size) / 2, box.center().y + max(box.height(), spare_size) / 2)
+        top.shapes(spare_layer).insert(shown)
 
 # gcells that the global router reports over capacity, by its count of tracks over
 overflow_count = [0] * len(overflow_layers)
@@ -174,6 +190,8 @@ legend = [(cell_layer, "standard cells"), (macro_layer, "macros")]
 if bus_drawn:
     legend += [(corridor_layer, "bus corridor")] + [(bus_layer, "bus wiring")] * (wire_count > 0)
     legend += [(stage_layer, "bus stages")]
+elif spare_map:
+    legend += [(spare_layer, f"spare clusters ({len(spare_clusters)})")]
 else:
     legend += [(index, f"{styles[index][0]} ({count})") for index, count in zip(overflow_layers, overflow_count)]
 for index, text in legend:
@@ -202,4 +220,5 @@ area = top.dbbox().enlarged(0.01 * die.width(), 0.01 * die.width())
 image_height = round(image_width * area.height() / area.width())
 view.save_image_with_options(out, image_width, image_height, 0, 1, 0, area, False)
 print(f"picture: {len(macros)} macros, {wire_count} bus wire shapes, {stage_count} bus stage "
-      f"flip-flops drawn, {sum(overflow_count)} gcells over capacity, {image_width} x {image_height} pixels")
+      f"flip-flops drawn, {sum(overflow_count)} gcells over capacity, "
+      f"{len(spare_clusters) if spare_map else 0} spare clusters, {image_width} x {image_height} pixels")

@@ -110,7 +110,25 @@ foreach net $bus_nets {
   lappend objects "bus [plain [$net getName]]"
 }
 
+# spare clusters, each the box round its cells
+set spares {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> prefix]} {
+    set box [$inst getBBox]
+    if {[dict exists $spares $prefix]} {
+      lassign [dict get $spares $prefix] x0 y0 x1 y1
+      dict set spares $prefix [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set spares $prefix [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+dict for {prefix box} $spares {
+  lappend objects "spare $prefix [format "%.3f %.3f %.3f %.3f" {*}[lmap value $box {um $value}]]"
+}
+
 set channel [open $::env(PICTURE_OBJECTS) w]
 puts $channel [join $objects "\n"]
 close $channel
-puts "picture: [expr {[llength $macro_table] / 5}] macros, [llength [lsearch -all $objects {stage *}]] bus stage flip-flops, [llength $bus_nets] bus nets"
+puts "picture: [expr {[llength $macro_table] / 5}] macros, [llength [lsearch -all $objects {stage *}]] bus stage flip-flops, [llength $bus_nets] bus nets, [dict size $spares] spare clusters"

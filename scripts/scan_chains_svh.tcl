@@ -31,10 +31,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
-# every scan flip-flop of the netlist must be on a chain
+# every scan flip-flop of the netlist must be on a chain, but the spares, whose scan pins are tied
 set channel [open $netlist]
-set scan_flops [regexp -all -line {^\s*sg13g2_sdf\S+\s} [read $channel]]
+set text [read $channel]
 close $channel
+set scan_flops [expr {[regexp -all -line {^\s*sg13g2_sdf\S+\s} $text] - [regexp -all -line {^\s*sg13g2_sdf\S+\s+spare_} $text]}]
 if {$scan_flops != [llength $members] / 3} {
   puts "scan: FAIL the netlist has $scan_flops scan flip-flops and the chain file [expr {[llength $members] / 3}]"
   exit 1
