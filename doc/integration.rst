@@ -114,4 +114,4 @@ shift   50 ns (20 MHz) 1             1           ``clk_ring`` low, both resets i
 capture 50 ns (20 MHz) 1             0           ``clk_ring`` low, both resets inactive
 ======= ============== ============= =========== ======================================
 
-With ``test_mode`` at 1 the clock mux passes ``clk_core`` to the ring domain and both reset synchronizers are bypassed, so the whole block is on one clock and no chain needs a lockup latch. Every clock gate, the six of the units and the 1,017 (base) or 1,028 (final) that synthesis adds before register banks, takes ``scan_en`` on its test enable, so every gated register is clocked while the chains shift. In capture the gates follow their functional enables. Capture is timed at the shift clock only and is not at speed. The budgets of the scan pins are given in the Specification under Scan port budgets, and the chip times the scan pins with the shift views and ``ifc_shift.sdc``.
+With ``test_mode`` at 1 the clock mux passes ``clk_core`` to the ring domain and both reset synchronizers are bypassed, so the whole block is on one clock and no chain needs a lockup latch. Every clock gate of the design, the six of the units and the 1,017 (base) or 1,028 (final) that synthesis adds before register banks, takes ``scan_en`` on its test enable, so every gated register is clocked while the chains shift. The spare flip-flops (Specification, Spare cells) are on no chain, and their clock gates keep their test enables tied low, because those flip-flops hold 0 and serve only a later change. In capture the gates follow their functional enables. Capture is timed at the shift clock only and is not at speed. The budgets of the scan pins are given in the Specification under Scan port budgets, and the chip times the scan pins with the shift views and ``ifc_shift.sdc``.

@@ -5,6 +5,7 @@ SIGNOFF_DEF ?= $(FINAL_DIR)/$(TOP).def
 SIGNOFF_GDS ?= $(FINAL_DIR)/$(TOP).gds
 SIGNOFF_CHAINS ?= $(BUILD)/$(TOP)/place/scan_chains.txt
 PIN_REFERENCE_DEF ?= $(BUILD)/$(TOP)/place/$(TOP)_placed.def
+SIGNOFF_SPARES ?= $(BUILD)/$(TOP)/place/spare_clusters.txt
 OWN_DIR := $(BUILD)/own-checks
 PYTHON ?= python3
 
@@ -16,16 +17,16 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad release-pins
+.PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins
 
 # every check runs, and the target fails when one of them fails
 signoff-own:
-	@status=0; for target in scan-sim four-state layout-targets; do \
+	@status=0; for target in scan-sim four-state layout-targets spares; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-own: $$target FAILED"; status=1; }; done; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 signoff-own-bad:
-	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad; do \
+	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-own-bad: $$target FAILED"; status=1; }; done; \
 	  test $$status -eq 0 && echo "signoff-own-bad: every check failed on its bad input"
 
@@ -84,3 +85,34 @@ layout-targets-bad: $(SIGNOFF_NETLIST) $(SIGNOFF_DEF) $(SIGNOFF_GDS)
 	  cat $(BAD_LAYOUT_DIR)/top_metal.log; \
 	  test $$(grep -c "^check: FAIL top metal" $(BAD_LAYOUT_DIR)/top_metal.log) -eq 2
 	@echo "layout-targets-bad: every layout target failed on its bad input, as it must"
+
+# spare cells against the plan in flow/settings.tcl and the cluster boxes of the placement; $(1) DEF, $(2) folder
+SPARES_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(1) CHECK_CLUSTERS=$(SIGNOFF_SPARES) \
+  openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl > $(2)/spares.log 2>&1
+
+spares: $(SIGNOFF_DEF) $(SIGNOFF_SPARES)
+	@mkdir -p $(OWN_DIR)/spares
+	@$(call SPARES_RUN,$(SIGNOFF_DEF),$(OWN_DIR)/spares); status=$$?; \
+	  grep -h "^check:" $(OWN_DIR)/spares/spares.log; \
+	  test $$status -eq 0 && grep -q "^check: PASS all" $(OWN_DIR)/spares/spares.log
+
+# a DEF without the cluster at the register ring's registers, and a DEF in which a spare drives an input of
+# the design; each must fail
+BAD_SPARES_DIR = $(OWN_DIR)/spares_bad
+
+spares-bad: $(SIGNOFF_DEF) $(SIGNOFF_SPARES)
+	@mkdir -p $(BAD_SPARES_DIR)/removed $(BAD_SPARES_DIR)/load
+	@BAD_DIR=$(BAD_SPARES_DIR) CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(SIGNOFF_DEF) CHECK_CLUSTERS=$(SIGNOFF_SPARES) \
+	  openroad -no_init -no_splash -exit -threads 1 tests/cases/spares_bad.tcl > $(BAD_SPARES_DIR)/cases.log 2>&1 \
+	  || { tail -20 $(BAD_SPARES_DIR)/cases.log; exit 1; }
+	@$(call SPARES_RUN,$(BAD_SPARES_DIR)/cluster_removed.def,$(BAD_SPARES_DIR)/removed) \
+	  && { echo "spares-bad: the DEF without a cluster passed"; exit 1; }; \
+	  grep -h "^check: FAIL\|^check:   " $(BAD_SPARES_DIR)/removed/spares.log; \
+	  grep -q "^check: FAIL counts" $(BAD_SPARES_DIR)/removed/spares.log \
+	  && grep -q "^check:   spare_[0-9]* (u_regs) is not in the layout" $(BAD_SPARES_DIR)/removed/spares.log
+	@$(call SPARES_RUN,$(BAD_SPARES_DIR)/output_load.def,$(BAD_SPARES_DIR)/load) \
+	  && { echo "spares-bad: the DEF with a spare driving the design passed"; exit 1; }; \
+	  grep -h "^check: FAIL\|^check:   " $(BAD_SPARES_DIR)/load/spares.log; \
+	  grep -q "^check: FAIL outputs" $(BAD_SPARES_DIR)/load/spares.log \
+	  && grep -q "^check:   spare_[0-9]*_[a-z0-9_]*/[A-Z0-9]* drives " $(BAD_SPARES_DIR)/load/spares.log
+	@echo "spares-bad: the spare check failed on both bad inputs, as it must"

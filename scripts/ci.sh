@@ -41,6 +41,8 @@ step final-bench make final-bench
 step place make ci-place
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+step spares make spares SIGNOFF_DEF=build/ifc/place/ifc_placed.def
+step spares-bad make spares-bad SIGNOFF_DEF=build/ifc/place/ifc_placed.def
 
 # constraints and taps on the placed design, in both modes
 step early signoff_verdict build/ci/early.log signoff/ifc.toml --early build/ifc/place/ifc_placed.def
