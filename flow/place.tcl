@@ -12,10 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 source flow/spares.tcl
 
 # the timing-driven spreading keeps none of its own buffers, because it kept about 4,700, mostly single
-# buffers and inverters, and the layout without them draws 0.6 mW less; the repairs below add what timing needs.
-# It also spreads the cells where the routes would overflow.
-global_placement -timing_driven -routability_driven -incremental -keep_resize_below_overflow 0 \
-  -density $placement_density
+# buffers and inverters, and the layout without them draws 0.6 mW less; the repairs below add what timing needs
+global_placement -timing_driven -incremental -keep_resize_below_overflow 0 -density $placement_density
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap
