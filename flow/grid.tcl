@@ -16,7 +16,9 @@ define_pdn_grid -name block -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid block -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid block -layer TopMetal1 -width $supply_strap_width -pitch $supply_strap_pitch \
   -offset $supply_strap_offset
-add_pdn_connect -grid block -layers {Metal1 TopMetal1}
+# two columns of cuts at each crossing of a rail and a strap, because a stack as wide as the 4 um strap blocks
+# the vertical tracks of Metal2 and Metal4 under every strap and halves their capacity there
+add_pdn_connect -grid block -layers {Metal1 TopMetal1} -max_columns 2
 
 # macro grids: Metal5 straps across the supply pins on Metal4
 define_pdn_grid -name sram -macro -default
