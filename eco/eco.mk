@@ -41,7 +41,7 @@ ECO_LAYOUT := $(ECO_BUILD)/layout
 .PHONY: final-layout final-signoff
 
 final-layout: final-src
-	$(MAKE) --no-print-directory final gds views final-picture BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)"
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)"
 
 # sign-off of the final revision alone; its frozen check compares with the base revision's routed layout
 final-signoff: final-layout
