@@ -92,4 +92,5 @@ The project needs the machine's `signoff` command (sign-off), OpenROAD and KLayo
 - [Parity](doc/parity.rst): the Reed-Solomon parity of the final revision.
 - [Design review](doc/design_review.rst): findings on the plan, their fixes and the tests that cover them.
 - [Integration notes](doc/integration.rst): what chip integration must provide and may rely on.
+- [Metal-only changes](doc/metal_change.rst): how a revision takes a late change on its spare cells, in the metal and via layers alone.
 - [Runs](runs/runs.rst): every run that decided something.
