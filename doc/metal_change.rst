@@ -39,6 +39,6 @@ A change has a sign-off configuration of its own. Its ``[frozen]`` section start
 Spare-cell map
 --------------
 
-The map below shows the spare clusters of the base revision over its floorplan, from the release 1.2 build (``make readme-pictures``). Every cluster holds the logic kinds, and about one in four also a flip-flop and a clock gate. Every standard cell lies within 150 um of a spare of each logic kind and within 400 um of a spare flip-flop and clock gate. The flow lists the clusters, their boxes and their kinds in ``build/ifc/place/spare_clusters.txt``, and the own spare check (``make spares``) prints the largest distance for each kind.
+The map below shows the spare clusters of the base revision over its floorplan, from the release 1.2 build (``make readme-pictures``). Every cluster holds the logic kinds, and about one in three also a flip-flop and a clock gate. Every standard cell lies within 150 um of a spare of each logic kind and within 400 um of a spare flip-flop and clock gate. The flow lists the clusters, their boxes and their kinds in ``build/ifc/place/spare_clusters.txt``, and the own spare check (``make spares``) prints the largest distance for each kind.
 
 .. image:: ../runs/ifc_spares.png

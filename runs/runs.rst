@@ -266,3 +266,57 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 1,047,197 um2
      - Release 1.1
+   * - P turned with its pins down under a 60 um band, base revision
+     - global route
+     - +0.387
+     - 0.000
+     - not read
+     - (1,534)
+     - not routed
+     - 2434.08 x 1285.20 um, not read
+     - Release 1.2
+   * - Input band of 240 um under D0, base revision
+     - global route
+     - +0.560
+     - 0.000
+     - not read
+     - (210)
+     - not routed
+     - 2434.08 x 1285.20 um, not read
+     - Release 1.2
+   * - Scan-enable tree by the registers that each clock gate clocks, base revision
+     - global route
+     - +0.573
+     - 0.000
+     - not read
+     - (219)
+     - not routed
+     - 2434.08 x 1285.20 um, not read
+     - Release 1.2
+   * - Spare cells in the layout, base revision
+     - sign-off: SIGNOFF FAIL on record alone, the figures having moved; power 31.73 mW
+     - 0.322
+     - 0.000
+     - 0.123
+     - 0 (220)
+     - 0
+     - 2434.08 x 1285.20 um, 1.0617 mm2
+     - Release 1.2
+   * - The same, final revision
+     - sign-off: SIGNOFF FAIL on record alone; pins and outline frozen; power 31.90 mW
+     - 0.150
+     - 0.000
+     - 0.117
+     - 0 (517)
+     - 0
+     - 2434.08 x 1285.20 um, 1.0786 mm2
+     - Release 1.2
+   * - Grid with two cut columns at each rail crossing, base revision
+     - sign-off's layout, timing and power checks: pass; power 31.74 mW
+     - 0.342
+     - 0.000
+     - 0.079
+     - 0 (23)
+     - 0
+     - 2434.08 x 1285.20 um, not read
+     - Release 1.2

@@ -1,31 +1,31 @@
 name,figure,value
 ifc,bench_latency_cycles,1525
 ifc,bench_transform_cycles,512
-ifc,cell_area_um2,1.03188e+06
+ifc,cell_area_um2,1.06254e+06
 ifc,core_area_um2,3.12828e+06
 ifc,die_area_um2,3.12828e+06
-ifc,excepted_endpoints,2056
+ifc,excepted_endpoints,2048
 ifc,exceptions,12
-ifc,hold_slack_ns,0.088542
+ifc,hold_slack_ns,0.116739
 ifc,max_delays_ns,8.138
 ifc,period_ns,8.138
-ifc,power_mw,31.4739
-ifc,setup_slack_ns,0.309943
+ifc,power_mw,31.6919
+ifc,setup_slack_ns,0.175846
 ifc,synth_cells,45072
 ifc,timed_endpoints,47459
-ifc,wire_length_um,4.49078e+06
+ifc,wire_length_um,4.08358e+06
 ifc_final,bench_latency_cycles,1526
 ifc_final,bench_transform_cycles,512
-ifc_final,cell_area_um2,1.0472e+06
+ifc_final,cell_area_um2,1.07651e+06
 ifc_final,core_area_um2,3.12828e+06
 ifc_final,die_area_um2,3.12828e+06
 ifc_final,excepted_endpoints,2124
 ifc_final,exceptions,12
-ifc_final,hold_slack_ns,0.128525
+ifc_final,hold_slack_ns,0.126991
 ifc_final,max_delays_ns,8.138
 ifc_final,period_ns,8.138
-ifc_final,power_mw,31.4775
-ifc_final,setup_slack_ns,0.463431
+ifc_final,power_mw,31.8527
+ifc_final,setup_slack_ns,0.212338
 ifc_final,synth_cells,45868
 ifc_final,timed_endpoints,47744
-ifc_final,wire_length_um,4.55289e+06
+ifc_final,wire_length_um,4.19713e+06
