@@ -38,10 +38,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the scan input of the first chained flip-flop found now passes an AND gate
+# the scan input of the first chained flip-flop found now passes an AND gate; the spares are on no chain
 foreach inst [$block getInsts] {
   set scan_input [$inst findITerm SCD]
-  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+  if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [$scan_input getNet]
