@@ -83,7 +83,7 @@ SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own
 
 signoff:
 	@rm -rf $(VERDICT_DIR)
-	$(MAKE) --no-print-directory final gds views final-picture congestion-picture
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
 	$(MAKE) --no-print-directory -j 2 base-verdict final-layout
 	$(MAKE) --no-print-directory final-verdict
 	$(call print_verdicts,$(SIGNOFF_RUNS))
