@@ -74,17 +74,17 @@ between ``clk_core`` and ``clk_ring``                   the two clocks, since ev
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.1 build of both revisions (run record Release 1.1). The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches, so the insertion is about 0.4 ns longer at the slow corner than in release 1.0 (1.746 to 2.490 ns for the base revision).
+The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.2 build of both revisions (run record Release 1.2). The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches. The tree of release 1.2 is about 0.3 ns shorter at the slow corner than that of release 1.1 (2.099 to 2.880 ns for the base revision), with the new floorplan of the centre strip.
 
 ============ ======= ================= =================
 Clock        Corner  Base revision     Final revision
 ============ ======= ================= =================
-``clk_core`` slow    2.099 to 2.880 ns 2.270 to 3.067 ns
-``clk_core`` typical 1.318 to 1.887 ns 1.426 to 1.954 ns
-``clk_core`` fast    0.899 to 1.318 ns 0.939 to 1.311 ns
-``clk_ring`` slow    0.838 to 0.895 ns 0.927 to 0.965 ns
-``clk_ring`` typical 0.535 to 0.572 ns 0.612 to 0.643 ns
-``clk_ring`` fast    0.361 to 0.385 ns 0.426 to 0.449 ns
+``clk_core`` slow    1.816 to 2.470 ns 1.936 to 2.632 ns
+``clk_core`` typical 1.138 to 1.590 ns 1.240 to 1.712 ns
+``clk_core`` fast    0.773 to 1.093 ns 0.848 to 1.189 ns
+``clk_ring`` slow    0.802 to 0.826 ns 0.879 to 0.956 ns
+``clk_ring`` typical 0.516 to 0.533 ns 0.567 to 0.619 ns
+``clk_ring`` fast    0.352 to 0.366 ns 0.385 to 0.422 ns
 ============ ======= ================= =================
 
 Operation
@@ -105,7 +105,7 @@ flip-flops in each chain 1,373         1,379
 flip-flops in all chains 8,238         8,274
 ======================== ============= ==============
 
-The figures are read from the scan chain files of both layouts in the release 1.1 build (run record Release 1.1), whose scan shift simulation passed through every chain of both revisions. Every chain ends on a flip-flop of ``clk_core``.
+The figures are read from the scan chain files of both layouts in the release 1.2 build (run record Release 1.2), whose scan shift simulation passed through every chain of both revisions. Every chain ends on a flip-flop of ``clk_core``.
 
 ======= ============== ============= =========== ======================================
 Phase   ``clk_core``   ``test_mode`` ``scan_en`` ``clk_ring`` and reset pins

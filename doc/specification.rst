@@ -413,6 +413,8 @@ bus corridor on Metal5              130 um
 
 The Metal5 corridor for the aggregation bus is 130 um instead of the planned 80 um, because a trial global route with the 144 pins on adjacent tracks overflowed by up to 201% at the edge of H. With a pin on every second track it routes with free tracks left (run record First placements).
 
+From release 1.2 on, P stands near the north edge with its pins facing south, under a 60 um band that holds the egress output registers, and D0's pin edge lies 240 um above the south edge instead of 200 um. With P's pins facing north under a 150 um band, every route between that band and the rest of the centre strip passed the gaps beside P, and in the narrower input band the FFT's stage 6 multiplier was pushed east of D0, where the bus and the DDC inputs pass. Each crossing of a Metal1 rail and a TopMetal1 strap has two columns of cuts, so that the stack leaves most of the vertical tracks under the strap free (run record Release 1.2).
+
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 

@@ -320,3 +320,39 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, not read
      - Release 1.2
+   * - Spare cells, new floorplan and grid, base revision, build of ``cb26829``'s flow in a working folder
+     - sign-off: SIGNOFF PASS, figures recorded; power 31.69 mW
+     - 0.176
+     - 0.000
+     - 0.117
+     - 0 (34)
+     - 0
+     - 2434.08 x 1285.20 um, 1,062,543 um2
+     - Release 1.2
+   * - The same, final revision
+     - sign-off: SIGNOFF PASS, figures recorded; pins and outline frozen; power 31.85 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - 0 (123)
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.2
+   * - Release 1.2, base revision, clean checkout of ``a9b959a``
+     - sign-off: SIGNOFF PASS, also at the release bars; power 31.69 mW
+     - 0.176
+     - 0.000
+     - 0.117
+     - 0 (34)
+     - 0
+     - 2434.08 x 1285.20 um, 1,062,543 um2
+     - Release 1.2
+   * - Release 1.2, final revision, clean checkout of ``a9b959a``
+     - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen; power 31.85 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - 0 (123)
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.2

@@ -4,35 +4,37 @@ The block is the sending half of a satellite gateway's spectrum link. It transfo
 
 ![Final layout of the base revision](runs/ifc_layout.png)
 
-The base revision's final layout from the release 1.1 build, drawn by `make readme-pictures` with signal routing hidden except for the aggregation bus. The bus enters on the east edge over H, is registered at the centre and again by the west edge, and runs in the Metal5 corridor that the grid leaves free of straps. The global route's congestion over the same floorplan is in [runs/ifc_congestion.png](runs/ifc_congestion.png).
+The base revision's final layout from the release 1.2 build, drawn by `make readme-pictures` with signal routing hidden except for the aggregation bus. The bus enters on the east edge over H, is registered at the centre and again by the west edge, and runs in the Metal5 corridor that the grid leaves free of straps. The global route's congestion over the same floorplan is in [runs/ifc_congestion.png](runs/ifc_congestion.png), and the map of the spare cells in [runs/ifc_spares.png](runs/ifc_spares.png).
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.1, both revisions built from a clean checkout of commit `c7618fc` (run record [Release 1.1](runs/release_1_1.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
+Figures are from the sign-off runs of release 1.2, both revisions built from a clean checkout of commit `a9b959a` (run record [Release 1.2](runs/release_1_2.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
 
 | Target | Limit | Base revision | Final revision |
 |---|---|---|---|
-| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.310 ns | +0.463 ns |
-| Clock, `shift` | 50 ns | setup slack +1.760 ns | +2.053 ns |
-| Hold, both modes, fast corner | 0 ns | +0.089 ns | +0.129 ns |
+| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns |
+| Clock, `shift` | 50 ns | setup slack +1.450 ns | +1.341 ns |
+| Hold, both modes, fast corner | 0 ns | +0.117 ns | +0.127 ns |
 | Throughput | one transform per 512 cycles | 512 cycles | 512 cycles |
 | Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles |
-| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.035% | 0.036% |
-| Utilization | 48% base, about 52% final | 48.4% at the floorplan, 48.1% placed | 49.1% at the floorplan |
-| Cells, requirements' estimate | about 31,000 placed | 59,090 placed | 60,065 placed |
+| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% |
+| Utilization | 48% base, about 52% final | 48.4% at the floorplan; 57.8% placed with all that layout adds, the spares 1.9 points of it | 49.1% at the floorplan; 58.5% placed |
+| Cells, requirements' estimate | about 31,000 placed | 61,851 placed, 3,210 of them spares and their ties | 62,297 placed, 3,232 of them spares and their ties |
 | Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 45,072 synthesized | 45,868 synthesized, against its own bound of 50,830 |
-| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 74 ps | 66 ps |
-| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 117.7 ps, 117.7 ps | 103.1 ps, 103.1 ps |
-| Port skew | 300 ps (500 with macros) | 203 ps | 232 ps |
+| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 58 ps | 57 ps |
+| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 90.8 ps, 90.8 ps | 89.0 ps, 89.0 ps |
+| Port skew | 300 ps (500 with macros) | 145 ps | 168 ps |
 | Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% |
 | Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% |
 | DRC, LVS, routing, antennas | none | none | none |
 | Pins and outline | as the base revision, and as release 1.0 | as release 1.0 | unchanged |
-| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final | 31.47 mW (release 1.0: 37.67) | 31.48 mW (release 1.0: 38.30) |
+| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final | 31.69 mW (release 1.1: 31.47) | 31.85 mW (release 1.1: 31.48) |
+| Spare cells, reach from every standard cell | 150 um to each logic kind, 400 um to a flip-flop and a clock gate (Specification, Spare cells) | 135.5 um, 368.6 um | 141.7 um, 357.4 um |
+| Global route, gcell edges above the reserved capacity | fewer than release 1.0's 855, none by five tracks or more | 34, none by more than one | 123, none by more than one |
 
 Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. The kit's extra DRC rules are left out, as at a release.
 
-The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, mainly because the FFT's twiddle multipliers and the span extractor's gap ranking are larger than planned, and the specification corrects the planned size to that figure (Specification, Implementation figures). Release 1.1 synthesizes 45,072, since a bank behind a clock gate needs no multiplexer to hold its value. Layout then adds 14,018 cells to the base revision: 4,294 repair buffers, 2,935 hold buffers, 2,154 clock-tree cells, 1,331 scan-enable and scan-out buffers, 430 port buffers, and 2,874 antenna diodes and tie cells. Sign-off's size check counts synthesized cells without buffers and ties (43,695) against 1.5 times the locked 62,000.
+The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, mainly because the FFT's twiddle multipliers and the span extractor's gap ranking are larger than planned, and the specification corrects the planned size to that figure (Specification, Implementation figures). Release 1.1 synthesizes 45,072, since a bank behind a clock gate needs no multiplexer to hold its value. Layout then adds 16,779 cells to the base revision in release 1.2, 3,210 of them spare cells and their ties (run record Release 1.2). Sign-off's size check counts synthesized cells without buffers and ties (43,695) against 1.5 times the locked 62,000.
 
 ## Releases
 
@@ -42,14 +44,18 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 | 1.0 | final, `ifc_final` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
 | 1.1 | base, `ifc` | `c7618fc` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
 | 1.1 | final, `ifc_final` | `c7618fc` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
+| 1.2 | base, `ifc` | `a9b959a` | SIGNOFF PASS, also at the release bars | [Release 1.2](runs/release_1_2.rst) |
+| 1.2 | final, `ifc_final` | `a9b959a` | SIGNOFF PASS, also at the release bars | [Release 1.2](runs/release_1_2.rst) |
 
 A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit.
 
 ## Status
 
-Both revisions of release 1.1 pass sign-off from one clean build. The base revision (`ifc`, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (`ifc_final`, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the RTL) each gave SIGNOFF PASS in the plain run and at the release bars, and the project's own checks passed on both (run record [Release 1.1](runs/release_1_1.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout, and both keep those of release 1.0, which the own pin check compares with the committed list `tests/cases/pins_release_1_0.txt`. No item is pending.
+Both revisions of release 1.2 pass sign-off from one clean build. The base revision (`ifc`, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (`ifc_final`, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the RTL) each gave SIGNOFF PASS in the plain run and at the release bars, and the project's own checks passed on both (run record [Release 1.2](runs/release_1_2.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout, and both keep those of release 1.0, which the own pin check compares with the committed list `tests/cases/pins_release_1_0.txt`. No item is pending.
 
-Release 1.1 lowers the workload power of both revisions by 16 to 18%, to 31.47 and 31.48 mW, against its own goals of 32.0 and 32.5 mW (run record [Power of release 1.1](runs/power_release_1_1.rst)). Synthesis gates the clock of every register bank that has a timed enable, the FFT's flip-flop delay lines of stages 4 to 6 and the detector's map being filled are written through enables instead of shifting in every cycle (Design review, Power change of release 1.1), the placement keeps no buffers of its own, and every stage reads the cell Liberty that sign-off reads. The function at the ports is unchanged, and the locked testbench passes on both revisions.
+Release 1.2 makes both revisions ready for a late change in the metal and via layers alone. The flow places 139 clusters of spare cells in the base revision and 140 in the final revision, fixed and kept from every repair, so that every standard cell lies within 150 um of a spare of each logic kind and within 400 um of a spare flip-flop and clock gate (Specification, Spare cells; Design review, Spare cells of release 1.2). The global route leaves 34 and 123 gcell edges above the reserved capacity, none by more than one track, against 2,071 and 1,144 in release 1.1, because P now faces south under a narrow band, the input band under D0 is 240 um, the scan-enable tree follows the registers, and the grid's via stacks no longer block the vertical tracks under every strap. The procedure for a change on these spares is in [Metal-only changes](doc/metal_change.rst). The spares cost 0.08 mW of workload power, and both revisions stay within release 1.1's power goals.
+
+Release 1.1 lowered the workload power of both revisions by 16 to 18% (run record [Power of release 1.1](runs/power_release_1_1.rst)). Synthesis gates the clock of every register bank that has a timed enable, the FFT's flip-flop delay lines of stages 4 to 6 and the detector's map being filled are written through enables instead of shifting in every cycle (Design review, Power change of release 1.1), the placement keeps no buffers of its own, and every stage reads the cell Liberty that sign-off reads. The function at the ports is unchanged, and the locked testbench passes on both revisions.
 
 The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had called for no further change, with line and branch coverage above 90% (coverage has been part of CI since). The outline was fixed then from the measured cell area at 48% utilization, is kept in the generated `flow/outline.tcl`, and is among the locked limits. Release 1.1 changed two units' register structures for power after a design review, and the final revision's patch applies to them unchanged. The final revision changes no file of the base RTL.
 
@@ -57,17 +63,20 @@ What is weak or left out:
 
 - The kit's extra DRC rules ran once, on the first routed layout, and found nothing. Every later run leaves them out, as a release does above 10,000 cells, because they run on one core for about half an hour here.
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
-- The global route of release 1.1 leaves 2,071 gcell edges above the reserved capacity in the base revision and 1,144 in the final revision (855 in release 1.0), though none short of real tracks, and detailed routing is clean.
+- No metal-only change has been made on these layouts yet, so the spares' use rests on the plan and its review. The spare flip-flops are on no scan chain, and a change that uses one adds a register without scan access unless it also restitches a chain.
+- The spare clusters sit in fixed places chosen before the timed placement, and a few stand in the channels beside P where no free place was near. The reach is measured between cell centres, and the farthest cell of the final revision lies 141.7 um from a spare of one logic kind against 150 um. A spliced NAND2 on the packer's worst path (0.38 ns of slack in release 1.1) needs the cluster's buffer to fit.
+- The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
+- The grid's two cut columns at each crossing of a rail and a strap raised the static drop from 0.035% to 0.111%, far inside the 3% limit. Current density is not judged.
 - Most of the remaining workload power is clocked or accessed whenever the FFT runs or in every cycle: the SRAM delay lines D0 to D2 (6.2 mW), the aggregation stages (2.7 mW), the clock tree's trunk, and the FFT's pipeline registers. The configuration registers (0.6 mW) get no clock gate, because their writes come across the ring crossing under a timing exception. The 1,017 clock gates that synthesis adds serve four or five registers each and draw 0.64 mW.
-- The clock gates add about 0.4 ns to the block's clock insertion at the slow corner, which the chip's tree must balance (Integration notes, Clock insertion).
+- The clock gates add a gate and a buffer level to most branches of the tree, and the block's clock insertion at the slow corner is 1.82 to 2.47 ns, which the chip's tree must balance (Integration notes, Clock insertion).
 - Synthesis reads its own constraints, `constraints/synth.sdc`, which time `test_mode` and the reset pins as inputs where the functional constraints hold and bound them. With the functional constraints it gates no register (run record Power of release 1.1).
-- No mutant survived release 1.1's sign-off runs. The survivors of earlier runs were equivalent at the ports; the arguments are in the run record [Surviving mutants](runs/mutants.rst).
+- No mutant survived the sign-off runs of releases 1.1 and 1.2. The survivors of earlier runs were equivalent at the ports; the arguments are in the run record [Surviving mutants](runs/mutants.rst).
 - The final revision adds 1.8% to the synthesized cells and reaches 49.1% utilization, against the requirements' estimate of 8% more logic and about 52%.
 - Sign-off judges no Liberty view of the block, since the block has no level above it here (Integration notes, Timing models).
 
 ## Use
 
-The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutant checks, synthesis and layout through placement with the flow's own checks, the floorplan check and its bad input, the early sign-off of the placed design in both modes, and the equivalence of the placed netlist with the RTL. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutant checks, synthesis and layout through placement with the flow's own checks, the floorplan check and its bad input, the spare-cell check and its bad inputs on the placed design, the early sign-off of the placed design in both modes, and the equivalence of the placed netlist with the RTL. It ends with a line `ci: N passed, M failed`.
 
 | Target | What it builds or checks |
 |---|---|
@@ -77,9 +86,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make signoff` | both revisions from a clean build: the base revision's layout, views and pictures, the final revision's layout from the patch in `eco/`, the sign-off command and the project's own checks on each; it prints the four verdict lines and fails if any is not a pass |
 | `make release` | `make signoff`, then the sign-off command's release bars on both revisions |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
-| `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list |
+| `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
+| `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
 | `make release-pins RELEASE_DEF=DEF RELEASE=N` | the committed pin list of a release, from its base revision's routed DEF |
-| `make readme-pictures` | the layout and congestion pictures in `runs/`, from the final DEF and the global route |
+| `make readme-pictures` | the layout, congestion and spare-cell pictures in `runs/`, from the final DEF and the global route |
 
 `build/` is a link to a folder outside the checkout, made by hand (`ln -s /var/cache/ifc-build build`), or a plain folder.
 
