@@ -63,6 +63,20 @@ Address    Name         Access Reset        Fields
 
 A write of ``PARITY`` takes effect from the next window read, as a write of ``SCALE`` or ``DETECT`` does, and never changes a frame in flight. The packer counts 13 beats for the context packet of a frame with parity when it compares the frame's length with the free space of the egress FIFO. A frame that fits exactly is sent, and a frame one beat longer is dropped whole. With parity the largest latency grows by one cycle, which the bench's workload run measures with parity enabled in every frame.
 
+Metal change 1
+~~~~~~~~~~~~~~
+
+The final revision's first metal change adds an overflow flag to ``STATUS`` and raises the revision in ``ID``. It is made on the spare cells of the final revision's layout, in the metal and via layers alone (Metal-only changes, Metal change 1). Every other register and every port behave as in the final revision.
+
+========== ============ ====== ============ ==========================================================
+Address    Name         Access Reset        Fields
+========== ============ ====== ============ ==========================================================
+0x0000     ``ID``       RO     0x49464303   block identifier, final revision after metal change 1
+0x0002     ``STATUS``   RO     0x00000000   bit 0 datapath clocks running, bit 1 draining after a disable, bit 2 ``OVERFLOW_SEEN``
+========== ============ ====== ============ ==========================================================
+
+``OVERFLOW_SEEN`` is set in the cycle in which the span extractor counts an overflow frame in ``OVERFLOWS``, so it is set by exactly the frames that ``OVERFLOWS`` counts. It then holds, over frames without overflow and over a disable, until a core reset or a write of 1 to ``CONTROL.ENABLE`` while ``ENABLE`` is 0. The write clears it with the restart that the write causes, two core cycles after the write is taken, which is long before the ring can read ``STATUS`` again. A frame that is counted in the cycle of the restart sets the bit, because the frame is counted after the clear. A core reset clears it, and it reads 0 after the reset. It lives with ``OVERFLOWS`` in the span extractor's clock domain, whose clock runs while frames are in flight.
+
 Examples
 ~~~~~~~~
 

@@ -53,3 +53,37 @@ final-verdict:
 	$(call judged_run,ifc_final,signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_final_own,$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
 	  PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def)
+
+# metal change 1 of the final revision: the final revision's patched copy with a second patch, under build/m1
+M1_BUILD := $(BUILD)/m1
+M1_SRC := $(M1_BUILD)/src
+M1_PATCH := eco/metal_change_1.patch
+M1_RTL = $(patsubst $(ECO_SRC)/%,$(M1_SRC)/%,$(ECO_RTL))
+M1_CONFIG := signoff/ifc_final_m1.toml
+M1_SYNTH_NETLIST := $(M1_BUILD)/synth/$(TOP).v
+
+.PHONY: m1-src m1-bench m1-synth m1-inputs
+
+m1-src: $(M1_SRC)/patched
+
+$(M1_SRC)/inputs.sha256: m1-inputs
+	@mkdir -p $(M1_SRC)
+	@sha256sum $(ECO_INPUTS) $(M1_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(M1_SRC)/patched: $(M1_SRC)/inputs.sha256 $(ECO_SRC)/patched
+	@rm -rf $@ $(M1_SRC)/rtl $(M1_SRC)/tb
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(M1_SRC)/
+	patch -s -p1 --no-backup-if-mismatch -d $(M1_SRC) < $(M1_PATCH)
+	@touch $@
+
+# the patched bench's runs, as sign-off runs them
+m1-bench: m1-src
+	@mkdir -p $(M1_BUILD)
+	signoff run $(M1_CONFIG) -j $(THREADS) --only design,bench > $(M1_BUILD)/bench.log 2>&1; status=$$?; \
+	  tail -20 $(M1_BUILD)/bench.log; \
+	  test $$status -eq 0 && tail -1 $(M1_BUILD)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
+
+# synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
+m1-synth: m1-src
+	$(MAKE) --no-print-directory synth RTL="$(M1_RTL)" SYNTH_DIR=$(M1_BUILD)/synth SYNTH_NETLIST=$(M1_SYNTH_NETLIST)
