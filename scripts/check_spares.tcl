@@ -100,6 +100,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the spares that a metal change has used, one name a line; without a list no spare may be used
+set listing [expr {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""}]
+set used {}
+set listed_strays {}
+if {$listing} {
+  set channel [open $::env(CHECK_USED)]
+  foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string index $name 0] eq "#"} {
+      continue
+    }
+    if {[dict exists $spare_names $name]} {
+      dict set used $name 1
+    } else {
+      lappend listed_strays $name
+    }
+  }
+  close $channel
+}
+
 # counts
 set cluster_count [dict size $clusters]
 set faults {}
@@ -186,7 +206,8 @@ dict for {prefix insts} $members {
 }
 report clusters $faults "$cluster_count clusters in $::env(CHECK_CLUSTERS) against $::env(CHECK_DEF)"
 
-# ties: every spare input on a tie net of its own cluster, judged once a net
+# ties: every input of a spare outside the list on a tie net of its own cluster, judged once a net; a
+# listed spare's inputs may leave their ties, and the tie nets that it still reaches are judged as well
 proc cluster_of {inst} {
   regexp {^(spare_\d+)_} [$inst getName] -> prefix
   return $prefix
@@ -283,7 +304,9 @@ foreach inst $spare_insts {
       continue
     }
     if {![regexp "^${prefix}_tie_\\d+\$" $net_name]} {
-      lappend faults "[pin_name $iterm] is on $net_name, not a tie net of $prefix"
+      if {![dict exists $used [$inst getName]]} {
+        lappend faults "[pin_name $iterm] is on $net_name, not a tie net of $prefix"
+      }
       continue
     }
     incr tied
@@ -323,13 +346,17 @@ foreach inst $spare_insts {
 }
 report ties $faults "$tied spare inputs on [dict size $tie_nets] tie nets, at most $largest a net (limit $spare_tie_fanout), $clocked clock pins on the cluster's gate or the core clock"
 
-# outputs: open, or alone on their net; a tie output on a tie net was judged above
+# outputs of the spares outside the list: open, or alone on their net; a tie output on a tie net was judged
+# above
 set faults {}
 set open 0
 set alone 0
 set tie_outputs 0
 set gate_outputs 0
 foreach inst [concat $spare_insts $tie_insts] {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
@@ -369,8 +396,90 @@ foreach inst [concat $spare_insts $tie_insts] {
 }
 report outputs $faults "$open outputs unconnected, $alone alone on a net, $tie_outputs on tie nets, $gate_outputs clock pins behind the clusters' gates"
 
-# reach: the cells on a grid of bins; for each bin of cells, the spares that can be nearest to one of its
-# points, and the bins taken from the largest bound down until no bin can beat the worst cell found
+# used spares: every listed one has an input off its ties or a load on its output, and no other one has;
+# a listed flip-flop needs its cluster's clock gate listed too, since the gate's enable is tied low otherwise
+proc spare_use {inst} {
+  global spare_clock_gate
+  set prefix [cluster_of $inst]
+  set gated [expr {[[$inst getMaster] getName] eq $spare_clock_gate}]
+  set moved {}
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      if {$pin ne "CLK" && ![regexp "^${prefix}_tie_\\d+\$" [$net getName]]} {
+        lappend moved $pin
+      }
+      continue
+    }
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {$other eq $iterm || !([$other isInputSignal] || [$other isOutputSignal])} {
+        continue
+      }
+      if {$gated && [[$other getMTerm] getName] eq "CLK" && [string match ${prefix}_* [[$other getInst] getName]]} {
+        continue
+      }
+      lappend loads [pin_name $other]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads "port [$bterm getName]"
+    }
+  }
+  set inputs [expr {[llength $moved] > 0 ? "[join $moved {, }] off its ties" : "every input on its ties"}]
+  set outputs [expr {[llength $loads] > 0 ? "output to [join [lrange $loads 0 2] {, }]" : "no new load on its output"}]
+  if {[llength $loads] > 3} {
+    append outputs " and [expr {[llength $loads] - 3}] more"
+  }
+  return [list [expr {[llength $moved] + [llength $loads] > 0}] "$inputs, $outputs"]
+}
+
+if {$listing} {
+  set faults {}
+  foreach name $listed_strays {
+    lappend faults "$name is in the list but is not a spare cell of the layout"
+  }
+  set listed_kinds {}
+  foreach inst $spare_insts {
+    set name [$inst getName]
+    lassign [spare_use $inst] in_use text
+    if {![dict exists $used $name]} {
+      if {$in_use} {
+        lappend faults "$name is used but not in the list, $text"
+      }
+      continue
+    }
+    regexp {^(spare_\d+)_(.+)_\d+$} $name -> prefix kind
+    dict incr listed_kinds $kind
+    set place "not in the cluster file"
+    if {[dict exists $clusters $prefix]} {
+      set place [join [lrange [dict get $clusters $prefix] 4 5] {, }]
+    }
+    puts "check: used $name, $kind in $prefix ($place), $text"
+    if {!$in_use} {
+      lappend faults "$name is in the list but unused, $text"
+    }
+    if {[[$inst getMaster] getName] ne $spare_clock_gate && [$inst findITerm CLK] ne "NULL"} {
+      foreach member [dict get $members $prefix] {
+        if {[[$member getMaster] getName] eq $spare_clock_gate && ![dict exists $used [$member getName]]} {
+          lappend faults "$name is in the list but [$member getName], its clock gate, is not"
+        }
+      }
+    }
+  }
+  report used $faults "[dict size $used] spares in the list ([join [lsort [dict keys $listed_kinds]] {, }]),\
+    the other [expr {[llength $spare_insts] - [dict size $used]}] judged on their ties, outputs and reach"
+}
+
+# reach of the spares outside the list: the cells on a grid of bins; for each bin of cells, the spares that
+# can be nearest to one of its points, and the bins taken from the largest bound down until no bin can beat
+# the worst cell found
 set bin [expr {50 * $dbu}]
 set cell_bins {}
 set cell_names {}
@@ -454,6 +563,9 @@ proc farthest_cell {points} {
 
 set spare_points {}
 foreach inst $spare_insts {
+  if {[dict exists $used [$inst getName]]} {
+    continue
+  }
   regexp {^spare_\d+_(.+)_\d+$} [$inst getName] -> kind
   dict lappend spare_points $kind {*}[centre $inst] [$inst getName]
 }

@@ -6,6 +6,7 @@ SIGNOFF_GDS ?= $(FINAL_DIR)/$(TOP).gds
 SIGNOFF_CHAINS ?= $(BUILD)/$(TOP)/place/scan_chains.txt
 PIN_REFERENCE_DEF ?= $(BUILD)/$(TOP)/place/$(TOP)_placed.def
 SIGNOFF_SPARES ?= $(BUILD)/$(TOP)/place/spare_clusters.txt
+SPARES_USED ?=
 OWN_DIR := $(BUILD)/own-checks
 PYTHON ?= python3
 
@@ -86,22 +87,23 @@ layout-targets-bad: $(SIGNOFF_NETLIST) $(SIGNOFF_DEF) $(SIGNOFF_GDS)
 	  test $$(grep -c "^check: FAIL top metal" $(BAD_LAYOUT_DIR)/top_metal.log) -eq 2
 	@echo "layout-targets-bad: every layout target failed on its bad input, as it must"
 
-# spare cells against the plan in flow/settings.tcl and the cluster boxes of the placement; $(1) DEF, $(2) folder
-SPARES_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(1) CHECK_CLUSTERS=$(SIGNOFF_SPARES) \
+# spare cells against the plan in flow/settings.tcl and the cluster boxes of the placement; after a metal
+# change SPARES_USED names the file that lists the spares it used, one a line; $(1) DEF, $(2) folder, $(3) list
+SPARES_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(1) CHECK_CLUSTERS=$(SIGNOFF_SPARES) CHECK_USED=$(3) \
   openroad -no_init -no_splash -exit -threads 1 scripts/check_spares.tcl > $(2)/spares.log 2>&1
 
-spares: $(SIGNOFF_DEF) $(SIGNOFF_SPARES)
+spares: $(SIGNOFF_DEF) $(SIGNOFF_SPARES) $(SPARES_USED)
 	@mkdir -p $(OWN_DIR)/spares
-	@$(call SPARES_RUN,$(SIGNOFF_DEF),$(OWN_DIR)/spares); status=$$?; \
+	@$(call SPARES_RUN,$(SIGNOFF_DEF),$(OWN_DIR)/spares,$(SPARES_USED)); status=$$?; \
 	  grep -h "^check:" $(OWN_DIR)/spares/spares.log; \
 	  test $$status -eq 0 && grep -q "^check: PASS all" $(OWN_DIR)/spares/spares.log
 
-# a DEF without the cluster at the register ring's registers, and a DEF in which a spare drives an input of
-# the design; each must fail
+# a DEF without the cluster at the register ring's registers, a DEF in which a spare drives an input of
+# the design, and a DEF with two spares used by a change whose list names only one; each must fail
 BAD_SPARES_DIR = $(OWN_DIR)/spares_bad
 
 spares-bad: $(SIGNOFF_DEF) $(SIGNOFF_SPARES)
-	@mkdir -p $(BAD_SPARES_DIR)/removed $(BAD_SPARES_DIR)/load
+	@mkdir -p $(BAD_SPARES_DIR)/removed $(BAD_SPARES_DIR)/load $(BAD_SPARES_DIR)/unlisted
 	@BAD_DIR=$(BAD_SPARES_DIR) CHECK_LEFS="$(KIT_LEFS)" CHECK_DEF=$(SIGNOFF_DEF) CHECK_CLUSTERS=$(SIGNOFF_SPARES) \
 	  openroad -no_init -no_splash -exit -threads 1 tests/cases/spares_bad.tcl > $(BAD_SPARES_DIR)/cases.log 2>&1 \
 	  || { tail -20 $(BAD_SPARES_DIR)/cases.log; exit 1; }
@@ -115,4 +117,11 @@ spares-bad: $(SIGNOFF_DEF) $(SIGNOFF_SPARES)
 	  grep -h "^check: FAIL\|^check:   " $(BAD_SPARES_DIR)/load/spares.log; \
 	  grep -q "^check: FAIL outputs" $(BAD_SPARES_DIR)/load/spares.log \
 	  && grep -q "^check:   spare_[0-9]*_[a-z0-9_]*/[A-Z0-9]* drives " $(BAD_SPARES_DIR)/load/spares.log
-	@echo "spares-bad: the spare check failed on both bad inputs, as it must"
+	@$(call SPARES_RUN,$(BAD_SPARES_DIR)/used.def,$(BAD_SPARES_DIR)/unlisted,$(BAD_SPARES_DIR)/used_short.txt) \
+	  && { echo "spares-bad: the DEF with a used spare left out of the list passed"; exit 1; }; \
+	  grep -h "^check: FAIL\|^check:   \|^check: used " $(BAD_SPARES_DIR)/unlisted/spares.log; \
+	  grep -q "^check: FAIL used" $(BAD_SPARES_DIR)/unlisted/spares.log \
+	  && grep -q "^check: used $$(cat $(BAD_SPARES_DIR)/used_short.txt), " $(BAD_SPARES_DIR)/unlisted/spares.log \
+	  && grep -q "^check:   $$(cat $(BAD_SPARES_DIR)/left_out.txt) is used but not in the list" \
+	    $(BAD_SPARES_DIR)/unlisted/spares.log
+	@echo "spares-bad: the spare check failed on all three bad inputs, as it must"
