@@ -17,6 +17,8 @@ TopVia2, TopMetal2                       the block draws nothing on them
 
 Each masking layer that differs costs a new mask, so a change is routed to touch as few layers as it can. The change record names every Metal and Via layer whose shapes differ from the revision's GDS, from a comparison of the two GDS files layer by layer.
 
+``make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS`` makes that comparison. It takes the XOR of every layer and datatype under ``ifc``, compares the texts by place and string, and writes a table with the kit's layer name, the shape counts of both files and the XOR area of each layer. It fails when a layer other than Metal1 to Metal5 and Via1 to Via4 differs, when the bounding box of ``ifc`` changes, or when a file cannot be read. A layer is the same when its XOR is empty and its texts match. Its shape counts can still differ, because a mask is made from the merged area of its shapes.
+
 Procedure
 ---------
 

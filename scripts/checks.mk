@@ -13,12 +13,14 @@ PYTHON ?= python3
 # kit views; the layout reads the kit's own technology LEF, whose via rules the DEF names
 KIT_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
-.PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins
+.PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins \
+  gds-compare gds-compare-bad
 
 # every check runs, and the target fails when one of them fails
 signoff-own:
@@ -125,3 +127,37 @@ spares-bad: $(SIGNOFF_DEF) $(SIGNOFF_SPARES)
 	  && grep -q "^check:   $$(cat $(BAD_SPARES_DIR)/left_out.txt) is used but not in the list" \
 	    $(BAD_SPARES_DIR)/unlisted/spares.log
 	@echo "spares-bad: the spare check failed on all three bad inputs, as it must"
+
+# every layer of two GDS files under the top cell compared by XOR, where only the metal and via layers of a
+# metal-only change may differ: make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS GDS_REPORT=FILE;
+# $(1) before, $(2) after, $(3) report, with the log beside it
+GDS_ALLOWED ?= Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+GDS_REPORT ?= $(OWN_DIR)/gds/compare.rpt
+GDS_THREADS ?= 4
+GDS_COMPARE_RUN = klayout -zz -rd before=$(1) -rd after=$(2) -rd top=$(TOP) -rd out=$(3) -rd allowed="$(GDS_ALLOWED)" \
+  -rd layers=$(LAYER_PROPERTIES) -rd threads=$(GDS_THREADS) -r scripts/compare_gds.py > $(basename $(3)).log 2>&1
+
+gds-compare:
+	@test -n "$(GDS_BEFORE)" && test -n "$(GDS_AFTER)" || { echo "gds-compare: give GDS_BEFORE and GDS_AFTER"; exit 1; }
+	@mkdir -p $(dir $(GDS_REPORT))
+	@$(call GDS_COMPARE_RUN,$(GDS_BEFORE),$(GDS_AFTER),$(GDS_REPORT)); status=$$?; \
+	  grep -h "^gds:" $(basename $(GDS_REPORT)).log; \
+	  test $$status -eq 0 && grep -q "^gds: PASS only allowed layers differ" $(basename $(GDS_REPORT)).log
+
+# the after GDS, or else the final layout's, with a square added on Activ and one on TopMetal1; the comparison
+# must fail on exactly those two layers
+BAD_GDS_DIR = $(OWN_DIR)/gds_bad
+BAD_GDS_SOURCE = $(or $(GDS_AFTER),$(SIGNOFF_GDS))
+
+gds-compare-bad:
+	@mkdir -p $(BAD_GDS_DIR)
+	@$(PYTHON) tests/cases/gds_bad.py $(BAD_GDS_SOURCE) $(BAD_GDS_DIR)/bad.gds
+	@$(call GDS_COMPARE_RUN,$(BAD_GDS_SOURCE),$(BAD_GDS_DIR)/bad.gds,$(BAD_GDS_DIR)/compare.rpt) \
+	  && { echo "gds-compare-bad: the copy with Activ and TopMetal1 shapes passed"; exit 1; }; \
+	  grep -h "^gds:" $(BAD_GDS_DIR)/compare.log; \
+	  grep -q "^gds: Activ.drawing 1/0 differs, .*, not allowed$$" $(BAD_GDS_DIR)/compare.log \
+	  && grep -q "^gds: TopMetal1.drawing 126/0 differs, .*, not allowed$$" $(BAD_GDS_DIR)/compare.log \
+	  && test $$(grep -c "^gds: .* differs, " $(BAD_GDS_DIR)/compare.log) -eq 2 \
+	  && grep -q "^gds: FAIL layers outside the allowed ones differ: Activ.drawing 1/0, TopMetal1.drawing 126/0$$" \
+	  $(BAD_GDS_DIR)/compare.log
+	@echo "gds-compare-bad: the comparison failed on Activ and TopMetal1, as it must"

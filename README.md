@@ -88,6 +88,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
 | `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
+| `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than the metal and via layers of a metal-only change differs |
 | `make release-pins RELEASE_DEF=DEF RELEASE=N` | the committed pin list of a release, from its base revision's routed DEF |
 | `make readme-pictures` | the layout, congestion and spare-cell pictures in `runs/`, from the final DEF and the global route |
 
