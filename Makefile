@@ -52,9 +52,10 @@ ci-synth:
 	$(MAKE) synth
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 
-# sign-off of both revisions from one build. The base revision is laid out first. Its sign-off and own
-# checks then run beside the final revision's layout, and the final revision is judged last, against the
-# base revision's routed DEF.
+# sign-off of both revisions and of the final revision's metal change from one build. The base revision is
+# laid out first. Its sign-off and own checks then run beside the final revision's layout, the final
+# revision's sign-off beside the change's stage, and the change is judged last, against the final revision's
+# routed DEF.
 VERDICT_DIR := $(BUILD)/verdicts
 SIGNOFF_THREADS ?= 6
 SIGNOFF_OPTIONS ?=
@@ -77,31 +78,35 @@ define print_verdicts
 	done; exit $$status
 endef
 
-SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own
+SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own
 
-.PHONY: base-verdict final-verdict release base-release final-release
+.PHONY: base-verdict final-verdict release base-release final-release m1-release
 
 signoff:
 	@rm -rf $(VERDICT_DIR)
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
 	$(MAKE) --no-print-directory -j 2 base-verdict final-layout
-	$(MAKE) --no-print-directory final-verdict
+	$(MAKE) --no-print-directory -j 2 final-verdict m1-layout m1-synth
+	$(MAKE) --no-print-directory m1-verdict
 	$(call print_verdicts,$(SIGNOFF_RUNS))
 
 base-verdict:
 	$(call judged_run,ifc,signoff run signoff/ifc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_own,$(MAKE) --no-print-directory signoff-own)
 
-# the release bars on both revisions of the same build; each must give the plain run's verdict
+# the release bars on every configuration of the same build; each must give the plain run's verdict
 release: signoff
-	$(MAKE) --no-print-directory -j 2 base-release final-release
-	$(call print_verdicts,$(SIGNOFF_RUNS) ifc_release ifc_final_release)
+	$(MAKE) --no-print-directory -j 3 base-release final-release m1-release SIGNOFF_THREADS=5
+	$(call print_verdicts,$(SIGNOFF_RUNS) ifc_release ifc_final_release ifc_final_m1_release)
 
 base-release:
 	$(call judged_run,ifc_release,signoff run signoff/ifc.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/ifc)
 
 final-release:
 	$(call judged_run,ifc_final_release,signoff run signoff/ifc_final.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/ifc_final)
+
+m1-release:
+	$(call judged_run,ifc_final_m1_release,signoff run $(M1_CONFIG) --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/ifc_final_m1)
 
 # every landing's checks
 ci:

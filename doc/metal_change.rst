@@ -26,8 +26,8 @@ A change starts from the routed database of the revision that it alters (``12_fi
 
 1. Work out the gates from the re-synthesized cone of the patched RTL, or by hand, as a list of spare cells and the pins that each must join.
 2. Pick for each gate the spare of its kind nearest its driver and its loads, and check the new wire lengths against the reach that the Specification derives.
-3. Clear the marks that keep repairs off the chosen spares and their tie nets, since the database refuses to reconnect marked pins. Start an incremental global route, then move each chosen spare input from its tie net onto the design net that it must read, and each design pin that must read a new value onto the spare's output. A spare flip-flop keeps its clock pin on its cluster's clock gate: the gate's enable moves from its tie onto the new register's load enable or onto the cluster's high tie cell, and its test enable onto ``scan_en``. The flip-flop's reset pin moves onto its domain's reset.
-4. Destroy the routed wires of every net whose pins changed, and of nothing else, then end the incremental global route and run detailed routing on those nets.
+3. Clear the marks that keep repairs off the chosen spares and their tie nets, since the database refuses to reconnect marked pins. Start an incremental global route, then move each chosen spare input from its tie net onto the design net that it must read, and each design pin that must read a new value onto the spare's output. A spare flip-flop keeps its clock pin on its cluster's clock gate. The gate's enable moves from its tie onto the enable of the clock that the new register has in the RTL (a unit's gated clock), or onto the cluster's high tie cell for the free-running clock. Its test enable stays on its tie, because the first-level ``scan_en`` nets already drive the fanout limit of 8 and the new register is on no chain. The flip-flop's reset pin moves onto its domain's reset, and its scan pins stay tied low.
+4. Destroy the routed wires of every net whose pins changed, and of nothing else, then end the incremental global route and run detailed routing. The router routes the nets without wires and may move a few neighbouring wires to make room.
 5. Repair hold on the new paths with spare buffers and delay cells only. No repair that adds, moves or resizes a cell may run.
 6. Extract, write the DEF, the netlist and the GDS with the revision's fill as it was, and write the views.
 

@@ -87,3 +87,40 @@ m1-bench: m1-src
 # synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
 m1-synth: m1-src
 	$(MAKE) --no-print-directory synth RTL="$(M1_RTL)" SYNTH_DIR=$(M1_BUILD)/synth SYNTH_NETLIST=$(M1_SYNTH_NETLIST)
+
+# the change's layout: the final revision's routed database through the change's stage, then extraction, timing,
+# GDS and views as for a revision, under build/m1/layout
+M1_LAYOUT := $(M1_BUILD)/layout
+M1_CHANGE := eco/metal_change_1.tcl
+M1_FINAL := $(M1_LAYOUT)/$(TOP)/final
+.PHONY: m1-layout m1-signoff m1-verdict m1-own
+
+# every make below the change's layout names the change, so that no target there runs the whole flow
+M1_LAYOUT_VARIABLES = BUILD=$(M1_LAYOUT) RTL="$(M1_RTL)" CHANGE=$(M1_CHANGE) \
+  CHANGE_START=$(ECO_LAYOUT)/$(TOP)/final/12_final.odb
+
+m1-layout: final-layout
+	$(MAKE) --no-print-directory final gds views $(M1_LAYOUT_VARIABLES)
+
+# the change alone: its layout, its sign-off and the own checks on its layout
+m1-signoff: m1-layout m1-synth
+	$(MAKE) --no-print-directory m1-verdict
+	$(call print_verdicts,ifc_final_m1 ifc_final_m1_own)
+
+m1-verdict:
+	$(call judged_run,ifc_final_m1,signoff run $(M1_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_final_m1_own,$(MAKE) --no-print-directory m1-own)
+
+# the own checks on the change's layout, then the masks: only metal and via layers may differ from the final
+# revision's GDS, and the comparison must fail on a copy with base-layer shapes
+m1-own:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-own $(M1_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
+	    SIGNOFF_CHAINS=$(ECO_LAYOUT)/$(TOP)/place/scan_chains.txt SIGNOFF_SPARES=$(ECO_LAYOUT)/$(TOP)/place/spare_clusters.txt \
+	    SPARES_USED=$(M1_FINAL)/spares_used.txt || status=1; \
+	  $(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).gds \
+	    GDS_AFTER=$(M1_FINAL)/$(TOP).gds GDS_REPORT=$(M1_FINAL)/gds_compare.rpt \
+	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory gds-compare-bad GDS_AFTER=$(M1_FINAL)/$(TOP).gds OWN_DIR=$(M1_LAYOUT)/own-checks \
+	    || { echo "signoff-own: gds-compare-bad FAILED"; status=1; }; \
+	  test $$status -eq 0 && echo "signoff-own: PASS"

@@ -223,12 +223,23 @@ $(ROUTE_DIR)/11_repaired.sha256: $(ROUTE_DIR)/10_routed.odb FORCE
 $(ROUTE_DIR)/11_repaired.odb: $(ROUTE_DIR)/11_repaired.sha256
 	$(call layout_run,flow/repair_routed.tcl,$(ROUTE_DIR)/11_repaired.log)
 
-# fill, final database, DEF and netlist
+# fill, final database, DEF and netlist; for a metal-only change (CHANGE, the change's connections, and
+# CHANGE_START, the changed revision's final database) the change's stage makes them instead
+ifeq ($(CHANGE),)
 $(FINAL_DIR)/12_final.sha256: $(ROUTE_DIR)/11_repaired.odb FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/finish.tcl)
 
 $(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
 	$(call layout_run,flow/finish.tcl,$(FINAL_DIR)/12_final.log)
+else
+$(FINAL_DIR)/12_final.sha256: $(CHANGE_START) FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(CHANGE) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) \
+	  flow/metal_change.tcl)
+
+$(FINAL_DIR)/12_final.odb: FLOW_ENV += FLOW_CHANGE_START=$(CHANGE_START) FLOW_CHANGE=$(CHANGE)
+$(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
+	$(call layout_run,flow/metal_change.tcl,$(FINAL_DIR)/12_final.log)
+endif
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DIR)/12_final.odb
 

@@ -122,3 +122,33 @@ if {$mode eq "func"} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_clock_latency -digits 3 >> $report
 check_setup -unconstrained_endpoints >> $report
+
+# a metal-only change: the worst setup and hold path through each pin that it moved
+set change_pins [stage_file final change_pins.txt]
+if {[file exists $change_pins]} {
+  set channel [open $change_pins]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  set report [open [stage_file final change_paths_$scene.txt] w]
+  puts $report [format "%-32s %9s %9s  %s" pin "setup ns" "hold ns" "worst setup path"]
+  foreach name $names {
+    set pin [get_pins $name]
+    set row [list $name]
+    set setup_path ""
+    foreach delay {max min} {
+      set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        lappend row "-"
+        continue
+      }
+      set path [lindex $paths 0]
+      lappend row [format "%.3f" [get_property $path slack]]
+      if {$delay eq "max"} {
+        set setup_path "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+      }
+    }
+    puts $report [format "%-32s %9s %9s  %s" {*}$row $setup_path]
+  }
+  close $report
+  puts "flow: $scene, paths through the [llength $names] pins of the change in [stage_file final change_paths_$scene.txt]"
+}

@@ -33,9 +33,11 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-# function: lock, design, bench, coverage and mutants of the base revision, and the final revision's bench
+# function: lock, design, bench, coverage and mutants of the base revision, and the benches of the final
+# revision and of its metal change
 step bench signoff_verdict build/ci/bench.log signoff/ifc.toml -j 8 --only lock,design,bench,coverage,mutants
 step final-bench make final-bench
+step m1-bench make m1-bench
 
 # synthesis and layout through placement, with the flow's own checks
 step place make ci-place
