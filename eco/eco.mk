@@ -123,4 +123,6 @@ m1-own:
 	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
 	  $(MAKE) --no-print-directory gds-compare-bad GDS_AFTER=$(M1_FINAL)/$(TOP).gds OWN_DIR=$(M1_LAYOUT)/own-checks \
 	    || { echo "signoff-own: gds-compare-bad FAILED"; status=1; }; \
+	  $(PYTHON) scripts/change_record.py $(M1_FINAL) --gds $(M1_FINAL)/gds_compare.rpt \
+	    --out $(M1_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"

@@ -83,9 +83,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make synth` | synthesized netlist, `build/ifc/synth/ifc.v` |
 | `make place` | floorplan, grid, scan, placement |
 | `make final gds views` | clock tree, routing, final DEF and netlist, GDS, LEF, Liberty of both modes, SPEF and SDC |
-| `make signoff` | both revisions from a clean build: the base revision's layout, views and pictures, the final revision's layout from the patch in `eco/`, the sign-off command and the project's own checks on each; it prints the four verdict lines and fails if any is not a pass |
-| `make release` | `make signoff`, then the sign-off command's release bars on both revisions |
+| `make signoff` | both revisions and metal change 1 from a clean build: the base revision's layout, views and pictures, the final revision's layout from the patch in `eco/`, the change's stage on the final revision's routed database, the sign-off command and the project's own checks on each; it prints the six verdict lines and fails if any is not a pass |
+| `make release` | `make signoff`, then the sign-off command's release bars on all three |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
+| `make m1-signoff` | metal change 1 alone: the patched copy, its synthesis, the change's stage on the final revision's routed database, sign-off, the own checks, the GDS comparison with the final revision and the change record `build/m1/layout/ifc/final/change_record.txt` |
 | `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
 | `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than the metal and via layers of a metal-only change differs |
