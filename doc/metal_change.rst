@@ -15,7 +15,7 @@ TopVia1, TopMetal1                       never change; they hold the supply stra
 TopVia2, TopMetal2                       the block draws nothing on them
 ======================================== ================================================================
 
-Each masking layer that differs costs a new mask, so a change is routed to touch as few layers as it can. The change record names every Metal and Via layer whose shapes differ from the revision's GDS, from a comparison of the two GDS files layer by layer.
+Each masking layer that differs costs a new mask. The change record names every Metal and Via layer whose shapes differ from the revision's GDS, from a comparison of the two GDS files layer by layer.
 
 ``make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS`` makes that comparison. It takes the XOR of every layer and datatype under ``ifc``, compares the texts by place and string, and writes a table with the kit's layer name, the shape counts of both files and the XOR area of each layer. It fails when a layer other than Metal1 to Metal5 and Via1 to Via4 differs, when the bounding box of ``ifc`` changes, or when a file cannot be read. A layer is the same when its XOR is empty and its texts match. Its shape counts can still differ, because a mask is made from the merged area of its shapes.
 
@@ -39,6 +39,30 @@ Sign-off
 A change has a sign-off configuration of its own. Its ``[frozen]`` section starts from the changed revision's routed DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. Its synthesized netlist is that of the re-synthesized patched RTL, so ``equiv`` proves the changed layout equal to the new RTL and ``rtl`` compares it with the new RTL. Its bench is the patched bench, and its goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and the changed revision's workload power within its goal. Every other check runs as for the revision, with the own checks on the changed layout.
 
 The own spare check on the changed layout reads the list of spares that the change used, one instance name a line (``make spares SPARES_USED=FILE``). Every listed spare must have an input off its cluster's ties or a load on its output, and every other spare must still be tied and open, so the list is exact. A spare flip-flop keeps its clock pin on its cluster's clock gate, and a listed flip-flop needs that gate in the list too, because the gate's enable is otherwise tied low. Counts, places and masters are judged for all spares, and the reach for the unused ones alone, which shows what the change leaves for the next one.
+
+Metal change 1
+--------------
+
+The first change of the final revision adds ``STATUS`` bit 2, ``OVERFLOW_SEEN``, and raises ``ID`` to 0x49464303 (Parity, Metal change 1). Its RTL is a second patch after the parity patch, and its connections are listed in ``eco/metal_change_1.tcl``, which ``make m1-layout`` applies to the final revision's routed database with ``flow/metal_change.tcl``. The stage first checks the driver of every design net that the change reads, so that it stops on a database of another build.
+
+The gates were worked out by hand from the final revision's netlist. The flag is a register in the span extractor's clock domain, so the spare flip-flop hangs on its cluster's clock gate with the gate's enable on the datapath clock enable, as the span extractor's own gate has it. Its next state is the overflow count's enable, or the flag held while no restart comes. The two read values need one multiplexer each. While ``STATUS`` is addressed, the read value of bit 2 is 0, so a multiplexer selected by the ``STATUS`` decode passes the flag without changing any other read. While ``ID`` is addressed, bit 0 is 0, and a multiplexer with both its select and its 1 input on the ``ID`` decode gives the read value or 1. All six spares are in cluster ``spare_110``, the control cluster beside the register block, between the response register and the span extractor's overflow count.
+
+===================== ========= ================================================= ======================== ==========
+Spare                 Kind      Pins                                              From drivers (um)        To loads (um)
+===================== ========= ================================================= ======================== ==========
+``slgcp_1_0``         slgcp_1   GATE on the datapath clock enable                 190.9                    0.0
+``sdfrbpq_1_0``       sdfrbpq_1 D from the inverter, RESET_B on the core reset    191.1                    17.6
+``a21oi_1_0``         a21oi_1   flag and restart inverted, overflow count enable  221.3                    20.5
+``inv_1_0``           inv_1     next state of the flag                            20.5                     15.4
+``mux2_1_0``          mux2_1    read value of bit 2, flag, ``STATUS`` decode      274.2                    85.2
+``mux2_1_1``          mux2_1    read value of bit 0, ``ID`` decode twice          187.0                    38.2
+===================== ========= ================================================= ======================== ==========
+
+Distances are Manhattan between cell centres, to the farthest driver of an input and the farthest load of the output. The longest wires are the inputs that come from the span extractor and the read multiplexer, about 200 to 270 um away, and every path through them has at least 2.69 ns of setup slack at the slow corner. The clock gate's test enable and the flip-flop's scan pins stay tied low, so the flag is on no scan chain.
+
+The stage moves 20 pins and routes 18 nets again: the 8 design nets that gained or lost a pin, the 5 new nets and the 5 tie nets that lost pins. The router also moved the wire of one neighbouring net, on Metal1 to Metal3. The worst slack through a moved pin is 2.695 ns of setup (read value of bit 2, slow corner, functional mode) and 0.265 ns of hold (the flag's own loop, fast corner). No hold repair was needed, and no spare buffer or delay cell is used.
+
+Nine masks differ from the final revision: Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change with any pin that moves, and Metal2, Via2 and Metal3 carry the new wires. Metal4, Metal5, Via3 and Via4 change because the stage destroys and routes again the whole wire of every touched net. Six of the eight design nets ran partly on Metal4 and Metal5, and the router uses those layers again for the new routes. Two trial runs of the stage on release 1.2's final database showed that the router cannot simply be held below them. With the wires of the six nets that only gain a load kept, the router joined the new pins to them but still used Metal4 and Metal5. With Metal3 as the router's top layer it stopped, because the aggregation bus's pins on Metal5 then have no access point. A change that keeps those four masks needs the nets that lose a load to be cut where they run on Metal3 or below, and the new wires routed with every other wire held, which the stage does not do.
 
 Spare-cell map
 --------------
