@@ -55,3 +55,35 @@ four-state-bad:
 	  grep -h "^four-state: \|ERROR" $(BAD_FOUR_STATE_DIR)/four_state.log; \
 	  grep -q "^four-state: ddc_ready is x" $(BAD_FOUR_STATE_DIR)/four_state.log
 	@echo "four-state-bad: the four-state simulation failed on the RTL without the reset, as it must"
+
+# the change's own bench run, which sign-off's bench check leaves out because a bench holds twelve runs at most;
+# it runs on the patched RTL, on the change's final netlist, and on the final revision's RTL, where it must fail.
+# $(1) design files, $(2) folder
+M1_BENCH = $(M1_SRC)/tb/ifc_model_pkg.sv $(M1_SRC)/tb/ifc_tb_pkg.sv $(M1_SRC)/tb/ifc_tb.sv
+M1_SEEN_PLUSARGS := +test=overflow_seen +seed=13 +period_ns=8.138
+M1_SEEN_RUN = $(POPPY) sim $(KIT_MODELS) $(1) $(M1_BENCH) --top ifc_tb --two-state=random:1 -nospecify \
+  --threads $(SIM_THREADS) $(M1_SEEN_PLUSARGS) > $(2)/run.log 2>&1 \
+  && tail -1 $(2)/run.log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(2)/run.log
+M1_SEEN_DIR = $(M1_BUILD)/seen
+
+.PHONY: m1-seen m1-seen-netlist m1-seen-bad
+
+m1-seen: m1-src
+	@mkdir -p $(M1_SEEN_DIR)/rtl
+	@$(call M1_SEEN_RUN,$(M1_RTL),$(M1_SEEN_DIR)/rtl); status=$$?; \
+	  grep -h "^\[.*\] run \|frames checked\|^BENCH" $(M1_SEEN_DIR)/rtl/run.log | head -20; \
+	  test $$status -eq 0 && echo "m1-seen: PASS on the patched RTL"
+
+m1-seen-netlist: m1-src
+	@mkdir -p $(M1_SEEN_DIR)/netlist
+	@$(call M1_SEEN_RUN,$(M1_LAYOUT)/$(TOP)/final/$(TOP).v,$(M1_SEEN_DIR)/netlist); status=$$?; \
+	  grep -h "^\[.*\] run \|frames checked\|^BENCH" $(M1_SEEN_DIR)/netlist/run.log | head -20; \
+	  test $$status -eq 0 && echo "m1-seen-netlist: PASS on the change's final netlist"
+
+m1-seen-bad: m1-src final-src
+	@mkdir -p $(M1_SEEN_DIR)/bad
+	@$(call M1_SEEN_RUN,$(ECO_RTL),$(M1_SEEN_DIR)/bad) \
+	  && { echo "m1-seen-bad: the final revision's RTL passed"; exit 1; }; \
+	  grep -h "^BENCH FAIL" $(M1_SEEN_DIR)/bad/run.log | head -3; \
+	  grep -q "^BENCH FAIL at .*: register 0000 reads 49464302, expected 49464303" $(M1_SEEN_DIR)/bad/run.log
+	@echo "m1-seen-bad: the run failed on the final revision's RTL, as it must"
