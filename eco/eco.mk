@@ -77,12 +77,14 @@ $(M1_SRC)/patched: $(M1_SRC)/inputs.sha256 $(ECO_SRC)/patched
 	patch -s -p1 --no-backup-if-mismatch -d $(M1_SRC) < $(M1_PATCH)
 	@touch $@
 
-# the patched bench's runs, as sign-off runs them
+# the patched bench's twelve runs, as sign-off runs them, then the change's own run on the patched RTL and on
+# the final revision's RTL, where it must fail
 m1-bench: m1-src
 	@mkdir -p $(M1_BUILD)
 	signoff run $(M1_CONFIG) -j $(THREADS) --only design,bench > $(M1_BUILD)/bench.log 2>&1; status=$$?; \
 	  tail -20 $(M1_BUILD)/bench.log; \
 	  test $$status -eq 0 && tail -1 $(M1_BUILD)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
+	$(MAKE) --no-print-directory m1-seen m1-seen-bad
 
 # synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
 m1-synth: m1-src
@@ -93,7 +95,7 @@ m1-synth: m1-src
 M1_LAYOUT := $(M1_BUILD)/layout
 M1_CHANGE := eco/metal_change_1.tcl
 M1_FINAL := $(M1_LAYOUT)/$(TOP)/final
-.PHONY: m1-layout m1-signoff m1-verdict m1-own
+.PHONY: m1-layout m1-signoff m1-verdict m1-verdict-signoff m1-verdict-own m1-own
 
 # every make below the change's layout names the change, so that no target there runs the whole flow
 M1_LAYOUT_VARIABLES = BUILD=$(M1_LAYOUT) RTL="$(M1_RTL)" CHANGE=$(M1_CHANGE) \
@@ -108,11 +110,17 @@ m1-signoff: m1-layout m1-synth
 	$(call print_verdicts,ifc_final_m1 ifc_final_m1_own)
 
 m1-verdict:
+	$(MAKE) --no-print-directory -j 2 m1-verdict-signoff m1-verdict-own
+
+m1-verdict-signoff:
 	$(call judged_run,ifc_final_m1,signoff run $(M1_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS))
+
+m1-verdict-own:
 	$(call judged_run,ifc_final_m1_own,$(MAKE) --no-print-directory m1-own)
 
 # the own checks on the change's layout, then the masks: only metal and via layers may differ from the final
-# revision's GDS, and the comparison must fail on a copy with base-layer shapes
+# revision's GDS, and the comparison must fail on a copy with base-layer shapes. Last, the change's own bench
+# run on the patched RTL and on the change's netlist
 m1-own:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-own $(M1_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
@@ -123,6 +131,7 @@ m1-own:
 	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
 	  $(MAKE) --no-print-directory gds-compare-bad GDS_AFTER=$(M1_FINAL)/$(TOP).gds OWN_DIR=$(M1_LAYOUT)/own-checks \
 	    || { echo "signoff-own: gds-compare-bad FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m1-seen m1-seen-netlist || { echo "signoff-own: m1-seen FAILED"; status=1; }; \
 	  $(PYTHON) scripts/change_record.py $(M1_FINAL) --gds $(M1_FINAL)/gds_compare.rpt \
 	    --out $(M1_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"

@@ -79,8 +79,7 @@
       "+test=resets +seed=9",
       "+test=enable +seed=10",
       "+test=overflow +seed=11",
-      "+test=spans +seed=12",
-      "+test=overflow_seen +seed=13"
+      "+test=spans +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

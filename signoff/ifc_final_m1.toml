@@ -12,6 +12,13 @@ gds = "build/m1/layout/ifc/final/ifc.gds"
 start = "build/final/layout/ifc/final/ifc.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 
+# the change's own run, beside the final revision's twelve, which are as many as a bench may have. Coverage and
+# mutants count it; the bench check runs only the twelve, so make m1-seen runs it on the RTL and the netlist
+[[extra_bench]]
+top = "ifc_tb"
+files = ["build/m1/src/tb/ifc_model_pkg.sv", "build/m1/src/tb/ifc_tb_pkg.sv", "build/m1/src/tb/ifc_tb.sv"]
+plusargs = ["+test=overflow_seen +seed=13"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
