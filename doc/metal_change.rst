@@ -38,6 +38,8 @@ Sign-off
 
 A change has a sign-off configuration of its own. Its ``[frozen]`` section starts from the changed revision's routed DEF and keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``. Its synthesized netlist is that of the re-synthesized patched RTL, so ``equiv`` proves the changed layout equal to the new RTL and ``rtl`` compares it with the new RTL. Its bench is the patched bench, and its goals hold ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0 and the changed revision's workload power within its goal. Every other check runs as for the revision, with the own checks on the changed layout.
 
+A bench holds twelve runs at most, and the final revision's bench already has twelve. A change's new run is therefore sign-off's extra bench, which its coverage and mutant checks count but its bench check and the release bars do not. The project runs it itself with the simulator on the patched RTL (``make m1-seen``, in CI) and on the change's final netlist (``make m1-seen-netlist``, in the change's own checks), and ``make m1-seen-bad`` sees it fail on the changed revision's RTL.
+
 The own spare check on the changed layout reads the list of spares that the change used, one instance name a line (``make spares SPARES_USED=FILE``). Every listed spare must have an input off its cluster's ties or a load on its output, and every other spare must still be tied and open, so the list is exact. A spare flip-flop keeps its clock pin on its cluster's clock gate, and a listed flip-flop needs that gate in the list too, because the gate's enable is otherwise tied low. Counts, places and masters are judged for all spares, and the reach for the unused ones alone, which shows what the change leaves for the next one.
 
 Metal change 1
