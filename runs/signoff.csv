@@ -29,3 +29,18 @@ ifc_final,setup_slack_ns,0.212338
 ifc_final,synth_cells,45868
 ifc_final,timed_endpoints,47744
 ifc_final,wire_length_um,4.19713e+06
+ifc_final_m1,bench_latency_cycles,1526
+ifc_final_m1,bench_transform_cycles,512
+ifc_final_m1,cell_area_um2,1.07651e+06
+ifc_final_m1,core_area_um2,3.12828e+06
+ifc_final_m1,die_area_um2,3.12828e+06
+ifc_final_m1,excepted_endpoints,2126
+ifc_final_m1,exceptions,12
+ifc_final_m1,hold_slack_ns,0.127
+ifc_final_m1,max_delays_ns,8.138
+ifc_final_m1,period_ns,8.138
+ifc_final_m1,power_mw,31.8568
+ifc_final_m1,setup_slack_ns,0.212336
+ifc_final_m1,synth_cells,45882
+ifc_final_m1,timed_endpoints,47750
+ifc_final_m1,wire_length_um,4.19789e+06
