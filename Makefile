@@ -87,7 +87,7 @@ signoff:
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
 	$(MAKE) --no-print-directory -j 2 base-verdict final-layout
 	$(MAKE) --no-print-directory -j 2 final-verdict m1-layout m1-synth
-	$(MAKE) --no-print-directory m1-verdict
+	$(MAKE) --no-print-directory -j 2 m1-verdict m1-picture
 	$(call print_verdicts,$(SIGNOFF_RUNS))
 
 base-verdict:

@@ -95,7 +95,7 @@ m1-synth: m1-src
 M1_LAYOUT := $(M1_BUILD)/layout
 M1_CHANGE := eco/metal_change_1.tcl
 M1_FINAL := $(M1_LAYOUT)/$(TOP)/final
-.PHONY: m1-layout m1-signoff m1-verdict m1-verdict-signoff m1-verdict-own m1-own
+.PHONY: m1-layout m1-signoff m1-verdict m1-verdict-signoff m1-verdict-own m1-own m1-picture
 
 # every make below the change's layout names the change, so that no target there runs the whole flow
 M1_LAYOUT_VARIABLES = BUILD=$(M1_LAYOUT) RTL="$(M1_RTL)" CHANGE=$(M1_CHANGE) \
@@ -135,3 +135,15 @@ m1-own:
 	  $(PYTHON) scripts/change_record.py $(M1_FINAL) --gds $(M1_FINAL)/gds_compare.rpt \
 	    --out $(M1_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
+
+# the change's wires over the final revision's, in the window that they span
+M1_PICTURE := $(M1_FINAL)/change.png
+
+m1-picture: $(M1_PICTURE)
+
+$(M1_PICTURE): $(M1_FINAL)/$(TOP).def $(ECO_LAYOUT)/$(TOP)/final/$(TOP).def scripts/change_picture.py
+	klayout -zz -rd before=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def -rd after=$(M1_FINAL)/$(TOP).def \
+	  -rd lefs="$(VIEW_LEFS)" -rd nets=$(M1_FINAL)/change_nets.txt -rd spares=$(M1_FINAL)/spares_used.txt \
+	  -rd out=$@ -rd width=1000 -r scripts/change_picture.py > $(M1_FINAL)/change_picture.log 2>&1 \
+	  || { tail -20 $(M1_FINAL)/change_picture.log; exit 1; }
+	@grep -h "^change picture:" $(M1_FINAL)/change_picture.log
