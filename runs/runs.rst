@@ -356,3 +356,57 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 1,076,505 um2
      - Release 1.2
+   * - Metal change 1 on release 1.2's final database, in its kept build folder
+     - sign-off: SIGNOFF PASS, figures recorded; no cell added, removed, moved or resized; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 19 nets routed again
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.3
+   * - The same, with the wires of the six nets that only gain a load kept and the global route held to Metal1 to Metal3
+     - routed, not timed; new shapes still on Metal4 and Metal5
+     - not timed
+     - not timed
+     - not timed
+     - no new global route
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.3
+   * - The same, with Metal3 as the detailed router's top layer
+     - stopped in detailed routing: no access point for the 144 bus pins on Metal5
+     - not timed
+     - not timed
+     - not timed
+     - no new global route
+     - not routed
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.3
+   * - Release 1.3, base revision, clean checkout of ``ec16562``
+     - sign-off: SIGNOFF PASS, also at the release bars; power 31.69 mW
+     - 0.176
+     - 0.000
+     - 0.117
+     - 0 (34)
+     - 0
+     - 2434.08 x 1285.20 um, 1,062,543 um2
+     - Release 1.3
+   * - Release 1.3, final revision, clean checkout of ``ec16562``
+     - sign-off: SIGNOFF PASS, also at the release bars; pins and outline frozen; power 31.85 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - 0 (123)
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.3
+   * - Release 1.3, metal change 1, clean checkout of ``ec16562``
+     - sign-off: SIGNOFF PASS, also at the release bars; base layers, pins and outline frozen; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 19 nets routed again
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.3

@@ -8,29 +8,32 @@ The base revision's final layout from the release 1.2 build, drawn by `make read
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.2, both revisions built from a clean checkout of commit `a9b959a` (run record [Release 1.2](runs/release_1_2.rst)): the base revision, and the final revision with parity enabled in every frame of the workload.
+Figures are from the sign-off runs of release 1.3, all three configurations built from a clean checkout of commit `ec16562` (run record [Release 1.3](runs/release_1_3.rst)): the base revision, the final revision with parity enabled in every frame of the workload, and its metal change 1. The base and final layouts are those of release 1.2, which this build reproduced.
 
-| Target | Limit | Base revision | Final revision |
-|---|---|---|---|
-| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns |
-| Clock, `shift` | 50 ns | setup slack +1.450 ns | +1.341 ns |
-| Hold, both modes, fast corner | 0 ns | +0.117 ns | +0.127 ns |
-| Throughput | one transform per 512 cycles | 512 cycles | 512 cycles |
-| Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles |
-| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% |
-| Utilization | 48% base, about 52% final | 48.4% at the floorplan; 57.8% placed with all that layout adds, the spares 1.9 points of it | 49.1% at the floorplan; 58.5% placed |
-| Cells, requirements' estimate | about 31,000 placed | 61,851 placed, 3,210 of them spares and their ties | 62,297 placed, 3,232 of them spares and their ties |
-| Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 45,072 synthesized | 45,868 synthesized, against its own bound of 50,830 |
-| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 58 ps | 57 ps |
-| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 90.8 ps, 90.8 ps | 89.0 ps, 89.0 ps |
-| Port skew | 300 ps (500 with macros) | 145 ps | 168 ps |
-| Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% |
-| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% |
-| DRC, LVS, routing, antennas | none | none | none |
-| Pins and outline | as the base revision, and as release 1.0 | as release 1.0 | unchanged |
-| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final | 31.69 mW (release 1.1: 31.47) | 31.85 mW (release 1.1: 31.48) |
-| Spare cells, reach from every standard cell | 150 um to each logic kind, 400 um to a flip-flop and a clock gate (Specification, Spare cells) | 135.5 um, 368.6 um | 141.7 um, 357.4 um |
-| Global route, gcell edges above the reserved capacity | fewer than release 1.0's 855, none by five tracks or more | 34, none by more than one | 123, none by more than one |
+| Target | Limit | Base revision | Final revision | Metal change 1 |
+|---|---|---|---|---|
+| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns | +0.212 ns |
+| Clock, `shift` | 50 ns | setup slack +1.450 ns | +1.341 ns | +1.343 ns |
+| Hold, both modes, fast corner | 0 ns | +0.117 ns | +0.127 ns | +0.127 ns |
+| Throughput | one transform per 512 cycles | 512 cycles | 512 cycles | 512 cycles |
+| Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles | 1,526 cycles |
+| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% | 0.112% |
+| Utilization | 48% base, about 52% final | 48.4% at the floorplan; 57.8% placed with all that layout adds, the spares 1.9 points of it | 49.1% at the floorplan; 58.5% placed | as the final revision |
+| Cells, requirements' estimate | about 31,000 placed | 61,851 placed, 3,210 of them spares and their ties | 62,297 placed, 3,232 of them spares and their ties | 62,297 placed, the same cells as the final revision, 6 spares of them in use |
+| Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 45,072 synthesized | 45,868 synthesized, against its own bound of 50,830 | 45,882 synthesized from the patched RTL |
+| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 58 ps | 57 ps | 57 ps |
+| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 90.8 ps, 90.8 ps | 89.0 ps, 89.0 ps | 89.0 ps, 89.0 ps |
+| Port skew | 300 ps (500 with macros) | 145 ps | 168 ps | 168 ps |
+| Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% | 99.7%, 99.5% |
+| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 100% |
+| DRC, LVS, routing, antennas | none | none | none | none |
+| Pins and outline | as the base revision, and as release 1.0 | as release 1.0 | unchanged | as the final revision, with its base layers |
+| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final | 31.69 mW (release 1.1: 31.47) | 31.85 mW (release 1.1: 31.48) | 31.86 mW, against the final revision's 32.5 mW |
+| Spare cells, reach from every standard cell | 150 um to each logic kind, 400 um to a flip-flop and a clock gate (Specification, Spare cells) | 135.5 um, 368.6 um | 141.7 um, 357.4 um | 141.7 um, 357.4 um, over the spares left |
+| Global route, gcell edges above the reserved capacity | fewer than release 1.0's 855, none by five tracks or more | 34, none by more than one | 123, none by more than one | no new global route; 19 nets routed again |
+| Cells added, removed, moved or resized (sign-off's `frozen` figures) | 0 in a metal-only change | | | 0, 0, 0, 0 |
+| Masks that differ from the final revision's GDS | Metal and Via layers only | | | 9: Metal1 to Metal5, Via1 to Via4 |
+| Worst slack through a pin that the change moved, every mode and corner | 0 ns | | | setup +2.695 ns, hold +0.265 ns |
 
 Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. The kit's extra DRC rules are left out, as at a release.
 
@@ -46,12 +49,17 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 | 1.1 | final, `ifc_final` | `c7618fc` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
 | 1.2 | base, `ifc` | `a9b959a` | SIGNOFF PASS, also at the release bars | [Release 1.2](runs/release_1_2.rst) |
 | 1.2 | final, `ifc_final` | `a9b959a` | SIGNOFF PASS, also at the release bars | [Release 1.2](runs/release_1_2.rst) |
+| 1.3 | base, `ifc` | `ec16562` | SIGNOFF PASS, also at the release bars | [Release 1.3](runs/release_1_3.rst) |
+| 1.3 | final, `ifc_final` | `ec16562` | SIGNOFF PASS, also at the release bars | [Release 1.3](runs/release_1_3.rst) |
+| 1.3 | final after metal change 1, `ifc_final_m1` | `ec16562` | SIGNOFF PASS, also at the release bars | [Release 1.3](runs/release_1_3.rst) |
 
 A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit.
 
 ## Status
 
-Both revisions of release 1.2 pass sign-off from one clean build. The base revision (`ifc`, configuration `signoff/ifc.toml`) and the final revision with the Reed-Solomon parity of the context packet (`ifc_final`, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the RTL) each gave SIGNOFF PASS in the plain run and at the release bars, and the project's own checks passed on both (run record [Release 1.2](runs/release_1_2.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout, and both keep those of release 1.0, which the own pin check compares with the committed list `tests/cases/pins_release_1_0.txt`. No item is pending.
+Both revisions and the final revision's metal change 1 of release 1.3 pass sign-off from one clean build. The base revision (`ifc`, configuration `signoff/ifc.toml`), the final revision with the Reed-Solomon parity of the context packet (`ifc_final`, `signoff/ifc_final.toml`, built from the patch in `eco/` applied to a copy of the RTL) and metal change 1 (`ifc_final_m1`, `signoff/ifc_final_m1.toml`) each gave SIGNOFF PASS in the plain run and at the release bars, and the project's own checks passed on all three (run record [Release 1.3](runs/release_1_3.rst)). The final revision keeps the base revision's outline, pins and pin order, which its sign-off checks against the base layout, and both keep those of release 1.0, which the own pin check compares with the committed list `tests/cases/pins_release_1_0.txt`. No item is pending.
+
+Metal change 1 is the final revision's first late change, made in the metal and via layers alone. It adds `STATUS` bit 2, `OVERFLOW_SEEN`, and raises `ID` to 0x49464303 (Parity, Metal change 1). A scripted stage starts from the final revision's routed database of the same build, reconnects six spare cells of one cluster beside the register block, and routes the 18 touched nets again. Sign-off finds no cell added, removed, moved or resized, the base layers, pins and outline of the final revision kept, the layout equal to the re-synthesized patched RTL, and every path through the change with at least 2.695 ns of setup and 0.265 ns of hold slack. Nine masks differ from the final revision's: Metal1 to Metal5 and Via1 to Via4, because the stage routes every touched net again whole (Metal-only changes, Metal change 1). The change over the final revision is drawn in [runs/ifc_final_m1_change.png](runs/ifc_final_m1_change.png).
 
 Release 1.2 makes both revisions ready for a late change in the metal and via layers alone. The flow places 139 clusters of spare cells in the base revision and 140 in the final revision, fixed and kept from every repair, so that every standard cell lies within 150 um of a spare of each logic kind and within 400 um of a spare flip-flop and clock gate (Specification, Spare cells; Design review, Spare cells of release 1.2). The global route leaves 34 and 123 gcell edges above the reserved capacity, none by more than one track, against 2,071 and 1,144 in release 1.1, because P now faces south under a narrow band, the input band under D0 is 240 um, the scan-enable tree follows the registers, and the grid's via stacks no longer block the vertical tracks under every strap. The procedure for a change on these spares is in [Metal-only changes](doc/metal_change.rst). The spares cost 0.08 mW of workload power, and both revisions stay within release 1.1's power goals.
 
@@ -63,7 +71,11 @@ What is weak or left out:
 
 - The kit's extra DRC rules ran once, on the first routed layout, and found nothing. Every later run leaves them out, as a release does above 10,000 cells, because they run on one core for about half an hour here.
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
-- No metal-only change has been made on these layouts yet, so the spares' use rests on the plan and its review. The spare flip-flops are on no scan chain, and a change that uses one adds a register without scan access unless it also restitches a chain.
+- Metal change 1 changes nine masks, every Metal and Via layer below TopMetal1. The stage routes each touched net again whole, and six of its eight design nets ran partly on Metal4 and Metal5. Keeping those four masks would need the cut nets cut on Metal3 or below and every other wire held while the new ones are routed, which the stage does not do.
+- The change's flag register is a spare flip-flop on no scan chain, so it has no scan access, and its cluster's clock gate now follows the datapath clock enable, which also clocks the cluster's second spare flip-flop.
+- The change's gates were worked out by hand from the final revision's netlist, and its connection list names nets of that layout. The stage checks each net's driver before it moves a pin, and sign-off's equivalence check proves the result against the re-synthesized patched RTL.
+- A bench holds twelve runs at most, so the change's own run (`+test=overflow_seen`) is sign-off's extra bench, which counts for coverage and mutants in a plain run but not at the release bars. The project runs it itself on the patched RTL in CI and on the change's netlist in the change's own checks. The bench cannot place a restart and an overflow count in one core cycle, so the rule that the count wins is not simulated.
+- With seeds other than the listed ones, the final revision's backpressure run can end without a steady frame of more than 257 beats and then fails its own stimulus check (seen at seed 24 under sign-off's simulator, not under the project's). The listed runs pass, and the bench was not changed.
 - The spare clusters sit in fixed places chosen before the timed placement, and a few stand in the channels beside P where no free place was near. The reach is measured between cell centres, and the farthest cell of the final revision lies 141.7 um from a spare of one logic kind against 150 um. A spliced NAND2 on the packer's worst path (0.38 ns of slack in release 1.1) needs the cluster's buffer to fit.
 - The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
 - The grid's two cut columns at each crossing of a rail and a strap raised the static drop from 0.035% to 0.111%, far inside the 3% limit. Current density is not judged.
@@ -76,7 +88,7 @@ What is weak or left out:
 
 ## Use
 
-The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutant checks, synthesis and layout through placement with the flow's own checks, the floorplan check and its bad input, the spare-cell check and its bad inputs on the placed design, the early sign-off of the placed design in both modes, and the equivalence of the placed netlist with the RTL. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutant checks, the benches of the final revision and of metal change 1 with the change's own run and its bad input, synthesis and layout through placement with the flow's own checks, the floorplan check and its bad input, the spare-cell check and its bad inputs on the placed design, the early sign-off of the placed design in both modes, and the equivalence of the placed netlist with the RTL. It ends with a line `ci: N passed, M failed`.
 
 | Target | What it builds or checks |
 |---|---|
@@ -86,6 +98,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make signoff` | both revisions and metal change 1 from a clean build: the base revision's layout, views and pictures, the final revision's layout from the patch in `eco/`, the change's stage on the final revision's routed database, the sign-off command and the project's own checks on each; it prints the six verdict lines and fails if any is not a pass |
 | `make release` | `make signoff`, then the sign-off command's release bars on all three |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
+| `make m1-picture` | the change's wires over the final revision's, `build/m1/layout/ifc/final/change.png` |
 | `make m1-signoff` | metal change 1 alone: the patched copy, its synthesis, the change's stage on the final revision's routed database, sign-off, the own checks, the GDS comparison with the final revision and the change record `build/m1/layout/ifc/final/change_record.txt` |
 | `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
