@@ -47,6 +47,8 @@ Metal change 1
 
 The first change of the final revision adds ``STATUS`` bit 2, ``OVERFLOW_SEEN``, and raises ``ID`` to 0x49464303 (Parity, Metal change 1). Its RTL is a second patch after the parity patch, and its connections are listed in ``eco/metal_change_1.tcl``, which ``make m1-layout`` applies to the final revision's routed database with ``flow/metal_change.tcl``. The stage first checks the driver of every design net that the change reads, so that it stops on a database of another build.
 
+The figures below are from the release 1.3 build of all three configurations (run record Release 1.3), whose change picture is ``runs/ifc_final_m1_change.png``.
+
 The gates were worked out by hand from the final revision's netlist. The flag is a register in the span extractor's clock domain, so the spare flip-flop hangs on its cluster's clock gate with the gate's enable on the datapath clock enable, as the span extractor's own gate has it. Its next state is the overflow count's enable, or the flag held while no restart comes. The two read values need one multiplexer each. While ``STATUS`` is addressed, the read value of bit 2 is 0, so a multiplexer selected by the ``STATUS`` decode passes the flag without changing any other read. While ``ID`` is addressed, bit 0 is 0, and a multiplexer with both its select and its 1 input on the ``ID`` decode gives the read value or 1. All six spares are in cluster ``spare_110``, the control cluster beside the register block, between the response register and the span extractor's overflow count.
 
 ===================== ========= ================================================= ======================== ==========
