@@ -4,12 +4,15 @@ FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 PLACE_DIR := $(FLOW_DIR)/place
 FLOW_SDC ?= $(SDC_FUNC)
 FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(wildcard flow/outline.tcl) $(LAYOUT_HOOKS)
+DERIVATIVE ?=
+OUTLINE_FILE = $(if $(DERIVATIVE),flow/$(DERIVATIVE)/outline.tcl,flow/outline.tcl)
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(wildcard $(OUTLINE_FILE)) \
+  $(if $(DERIVATIVE),flow/$(DERIVATIVE)/settings.tcl) $(LAYOUT_HOOKS)
 FLOW_KIT = $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 FLOW_MODES = func $(SDC_FUNC) shift $(SDC_SHIFT)
 LAYOUT_HOOKS ?= $(wildcard tools/layout_hooks.tcl)
 FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) \
-  FLOW_MODES="$(FLOW_MODES)" FLOW_HOOKS="$(LAYOUT_HOOKS)"
+  FLOW_MODES="$(FLOW_MODES)" FLOW_HOOKS="$(LAYOUT_HOOKS)" FLOW_DERIVATIVE=$(DERIVATIVE)
 FLOW_VERSION = $(or $(LAYOUT_VERSION),true); echo threads $(THREADS) sdc $(FLOW_SDC)
 
 PLACED_DEF := $(PLACE_DIR)/$(TOP)_placed.def
@@ -29,7 +32,7 @@ ci-place: $(PLACE_DIR)/ci_checks.pass
 
 # at RTL freeze the measured outline becomes the fixed one
 freeze-outline: $(FLOORPLAN_DIR)/1_floorplan.odb
-	cp $(FLOORPLAN_DIR)/outline.tcl flow/outline.tcl
+	cp $(FLOORPLAN_DIR)/outline.tcl $(OUTLINE_FILE)
 
 # $(1) stage script, $(2) log; tools/tools.mk gives LAYOUT, the command that runs a script
 define layout_run
@@ -88,7 +91,7 @@ $(PLACE_DIR)/timing.rpt: $(PLACE_DIR)/timing.sha256
 	$(call layout_run,flow/report_timing.tcl,$(PLACE_DIR)/timing.log)
 
 # feed points of the static drop, shared with sign-off
-FEED_POINTS := signoff/ifc_sources.toml
+FEED_POINTS := $(if $(DERIVATIVE),signoff/ifc_$(DERIVATIVE)_sources.toml,signoff/ifc_sources.toml)
 
 $(PLACE_DIR)/drop.sha256: $(PLACE_DIR)/6_placed.odb FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(SLOW_LIBS) $(TECH_LEF) $(FEED_POINTS) flow/settings.tcl flow/report_drop.tcl)

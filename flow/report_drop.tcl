@@ -59,7 +59,6 @@ foreach layer [$tech getLayers] {
 }
 
 # feed points where the chip's TopMetal2 straps cross the supply pins, as sign-off feeds them
-set feed_points signoff/ifc_sources.toml
 set channel [open $feed_points]
 set feeds [read $channel]
 close $channel

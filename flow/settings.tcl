@@ -30,6 +30,8 @@ set target_aspect 1.9
 set min_aspect 1.8
 set max_aspect 2.2
 set min_core_height 1200.0
+set max_die_area 0.0
+set outline_file flow/outline.tcl
 
 # tracks and routing layers
 set track_x_pitch 0.48
@@ -90,6 +92,7 @@ set supply_strap_width 4.0
 set supply_strap_pitch 50.4
 set supply_strap_offset 12.6
 set ir_drop_limit_pct 3.0
+set feed_points signoff/ifc_sources.toml
 
 # scan
 set scan_chain_count 6
@@ -167,3 +170,8 @@ set routed_setup_margin 0.1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corner_capacitance {slow 1.12 typical 1.0 fast 0.88}
+
+# a derivative's own settings over the revisions'
+if {[info exists ::env(FLOW_DERIVATIVE)] && $::env(FLOW_DERIVATIVE) ne ""} {
+  source flow/$::env(FLOW_DERIVATIVE)/settings.tcl
+}

@@ -36,7 +36,8 @@ signoff-own-bad:
 # bus stages, pin sides and pin positions, the last also against the pin list of release 1.0;
 # $(1) netlist, $(2) DEF, $(3) reference DEF, $(4) folder
 RELEASE_PINS := tests/cases/pins_release_1_0.txt
-TARGETS_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_NETLIST=$(1) CHECK_DEF=$(2) CHECK_REFERENCE_DEF=$(3) \
+PIN_COMPARE ?= positions
+TARGETS_RUN = CHECK_LEFS="$(KIT_LEFS)" CHECK_NETLIST=$(1) CHECK_DEF=$(2) CHECK_REFERENCE_DEF=$(3) CHECK_PIN_COMPARE=$(PIN_COMPARE) \
   CHECK_PINS=$(4)/pins.txt CHECK_REFERENCE_PINS=$(4)/pins_reference.txt CHECK_RELEASE_PINS=$(RELEASE_PINS) \
   openroad -no_init -no_splash -exit -threads 1 scripts/layout_targets.tcl > $(4)/targets.log 2>&1
 

@@ -216,10 +216,32 @@ proc compare_pins {record reference name summary} {
   report $name $faults $summary
 }
 
+# a derivative in a new outline keeps each pin's edge, layer and rank along the edge, not its position
+proc pin_order {lines} {
+  set order {}
+  foreach line [lrange $lines 1 end] {
+    lappend order [lrange $line 0 2]
+  }
+  return $order
+}
+
+set compare positions
+if {[info exists ::env(CHECK_PIN_COMPARE)] && $::env(CHECK_PIN_COMPARE) ne ""} {
+  set compare $::env(CHECK_PIN_COMPARE)
+}
+if {$compare ni {positions order}} {
+  error "CHECK_PIN_COMPARE is $compare, not positions or order"
+}
+
 set record [pin_record $block $::env(CHECK_PINS)]
 if {[info exists ::env(CHECK_REFERENCE_DEF)] && $::env(CHECK_REFERENCE_DEF) ne ""} {
   set reference [pin_record [read_layout $::env(CHECK_REFERENCE_DEF)] $::env(CHECK_REFERENCE_PINS)]
-  compare_pins $record $reference "pin positions" "[llength $record] lines against $::env(CHECK_REFERENCE_DEF)"
+  if {$compare eq "order"} {
+    compare_pins [pin_order $record] [pin_order $reference] "pin order" \
+      "[llength $record] lines by edge, name and layer against $::env(CHECK_REFERENCE_DEF)"
+  } else {
+    compare_pins $record $reference "pin positions" "[llength $record] lines against $::env(CHECK_REFERENCE_DEF)"
+  }
 } else {
   puts "check: pin positions recorded, [llength $record] lines, no reference given"
 }
@@ -237,7 +259,12 @@ if {$::env(CHECK_RELEASE_PINS) ne ""} {
   if {[llength $release] == 0} {
     error "no pin shapes in $::env(CHECK_RELEASE_PINS)"
   }
-  compare_pins $record $release "release pins" "[llength $record] lines against $::env(CHECK_RELEASE_PINS)"
+  if {$compare eq "order"} {
+    compare_pins [pin_order $record] [pin_order $release] "release pin order" \
+      "[llength $record] lines by edge, name and layer against $::env(CHECK_RELEASE_PINS)"
+  } else {
+    compare_pins $record $release "release pins" "[llength $record] lines against $::env(CHECK_RELEASE_PINS)"
+  }
 } else {
   puts "check: release pins not compared, no list given"
 }
