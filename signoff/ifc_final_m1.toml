@@ -160,7 +160,6 @@ max = 0
 figure = "power_mw"
 max = 32.5
 
-# the kit's extra rules run on one core and take about half an hour at this size; a release leaves them out
-# above 10,000 cells, and every run prints that they were left out
+# the kit's extra rules run in every plain run; a release leaves them out above 10,000 cells
 [decks]
-extra_rules = false
+extra_rules = true
