@@ -279,7 +279,7 @@
  
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -505,6 +505,12 @@
+@@ -524,6 +524,12 @@
    int checker_run_epoch = 0;
    int hypotheses_peak = 1;
    int mismatches_reported = 0;
@@ -292,7 +292,7 @@
  
    // what the runs set out to produce
    int full_frames = 0;
-@@ -522,9 +528,15 @@
+@@ -544,9 +550,15 @@
    longint tready_low_until = 0;
    bit drops_allowed = 0;
    bit latency_checked = 1;
@@ -309,7 +309,7 @@
      else egress_tready <= ($urandom_range(0, 99) < tready_percent);
    end
  
-@@ -880,6 +892,7 @@
+@@ -902,6 +914,7 @@
      foreach (hypotheses[i]) begin
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
@@ -317,7 +317,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -909,9 +922,9 @@
+@@ -931,9 +944,9 @@
      write_kind_t kind = WRITE_SCALE;
      bit shaping = 0;
      int entry_epoch = core_epoch;
@@ -329,7 +329,7 @@
      end
      ring_access(1, address, data, status, read_data, t_lo, t_hi, crossed_reset, resumed, resumed_start);
      if (crossed_reset || entry_epoch != core_epoch) begin
-@@ -922,11 +935,14 @@
+@@ -944,11 +957,14 @@
      case (address)
        ADDRESS_CONTROL: begin
          config_write w = new(write_serial++, WRITE_ENABLE, 0, data, core_epoch, run_epoch, t_lo);
@@ -346,7 +346,7 @@
        end
        ADDRESS_STREAM_ID: stream_id_value = data;
        ADDRESS_SCALE: begin
-@@ -962,7 +978,7 @@
+@@ -984,7 +1000,7 @@
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -355,7 +355,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1096,7 +1112,12 @@
+@@ -1118,7 +1134,12 @@
  
    // block enable
    task automatic set_enable(input bit on);
@@ -369,7 +369,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1292,6 +1313,7 @@
+@@ -1314,6 +1335,7 @@
      h.applied[w.id] = 1;
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
@@ -377,7 +377,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1371,6 +1393,7 @@
+@@ -1393,6 +1415,7 @@
        entry.info.smoothing = h.detect[3:0];
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
@@ -385,7 +385,7 @@
        h.journal.push_back(entry);
        h.model.stream_id = frame.stream_id;
        h.model.process(entry.info, frame.window, h.packets);
-@@ -1398,12 +1421,22 @@
+@@ -1420,12 +1443,22 @@
      int runs = context_words[5][24:16];
      bit map[512];
      int previous_last = -1;
@@ -410,7 +410,7 @@
      if (span_count > 16 || (runs <= 16 && span_count != runs) || (runs > 16 && span_count != 16))
        fail($sformatf("frame %0d: %0d spans for %0d runs", frame.frame_number, span_count, runs));
      if (context_words[23][31:16] != 0) fail($sformatf("frame %0d: context word 23 is %h", frame.frame_number, context_words[23]));
-@@ -1626,6 +1659,10 @@
+@@ -1648,6 +1681,10 @@
        if (length % 2 == 0) all_odd = 0;
        if (first <= 250 && first + length - 1 >= 262 && packets[i].words[5][7:0] >= 3) joined_peak_frames++;
      end
@@ -421,7 +421,7 @@
      if (spans == 1 && bin_total == 512) full_frames++;
      if (spans == 16 && all_odd && bin_total >= 480) sixteen_odd_frames++;
      if (!frame.underrun) begin
-@@ -1659,7 +1696,7 @@
+@@ -1688,7 +1725,7 @@
          reset_hypotheses();
          compact_writes();
          checker_run_epoch = run_epoch;
@@ -430,7 +430,7 @@
          handle_context(packet);
        end else begin
          fail($sformatf("packet with header %h and %0d words where a context packet belongs", packet.words[0], packet.words.size()));
-@@ -1698,8 +1735,8 @@
+@@ -1727,8 +1764,8 @@
    task automatic finish_run();
      wait_quiet(60us);
      check_counter_reads();
@@ -441,7 +441,7 @@
                     packets_cut, latency_max, hypotheses_peak, accesses_done, agg_checked));
      if (frames_checked == 0) fail("no frame was checked");
      if (error_count == 0) $display("BENCH PASS");
-@@ -1737,6 +1774,9 @@
+@@ -1766,6 +1803,9 @@
      hop_regime.push_back(chirp_table);
      noise_amplitude = 48;
      bring_up(0, detect_word(1, 0, 1), SCALE_RESET);
@@ -451,7 +451,7 @@
      start_traffic();
      wait_frames(14);
      write_register(ADDRESS_DETECT, detect_word(1, 5, 1));
-@@ -1748,6 +1788,7 @@
+@@ -1777,6 +1817,7 @@
      check_counters_now();
      if (full_frames < 10 || sixteen_odd_frames < 10)
        fail($sformatf("%0d full-occupancy frames and %0d frames of sixteen odd spans, ten of each expected", full_frames, sixteen_odd_frames));
@@ -459,7 +459,7 @@
      report_workload();
      finish_run();
    endtask
-@@ -1786,12 +1827,13 @@
+@@ -1815,12 +1856,13 @@
    // egress backpressure, short and sustained, whole-frame drops
    task automatic run_backpressure();
      chirp_table = make_chirp_table(20000.0);
@@ -474,7 +474,7 @@
      noise_amplitude = 16;
      drops_allowed = 1;
      latency_checked = 0;
-@@ -1801,24 +1843,99 @@
+@@ -1830,24 +1872,103 @@
      wait_frames(8);
      tready_percent = 100;
      tready_low_until = cyc + 4000;
@@ -497,6 +497,10 @@
 +      wait_core_cycles($urandom_range(600, 1300));
      end
 +    read_check(ADDRESS_CONTROL);
++
++    // the fit checks need steady frames of over 257 beats, so every hop from the next one on is the chirp,
++    // however far the random plan reaches
++    void'(switch_signal(chirp_table));
      tready_percent = 50;
      wait_frames(6);
      tready_percent = 100;
@@ -577,7 +581,7 @@
    // DDC pauses, bursts, underrun frames, skipped windows, the late hop that catches up
    task automatic run_ddc();
      chirp_table = make_chirp_table(20000.0);
-@@ -1938,9 +2055,8 @@
+@@ -1967,9 +2088,8 @@
        read_check(address);
      end
  
@@ -588,7 +592,7 @@
      read_check(ADDRESS_CONTROL);
      wait_frames(2);
  
-@@ -2039,12 +2155,18 @@
+@@ -2068,12 +2188,18 @@
      wait_frames(3);
      for (int i = 0; i < 22; i++) begin
        wait_core_cycles($urandom_range(100, 1100));
@@ -609,7 +613,7 @@
      ddc_stop();
      wait_quiet(60us);
      check_counters_now();
-@@ -2472,6 +2594,21 @@
+@@ -2534,6 +2660,21 @@
      finish_run();
    endtask
  
@@ -631,7 +635,7 @@
    // progress trace on request
    initial begin
      if ($test$plusargs("trace")) begin
-@@ -2491,6 +2628,7 @@
+@@ -2553,6 +2694,7 @@
      void'($urandom(seed));
      noise_seed = seed;
      note($sformatf("run %s, seed %0d, core period %0.3f ns, ring phase %0.2f ns", test_name, seed, core_period, ring_phase));
