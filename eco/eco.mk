@@ -1,3 +1,26 @@
+# content stamp of a patched copy's inputs; $(1) the inputs
+define source_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# copy of another configuration's patched sources with one more patch; $(1) their folder, $(2) the patch
+define patched_copy
+	@rm -rf $@ $(@D)/rtl $(@D)/tb
+	cp -r $(1)/rtl $(1)/tb $(@D)/
+	patch -s -p1 --no-backup-if-mismatch -d $(@D) < $(2)
+	@touch $@
+endef
+
+# the twelve bench runs of a configuration, as sign-off runs them; $(1) configuration, $(2) folder of the log
+define bench_run
+	@mkdir -p $(2)
+	signoff run $(1) -j $(THREADS) --only design,bench > $(2)/bench.log 2>&1; status=$$?; \
+	  tail -20 $(2)/bench.log; \
+	  test $$status -eq 0 && tail -1 $(2)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
+endef
+
 # final revision: the frozen RTL and bench with the context parity patch, in a copy under build/final
 ECO_BUILD := $(BUILD)/final
 ECO_SRC := $(ECO_BUILD)/src
@@ -13,9 +36,7 @@ final-src: $(ECO_SRC)/patched
 
 # the copy is redone when an input changes by content, since a fresh checkout dates every file anew
 $(ECO_SRC)/inputs.sha256: eco-inputs
-	@mkdir -p $(ECO_SRC)
-	@sha256sum $(ECO_INPUTS) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call source_stamp,$(ECO_INPUTS))
 
 $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
 	@rm -rf $@ $(ECO_SRC)/rtl $(ECO_SRC)/tb
@@ -26,10 +47,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
 
 # the twelve bench runs on the patched copy, as sign-off runs them
 final-bench: final-src
-	@mkdir -p $(ECO_BUILD)
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench > $(ECO_BUILD)/bench.log 2>&1; status=$$?; \
-	  tail -20 $(ECO_BUILD)/bench.log; \
-	  test $$status -eq 0 && tail -1 $(ECO_BUILD)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
+	$(call bench_run,$(ECO_CONFIG),$(ECO_BUILD))
 
 # synthesis of the patched copy into the netlist that the final configuration names
 final-synth: final-src
@@ -67,23 +85,15 @@ M1_SYNTH_NETLIST := $(M1_BUILD)/synth/$(TOP).v
 m1-src: $(M1_SRC)/patched
 
 $(M1_SRC)/inputs.sha256: m1-inputs
-	@mkdir -p $(M1_SRC)
-	@sha256sum $(ECO_INPUTS) $(M1_PATCH) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call source_stamp,$(ECO_INPUTS) $(M1_PATCH))
 
 $(M1_SRC)/patched: $(M1_SRC)/inputs.sha256 $(ECO_SRC)/patched
-	@rm -rf $@ $(M1_SRC)/rtl $(M1_SRC)/tb
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(M1_SRC)/
-	patch -s -p1 --no-backup-if-mismatch -d $(M1_SRC) < $(M1_PATCH)
-	@touch $@
+	$(call patched_copy,$(ECO_SRC),$(M1_PATCH))
 
 # the patched bench's twelve runs, as sign-off runs them, then the change's own run on the patched RTL and on
 # the final revision's RTL, where it must fail
 m1-bench: m1-src
-	@mkdir -p $(M1_BUILD)
-	signoff run $(M1_CONFIG) -j $(THREADS) --only design,bench > $(M1_BUILD)/bench.log 2>&1; status=$$?; \
-	  tail -20 $(M1_BUILD)/bench.log; \
-	  test $$status -eq 0 && tail -1 $(M1_BUILD)/bench.log | grep -Eq "SIGNOFF (PASS|PARTIAL)"
+	$(call bench_run,$(M1_CONFIG),$(M1_BUILD))
 	$(MAKE) --no-print-directory m1-seen m1-seen-bad
 
 # synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
@@ -147,3 +157,34 @@ $(M1_PICTURE): $(M1_FINAL)/$(TOP).def $(ECO_LAYOUT)/$(TOP)/final/$(TOP).def scri
 	  -rd out=$@ -rd width=1000 -r scripts/change_picture.py > $(M1_FINAL)/change_picture.log 2>&1 \
 	  || { tail -20 $(M1_FINAL)/change_picture.log; exit 1; }
 	@grep -h "^change picture:" $(M1_FINAL)/change_picture.log
+
+# compact derivative: metal change 1's function under its own ID, in a smaller outline, from a third patch in a
+# copy under build/compact
+COMPACT_BUILD := $(BUILD)/compact
+COMPACT_SRC := $(COMPACT_BUILD)/src
+COMPACT_PATCH := eco/compact.patch
+COMPACT_RTL = $(patsubst $(M1_SRC)/%,$(COMPACT_SRC)/%,$(M1_RTL))
+COMPACT_LAYOUT := $(COMPACT_BUILD)/layout
+COMPACT_CONFIG := signoff/ifc_compact.toml
+
+.PHONY: compact-src compact-bench compact-synth compact-inputs
+
+compact-src: $(COMPACT_SRC)/patched
+
+$(COMPACT_SRC)/inputs.sha256: compact-inputs
+	$(call source_stamp,$(ECO_INPUTS) $(M1_PATCH) $(COMPACT_PATCH))
+
+$(COMPACT_SRC)/patched: $(COMPACT_SRC)/inputs.sha256 $(M1_SRC)/patched
+	$(call patched_copy,$(M1_SRC),$(COMPACT_PATCH))
+
+# the twelve runs as sign-off runs them, then the overflow_seen run on the patched RTL and on metal change 1's
+# RTL, where it must fail on the ID
+compact-bench: compact-src
+	$(call bench_run,$(COMPACT_CONFIG),$(COMPACT_BUILD))
+	$(MAKE) --no-print-directory compact-seen compact-seen-bad
+
+# synthesis of the patched copy: the netlist that the derivative's layout starts from and that its equivalence
+# compares with
+compact-synth: compact-src
+	$(MAKE) --no-print-directory synth RTL="$(COMPACT_RTL)" SYNTH_DIR=$(COMPACT_BUILD)/synth \
+	  SYNTH_NETLIST=$(COMPACT_BUILD)/synth/$(TOP).v
