@@ -56,34 +56,55 @@ four-state-bad:
 	  grep -q "^four-state: ddc_ready is x" $(BAD_FOUR_STATE_DIR)/four_state.log
 	@echo "four-state-bad: the four-state simulation failed on the RTL without the reset, as it must"
 
-# the change's own bench run, which sign-off's bench check leaves out because a bench holds twelve runs at most;
-# it runs on the patched RTL, on the change's final netlist, and on the final revision's RTL, where it must fail.
-# $(1) design files, $(2) folder
-M1_BENCH = $(M1_SRC)/tb/ifc_model_pkg.sv $(M1_SRC)/tb/ifc_tb_pkg.sv $(M1_SRC)/tb/ifc_tb.sv
-M1_SEEN_PLUSARGS := +test=overflow_seen +seed=13 +period_ns=8.138
-M1_SEEN_RUN = $(POPPY) sim $(KIT_MODELS) $(1) $(M1_BENCH) --top ifc_tb --two-state=random:1 -nospecify \
-  --threads $(SIM_THREADS) $(M1_SEEN_PLUSARGS) > $(2)/run.log 2>&1 \
+# the overflow_seen run of metal change 1 and the compact derivative, which sign-off's bench check leaves out
+# because a bench holds twelve runs at most. $(1) design files, $(2) folder, $(3) patched copy with the bench
+SEEN_PLUSARGS := +test=overflow_seen +seed=13 +period_ns=8.138
+SEEN_RUN = $(POPPY) sim $(KIT_MODELS) $(1) $(addprefix $(3)/tb/,ifc_model_pkg.sv ifc_tb_pkg.sv ifc_tb.sv) --top ifc_tb \
+  --two-state=random:1 -nospecify --threads $(SIM_THREADS) $(SEEN_PLUSARGS) > $(2)/run.log 2>&1 \
   && tail -1 $(2)/run.log | grep -qx "BENCH PASS" && ! grep -q "BENCH FAIL" $(2)/run.log
+
+# the run must pass; $(4) names the design
+define seen_pass
+	@mkdir -p $(2)
+	@$(call SEEN_RUN,$(1),$(2),$(3)); status=$$?; \
+	  grep -h "^\[.*\] run \|frames checked\|^BENCH" $(2)/run.log | head -20; \
+	  test $$status -eq 0 && echo "$@: PASS on $(4)"
+endef
+
+# the run must fail on the ID, which reads $(5) where the bench expects $(6)
+define seen_fail
+	@mkdir -p $(2)
+	@$(call SEEN_RUN,$(1),$(2),$(3)) \
+	  && { echo "$@: $(4) passed"; exit 1; }; \
+	  grep -h "^BENCH FAIL" $(2)/run.log | head -3; \
+	  grep -q "^BENCH FAIL at .*: register 0000 reads $(5), expected $(6)" $(2)/run.log
+	@echo "$@: the run failed on $(4), as it must"
+endef
+
 M1_SEEN_DIR = $(M1_BUILD)/seen
 
 .PHONY: m1-seen m1-seen-netlist m1-seen-bad
 
 m1-seen: m1-src
-	@mkdir -p $(M1_SEEN_DIR)/rtl
-	@$(call M1_SEEN_RUN,$(M1_RTL),$(M1_SEEN_DIR)/rtl); status=$$?; \
-	  grep -h "^\[.*\] run \|frames checked\|^BENCH" $(M1_SEEN_DIR)/rtl/run.log | head -20; \
-	  test $$status -eq 0 && echo "m1-seen: PASS on the patched RTL"
+	$(call seen_pass,$(M1_RTL),$(M1_SEEN_DIR)/rtl,$(M1_SRC),the patched RTL)
 
 m1-seen-netlist: m1-src
-	@mkdir -p $(M1_SEEN_DIR)/netlist
-	@$(call M1_SEEN_RUN,$(M1_LAYOUT)/$(TOP)/final/$(TOP).v,$(M1_SEEN_DIR)/netlist); status=$$?; \
-	  grep -h "^\[.*\] run \|frames checked\|^BENCH" $(M1_SEEN_DIR)/netlist/run.log | head -20; \
-	  test $$status -eq 0 && echo "m1-seen-netlist: PASS on the change's final netlist"
+	$(call seen_pass,$(M1_LAYOUT)/$(TOP)/final/$(TOP).v,$(M1_SEEN_DIR)/netlist,$(M1_SRC),the change's final netlist)
 
 m1-seen-bad: m1-src final-src
-	@mkdir -p $(M1_SEEN_DIR)/bad
-	@$(call M1_SEEN_RUN,$(ECO_RTL),$(M1_SEEN_DIR)/bad) \
-	  && { echo "m1-seen-bad: the final revision's RTL passed"; exit 1; }; \
-	  grep -h "^BENCH FAIL" $(M1_SEEN_DIR)/bad/run.log | head -3; \
-	  grep -q "^BENCH FAIL at .*: register 0000 reads 49464302, expected 49464303" $(M1_SEEN_DIR)/bad/run.log
-	@echo "m1-seen-bad: the run failed on the final revision's RTL, as it must"
+	$(call seen_fail,$(ECO_RTL),$(M1_SEEN_DIR)/bad,$(M1_SRC),the final revision's RTL,49464302,49464303)
+
+# the compact derivative differs from metal change 1 in its ID alone, so the run on metal change 1's RTL fails
+# on the ID
+COMPACT_SEEN_DIR = $(COMPACT_BUILD)/seen
+
+.PHONY: compact-seen compact-seen-netlist compact-seen-bad
+
+compact-seen: compact-src
+	$(call seen_pass,$(COMPACT_RTL),$(COMPACT_SEEN_DIR)/rtl,$(COMPACT_SRC),the patched RTL)
+
+compact-seen-netlist: compact-src
+	$(call seen_pass,$(COMPACT_LAYOUT)/$(TOP)/final/$(TOP).v,$(COMPACT_SEEN_DIR)/netlist,$(COMPACT_SRC),the derivative's final netlist)
+
+compact-seen-bad: compact-src m1-src
+	$(call seen_fail,$(M1_RTL),$(COMPACT_SEEN_DIR)/bad,$(COMPACT_SRC),metal change 1's RTL,49464303,49464304)
