@@ -77,6 +77,21 @@ Address    Name         Access Reset        Fields
 
 ``OVERFLOW_SEEN`` is set in the cycle in which the span extractor counts an overflow frame in ``OVERFLOWS``, so it is set by exactly the frames that ``OVERFLOWS`` counts. It then holds, over frames without overflow and over a disable, until a core reset or a write of 1 to ``CONTROL.ENABLE`` while ``ENABLE`` is 0. The write clears it with the restart that the write causes, two core cycles after the write is taken, which is long before the ring can read ``STATUS`` again. A frame that is counted in the cycle of the restart sets the bit, because the frame is counted after the clear. A core reset clears it, and it reads 0 after the reset. It lives with ``OVERFLOWS`` in the span extractor's clock domain, whose clock runs while frames are in flight.
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (``ifc_compact``) has the function of the final revision after metal change 1 in a smaller outline. Its RTL is that of metal change 1 with a third patch that changes the block identifier alone, so its registers are those of metal change 1, with ``OVERFLOW_SEEN`` in ``STATUS`` bit 2, and every port behaves as there. The one register that differs is given below.
+
+========== ============ ====== ============ ==========================================================
+Address    Name         Access Reset        Fields
+========== ============ ====== ============ ==========================================================
+0x0000     ``ID``       RO     0x49464304   block identifier, compact derivative
+========== ============ ====== ============ ==========================================================
+
+The derivative is synthesized from its own RTL and laid out anew, so ``OVERFLOW_SEEN`` is an ordinary flip-flop on the span extractor's gated clock, not a spare. The flow swaps it for its scan twin and stitches it into a chain like every other register, so it has scan access, which the spare of metal change 1 lacks.
+
+The bench is that of metal change 1 with the new ``ID``. Its overflow_seen run is again sign-off's extra bench beside the twelve runs, and the project runs it on the patched RTL (``make compact-seen``), on the derivative's final netlist (``make compact-seen-netlist``) and on the RTL of metal change 1, where it must fail at the first read of ``ID`` (``make compact-seen-bad``).
+
 Examples
 ~~~~~~~~
 
