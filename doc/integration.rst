@@ -22,6 +22,29 @@ The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide at a pitc
 
 The specification allows a static drop of 3% per rail for the whole path from the chip's supply to the cells. The block's share is measured from its TopMetal1 pins, and the chip's grid must stay within the remainder.
 
+Fill and density
+----------------
+
+The block carries no fill. Its GDS holds no shape on any fill layer, and the free places in its rows hold the kit's filler cells. The kit's density rules were run on the GDS of all three configurations (run record Density and extra rules). The block meets these rules alone: the global Activ and GatPoly densities, the Activ and Metal1 coverage of every 800 x 800 um window, every maximum density and coverage rule, and the slit density of wide plates.
+
+The block falls short of the minimums below, which the chip's fill must make up over the block. Metal1 meets its window coverage alone. The block's figure is the lowest of the three configurations, in percent.
+
+========= ============================ ======= ====================================== ===================
+Layer     Global density, minimum      Block   Coverage of every window, minimum      Block, worst window
+========= ============================ ======= ====================================== ===================
+Metal1    35 (M1.j)                    32.62   25 (M1Fil.h)                           met
+Metal2    35 (M2.j)                    22.22   25 (M2Fil.h)                           13.48
+Metal3    35 (M3.j)                    27.66   25 (M3Fil.h)                           18.71
+Metal4    35 (M4.j)                    23.75   25 (M4Fil.h)                           14.03
+Metal5    35 (M5.j)                    16.74   25 (M5Fil.h)                           12.41
+TopMetal1 25 (TM1.c)                   15.93
+TopMetal2 25 (TM2.c)                   0.00
+========= ============================ ======= ====================================== ===================
+
+The global densities are taken over the whole chip, and the window coverage in every window of the chip, those over the block included. The worst window lies over the northern part of the centre strip (x 800 to 1,600 um and y 486 to 1,286 um from the block's origin), and on Metal5 every window over the block is below 25%. The chip's TopMetal2 straps over the block count toward TopMetal2.
+
+The chip's fill, the kit's fill script run over the whole chip, supplies these figures. Over the block it must add shapes on the metal layers alone, so that the block's base layers stay as delivered, because the block meets the Activ and GatPoly rules without fill. The block's parasitics and timing views were extracted without that fill.
+
 Clocks and resets
 -----------------
 
