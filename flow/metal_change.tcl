@@ -82,7 +82,7 @@ foreach {inst_name pin net_name} $change_connections {
   }
 }
 
-# a net with no pin left is removed, so that no wire or name of it stays
+# stop on a touched net left without a pin
 foreach name $touched {
   set net [$block findNet $name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
