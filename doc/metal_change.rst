@@ -68,6 +68,18 @@ The stage moves 20 pins and routes 18 nets again: the 8 design nets that gained 
 
 Nine masks differ from the final revision: Metal1 to Metal5 and Via1 to Via4. Metal1 and Via1 change with any pin that moves, and Metal2, Via2 and Metal3 carry the new wires. Metal4, Metal5, Via3 and Via4 change because the stage destroys and routes again the whole wire of every touched net. Six of the eight design nets ran partly on Metal4 and Metal5, and the router uses those layers again for the new routes. Two trial runs of the stage on release 1.2's final database showed that the router cannot simply be held below them. With the wires of the six nets that only gain a load kept, the router joined the new pins to them but still used Metal4 and Metal5. With Metal3 as the router's top layer it stopped, because the aggregation bus's pins on Metal5 then have no access point. A change that keeps those four masks needs the nets that lose a load to be cut where they run on Metal3 or below, and the new wires routed with every other wire held, which the stage does not do.
 
+Keeping the upper masks
+-----------------------
+
+The next change can keep Via3, Metal4, Via4 and Metal5 if the touched nets are cut and joined again on Metal3 or below instead of being routed again whole. The steps below replace step 4 of the procedure. They have not been run on any layout, and metal change 1 was made with the stage as it stands.
+
+1. For each pin that leaves a net, find the branch of the net's wire that ends at that pin and remove its segments from the pin back to the point where the branch leaves the rest of the net. The cut must lie on Metal3 or below. Where the branch climbs to Metal4 or Metal5 before that point, it is cut on its last Metal3 segment, the Metal3 landing under the via above is kept, and the upper part stays in place as an open stub of the net.
+2. Keep the rest of each touched net's wire, and every other net's wire, as it is. A net that gains a pin keeps its whole wire, and the new pin is joined to it on Metal3 or below.
+3. Route only the new connections, with Metal3 as the router's top layer. In the revision's own database the detailed router stops at that setting, because the aggregation bus's pins on Metal5 then have no access point. The routing is therefore done in a scratch session read from the revision's DEF after the pins have moved, in which every kept wire is held as a special wire. The router takes special wires as fixed metal and routes no special net, so the bus's pins on Metal5 should no longer need an access point and only the open connections are left to route. The new segments are then spliced into the revision's database, each joined to the kept wire of its net.
+4. Compare the GDS with the revision's. Metal1 to Metal3 and Via1 to Via2 may differ, and any difference on Via3, Metal4, Via4 or Metal5 fails the change.
+
+Five masks then change instead of nine: Metal1 and Via1 with every pin that moves, and Metal2, Via2 and Metal3 with the cuts and the new wires. A stub left on the upper layers stays part of its net and is extracted and timed with it. A new pin whose net runs only on Metal4 or Metal5 near it needs a longer join on Metal3 or below, and where the lower layers have no room for it the change cannot keep the upper masks.
+
 Spare-cell map
 --------------
 
