@@ -75,7 +75,7 @@ What is weak or left out:
 - The change's flag register is a spare flip-flop on no scan chain, so it has no scan access, and its cluster's clock gate now follows the datapath clock enable, which also clocks the cluster's second spare flip-flop.
 - The change's gates were worked out by hand from the final revision's netlist, and its connection list names nets of that layout. The stage checks each net's driver before it moves a pin, and sign-off's equivalence check proves the result against the re-synthesized patched RTL.
 - A bench holds twelve runs at most, so the change's own run (`+test=overflow_seen`) is sign-off's extra bench, which counts for coverage and mutants in a plain run but not at the release bars. The project runs it itself on the patched RTL in CI and on the change's netlist in the change's own checks. The bench cannot place a restart and an overflow count in one core cycle, so the rule that the count wins is not simulated.
-- With seeds other than the listed ones, the final revision's backpressure run can end without a steady frame of more than 257 beats and then fails its own stimulus check (seen at seed 24 under sign-off's simulator, not under the project's). The listed runs pass, and the bench was not changed.
+- The final revision's backpressure run failed its own stimulus check at seeds 24 and 26 under sign-off's simulator, because it ended without a steady frame of more than 257 beats. This is fixed in the bench of the parity patch, which now switches the signal to the chirp after the parity toggles, and seeds 21 to 30 pass on the final revision, metal change 1 and the compact derivative (run record [Backpressure run at other seeds](runs/backpressure_seeds.rst)). No seed beyond 30 was tried.
 - The spare clusters sit in fixed places chosen before the timed placement, and a few stand in the channels beside P where no free place was near. The reach is measured between cell centres, and the farthest cell of the final revision lies 141.7 um from a spare of one logic kind against 150 um. A spliced NAND2 on the packer's worst path (0.38 ns of slack in release 1.1) needs the cluster's buffer to fit.
 - The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
 - The grid's two cut columns at each crossing of a rail and a strap raised the static drop from 0.035% to 0.111%, far inside the 3% limit. Current density is not judged.
