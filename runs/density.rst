@@ -40,7 +40,7 @@ drc check                   1,510 s      1,524 s       1,542 s
 whole run                   25 min 12 s  25 min 26 s   25 min 44 s
 =========================== ============ ============= ================ ==========
 
-The main decks took about as long as in the release 1.3 build (the back-end deck of the base revision 254 s here against 251 s there), so the extra decks make up the added time. ``extra0`` alone runs for about 22 minutes and sets the length of the check. The drc check of the release 1.3 build, with the 590 main rules alone, took 617 s (base), 605 s (final) and 690 s (metal change 1). A plain run now runs the same decks without the density deck, and its drc check is expected to take about as long as here, because ``extra0`` is the longest deck. That figure is an estimate, since no plain run with the extra rules is part of this record.
+The main decks took about as long as in the release 1.3 build (the back-end deck of the base revision 254 s here against 251 s there), so the extra decks and the density deck make up the added time. ``extra0`` alone runs for about 22 minutes and sets the length of the check. The drc check of the release 1.3 build, with the 590 main rules alone, took 617 s (base), 605 s (final) and 690 s (metal change 1). A plain run now runs the same decks without the density deck, and its drc check is expected to take about as long as here, because ``extra0`` is the longest deck. That figure is an estimate, since no plain run with the extra rules is part of this record.
 
 Density
 -------
