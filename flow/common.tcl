@@ -242,7 +242,11 @@ proc column_positions {column core_height} {
     lassign $entry name master orientation
     if {$previous ne ""} {
       lassign [stack_gap $previous $orientation] kind gap
-      set top [expr {$top - $gap - ($kind eq "channel" ? $widening : 0.0)}]
+      set share $widening
+      if {[dict exists $::channel_shares $name]} {
+        set share [expr {floor($spare * [dict get $::channel_shares $name] / 0.01) * 0.01}]
+      }
+      set top [expr {$top - $gap - ($kind eq "channel" ? $share : 0.0)}]
     }
     set bottom [expr {$top - [lindex [macro_size $master] 1]}]
     if {$entry eq [lindex $entries end]} {

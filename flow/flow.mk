@@ -5,6 +5,7 @@ PLACE_DIR := $(FLOW_DIR)/place
 FLOW_SDC ?= $(SDC_FUNC)
 FLOW_SDC_FILES = $(wildcard $(dir $(FLOW_SDC))*.sdc) /opt/signoff/sdc.tcl
 DERIVATIVE ?=
+export FLOW_DERIVATIVE = $(DERIVATIVE)
 OUTLINE_FILE = $(if $(DERIVATIVE),flow/$(DERIVATIVE)/outline.tcl,flow/outline.tcl)
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl $(wildcard $(OUTLINE_FILE)) \
   $(if $(DERIVATIVE),flow/$(DERIVATIVE)/settings.tcl) $(LAYOUT_HOOKS)
@@ -228,12 +229,17 @@ $(ROUTE_DIR)/11_repaired.odb: $(ROUTE_DIR)/11_repaired.sha256
 
 # fill, final database, DEF and netlist; for a metal-only change (CHANGE, the change's connections, and
 # CHANGE_START, the changed revision's final database) the change's stage makes them instead
+# a derivative's finished layout then goes through the ECO stage, which repairs what timing still misses on
+# the extracted wires
+FINISH_SCRIPTS := flow/finish.tcl $(if $(DERIVATIVE),flow/eco.tcl)
+
 ifeq ($(CHANGE),)
 $(FINAL_DIR)/12_final.sha256: $(ROUTE_DIR)/11_repaired.odb FORCE
-	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) flow/finish.tcl)
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) $(FINISH_SCRIPTS))
 
 $(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
 	$(call layout_run,flow/finish.tcl,$(FINAL_DIR)/12_final.log)
+	$(if $(DERIVATIVE),$(call layout_run,flow/eco.tcl,$(FINAL_DIR)/12_eco.log))
 else
 $(FINAL_DIR)/12_final.sha256: $(CHANGE_START) FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(CHANGE) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) \

@@ -39,8 +39,9 @@ foreach column {west east} {
 lassign [macro_size RM_IHPSG13_1P_64x64_c2_bm_bist] width height
 dict set corners P [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_top - $egress_band_height - $height}]]]
 lassign [macro_size RM_IHPSG13_2P_256x32_c2_bm_bist] width height
-dict set corners D0 [list [snap [expr {$centre - $width / 2.0}]] [snap [expr {$core_bottom + $input_band_height}]]]
-dict set corners D1 [list [snap [expr {$centre - $width / 2.0}]] \
+set stack_left [expr {$centre + $centre_stack_offset - $width / 2.0}]
+dict set corners D0 [list [snap $stack_left] [snap [expr {$core_bottom + $input_band_height}]]]
+dict set corners D1 [list [snap $stack_left] \
   [snap [expr {$core_bottom + $input_band_height + $height + $back_to_back_gap}]]]
 
 foreach {name instance master column orientation} $macro_table {
@@ -117,6 +118,42 @@ foreach name $channel_mouth_macros {
     $blockage setSoft
     puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f beside %s" [expr {$left + $macro_halo}] $lower \
       [expr {$right - $macro_halo}] $upper $name]
+  }
+}
+
+# a narrow slot between a centre macro and a column macro gets only the routes that pass it. Cells placed there
+# can reach the rest of the core only at the slot's two ends, and in a trial of the compact derivative the two
+# slots beside D1 held about 900 cells each and overflowed by up to 10 Metal2 tracks a gcell
+foreach name $passage_macros {
+  foreach {macro_name instance master column orientation} $macro_table {
+    if {$macro_name eq $name} {
+      set box [[find_macro $instance $master] getBBox]
+    }
+  }
+  foreach {other instance master column orientation} $macro_table {
+    set other_box [[find_macro $instance $master] getBBox]
+    set bottom [expr {max([microns [$box yMin]], [microns [$other_box yMin]])}]
+    set top [expr {min([microns [$box yMax]], [microns [$other_box yMax]])}]
+    if {$other eq $name || $top <= $bottom} {
+      continue
+    }
+    if {[$other_box xMax] <= [$box xMin]} {
+      set left [microns [$other_box xMax]]
+      set right [microns [$box xMin]]
+    } elseif {[$other_box xMin] >= [$box xMax]} {
+      set left [microns [$box xMax]]
+      set right [microns [$other_box xMin]]
+    } else {
+      continue
+    }
+    if {$right - $left > $passage_width} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block [dbu [expr {$left + $macro_halo}]] [dbu [expr {$bottom - $macro_halo}]] \
+      [dbu [expr {$right - $macro_halo}]] [dbu [expr {$top + $macro_halo}]]]
+    $blockage setSoft
+    puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f between %s and %s" [expr {$left + $macro_halo}] \
+      [expr {$bottom - $macro_halo}] [expr {$right - $macro_halo}] [expr {$top + $macro_halo}] $name $other]
   }
 }
 

@@ -66,6 +66,13 @@ set inner_end_macros {T}
 # centre macros whose side gaps carry the routes past them, kept free of cells
 set channel_mouth_macros {P}
 
+# centre macros whose slots against a column macro, up to this width, are kept free of cells
+set passage_macros {}
+set passage_width 200.0
+
+# share of a column's spare height that each of its channels takes, by the macro below the channel
+set channel_shares {}
+
 # centre strip bands, from the north edge to P and from the south edge to D0. P has its pins down, so that the
 # band above it holds little more than the egress output registers. With P's pins up under a 150 um band, every
 # route between the band and the rest of the strip had to pass the gaps of 131 and 148 um beside P. The input
@@ -73,6 +80,7 @@ set channel_mouth_macros {P}
 # D0 and D1 and pushed that of stage 2 under D0's east end, where the bus and the DDC inputs pass.
 set egress_band_height 60.0
 set input_band_height 240.0
+set centre_stack_offset 0.0
 
 # bus corridor and pins
 set bus_corridor_centre 100.0
@@ -165,6 +173,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set routed_setup_margin 0.1
+set eco_setup_margin 0.05
+set eco_stage_limit 0.8
+set eco_buffer sg13g2_buf_4
 
 # finishing
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
