@@ -73,22 +73,26 @@ define print_verdicts
 	@status=0; for name in $(1); do \
 	  log=$(VERDICT_DIR)/$$name.log; \
 	  line=$$(grep -h "^SIGNOFF \|^signoff-own: " $$log 2>/dev/null | tail -1); \
-	  printf '%-18s %s\n' $$name "$${line:-no verdict line}"; \
+	  printf '%-22s %s\n' $$name "$${line:-no verdict line}"; \
 	  grep -qx "exit 0" $$log 2>/dev/null && echo "$$line" | grep -Eq "^(SIGNOFF PASS|signoff-own: PASS)" || status=1; \
 	done; exit $$status
 endef
 
-SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own
+SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own ifc_compact ifc_compact_own
 
-.PHONY: base-verdict final-verdict release base-release final-release m1-release
+.PHONY: base-layout base-verdict final-verdict release base-release final-release m1-release
 
 signoff:
 	@rm -rf $(VERDICT_DIR)
-	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
+	$(MAKE) --no-print-directory -j 2 base-layout compact-layout
 	$(MAKE) --no-print-directory -j 2 base-verdict final-layout
-	$(MAKE) --no-print-directory -j 2 final-verdict m1-layout m1-synth
+	$(MAKE) --no-print-directory -j 3 final-verdict m1-layout m1-synth compact-verdict SIGNOFF_THREADS=4 \
+	  COMPACT_PIN_REFERENCE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def
 	$(MAKE) --no-print-directory -j 2 m1-verdict m1-picture
 	$(call print_verdicts,$(SIGNOFF_RUNS))
+
+base-layout:
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
 
 base-verdict:
 	$(call judged_run,ifc,signoff run signoff/ifc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
@@ -96,8 +100,8 @@ base-verdict:
 
 # the release bars on every configuration of the same build; each must give the plain run's verdict
 release: signoff
-	$(MAKE) --no-print-directory -j 3 base-release final-release m1-release SIGNOFF_THREADS=5
-	$(call print_verdicts,$(SIGNOFF_RUNS) ifc_release ifc_final_release ifc_final_m1_release)
+	$(MAKE) --no-print-directory -j 4 base-release final-release m1-release compact-release SIGNOFF_THREADS=4
+	$(call print_verdicts,$(SIGNOFF_RUNS) ifc_release ifc_final_release ifc_final_m1_release ifc_compact_release)
 
 base-release:
 	$(call judged_run,ifc_release,signoff run signoff/ifc.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/ifc)

@@ -183,8 +183,60 @@ compact-bench: compact-src
 	$(call bench_run,$(COMPACT_CONFIG),$(COMPACT_BUILD))
 	$(MAKE) --no-print-directory compact-seen compact-seen-bad
 
+# every make below the derivative's layout names the derivative, whose settings and outline the flow then reads
+COMPACT_LAYOUT_VARIABLES = BUILD=$(COMPACT_LAYOUT) RTL="$(COMPACT_RTL)" DERIVATIVE=compact PIN_COMPARE=order
+
 # synthesis of the patched copy: the netlist that the derivative's layout starts from and that its equivalence
 # compares with
 compact-synth: compact-src
-	$(MAKE) --no-print-directory synth RTL="$(COMPACT_RTL)" SYNTH_DIR=$(COMPACT_BUILD)/synth \
-	  SYNTH_NETLIST=$(COMPACT_BUILD)/synth/$(TOP).v
+	$(MAKE) --no-print-directory synth $(COMPACT_LAYOUT_VARIABLES)
+
+# the derivative's layout in its own outline, under build/compact/layout
+.PHONY: compact-layout compact-signoff compact-verdict compact-verdict-signoff compact-verdict-own compact-own \
+  compact-outline compact-floorplan-picture compact-ci
+
+compact-layout: compact-src
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture picture \
+	  $(COMPACT_LAYOUT_VARIABLES)
+
+# the outline and the feed points that follow it, generated from the derivative's netlist and committed
+compact-outline: compact-src
+	$(MAKE) --no-print-directory freeze-outline $(COMPACT_LAYOUT_VARIABLES)
+	$(PYTHON) scripts/gen_power_sources.py signoff/ifc_compact_sources.toml flow/compact/outline.tcl
+
+# the derivative alone: its layout, its sign-off and the own checks on its layout. Its pin order is compared with
+# the final revision's routed DEF when make signoff has laid that out, and always with the first release's list
+COMPACT_PIN_REFERENCE ?=
+
+compact-signoff: compact-layout
+	$(MAKE) --no-print-directory compact-verdict
+	$(call print_verdicts,ifc_compact ifc_compact_own)
+
+compact-verdict:
+	$(MAKE) --no-print-directory -j 2 compact-verdict-signoff compact-verdict-own
+
+compact-verdict-signoff:
+	$(call judged_run,ifc_compact,signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+
+compact-verdict-own:
+	$(call judged_run,ifc_compact_own,$(MAKE) --no-print-directory compact-own)
+
+compact-own:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-own $(COMPACT_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(COMPACT_PIN_REFERENCE) \
+	    || status=1; \
+	  $(MAKE) --no-print-directory compact-seen compact-seen-netlist || { echo "signoff-own: compact-seen FAILED"; status=1; }; \
+	  test $$status -eq 0 && echo "signoff-own: PASS"
+
+# the derivative through placement with the flow's own checks, in every landing's checks
+compact-ci: compact-src
+	$(MAKE) --no-print-directory ci-place check-floorplan $(COMPACT_LAYOUT_VARIABLES)
+
+compact-release:
+	$(call judged_run,ifc_compact_release,signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_THREADS) \
+	  --out $(RELEASE_DIR)/ifc_compact)
+
+# the small floorplan picture of the Specification, from the derivative's placement
+compact-floorplan-picture: compact-src
+	$(MAKE) --no-print-directory picture PICTURE_WIDTH=600 $(COMPACT_LAYOUT_VARIABLES)
+	cp $(COMPACT_LAYOUT)/$(TOP)/place/$(TOP)_placed.png runs/ifc_compact_floorplan.png

@@ -34,10 +34,11 @@ signoff_verdict() {
 mkdir -p build/ci
 
 # function: lock, design, bench, coverage and mutants of the base revision, and the benches of the final
-# revision and of its metal change
+# revision, its metal change and the compact derivative
 step bench signoff_verdict build/ci/bench.log signoff/ifc.toml -j 8 --only lock,design,bench,coverage,mutants
 step final-bench make final-bench
 step m1-bench make m1-bench
+step compact-bench make compact-bench
 
 # synthesis and layout through placement, with the flow's own checks
 step place make ci-place
@@ -51,6 +52,9 @@ step early signoff_verdict build/ci/early.log signoff/ifc.toml --early build/ifc
 
 # the placed netlist against the RTL
 step equivalence make equiv
+
+# the compact derivative through placement, with the flow's own checks
+step compact-place make compact-ci
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ] || { echo "failed:$failures"; exit 1; }
