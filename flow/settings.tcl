@@ -120,6 +120,7 @@ set scan_enable_fanout 8
 set agg_rows 36
 set agg_column_spacing 1.5
 set agg_west_offset 6.0
+set agg_first_stage_offset 0.0
 
 # placement
 set placement_density 0.58
@@ -150,6 +151,7 @@ set spare_search_radius 100.0
 set spare_control_units {u_regs u_ring u_packer u_detector u_spans}
 set spare_own_clock_units {u_ring}
 set spare_control_registers 300
+set spare_cover_pin_edges 0
 
 # timing report
 set ocv_derate 0.05

@@ -409,6 +409,28 @@ foreach blockage [$block getBlockages] {
     }
   }
 }
+# repair puts tie cells and buffers along the macros' pin edges after the clusters are placed, so a derivative
+# also covers a line 5 um outside each pin edge
+if {$spare_cover_pin_edges} {
+  lassign [core_box] core_left core_bottom core_right core_top
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+      set y [expr {round(([microns [$box yMax]] + 5.0) / 5.0) * 5.0}]
+    } else {
+      set y [expr {round(([microns [$box yMin]] - 5.0) / 5.0) * 5.0}]
+    }
+    if {$y <= $core_bottom || $y >= $core_top} {
+      continue
+    }
+    for {set x [expr {ceil([microns [$box xMin]] / 5.0) * 5.0}]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 5.0}]} {
+      dict set binned "$x $y" 1
+    }
+  }
+}
 set points [dict keys $binned]
 
 # the sequential kinds first, then every kind; a cluster added for the first holds both

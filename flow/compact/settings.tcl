@@ -18,10 +18,11 @@ set region_density_limit 0.75
 set feed_points signoff/ifc_compact_sources.toml
 
 # macros: D2 stands above D1, so that the routes between the south band and the rest of the core pass east of
-# D1 and not only through the slot between S and D1, which carries routes alone. The stack of D0 and D1 stands
-# 20 um east of the strip's centre, which widens that slot to 130 um and leaves 107 um between D0 and H and 90 um
-# between D1 and D2, where the routes between the input band, the channel under D2 and the strip turn
+# D1 and not only through the slot between S and D1, which carries routes alone
 set input_band_height 200.0
-set centre_stack_offset 0.0
 set passage_macros {D0 D1}
-set channel_shares {F1 0.0 H 1.0 F0 0.0 T 1.0}
+set channel_shares {F1 0.0 H 1.0}
+
+# spares: the tie cells that repair adds along F0's pin edge stood up to 160 um from a cluster, so the clusters
+# also reach the macros' pin edges
+set spare_cover_pin_edges 1
