@@ -105,3 +105,67 @@ M10   minor      a comparator of several bits needs an XOR2 for each, and  every
 ===== ========== ========================================================= =============================================================== =========================================
 
 The review found the lattice and reach arithmetic consistent, the spares fixed and unresized through placement, its repair, the clock tree and hold repair, the tree joined to every spare clock gate, the halos and densities within their limits, and the placed netlist with the spares equivalent to the RTL. A sticky status bit set by a datapath event and cleared by a re-enable and by the core reset, read through the registers' read path, fits one control cluster beside the registers. It takes the flip-flop, an AOI21, two inverters and a 2:1 multiplexer on the existing decode of the status address, and a changed bit of the identifier takes a 2:1 multiplexer or a tie.
+
+Compact derivative
+------------------
+
+The floorplan of the compact derivative (Specification, Compact derivative) was reviewed before its first release build by a reviewer who had no part in the plan. The review read the plan, the flow's settings and scripts and the trial layouts that existed then, up to t5 of the run record Compact floorplan, and counted pins, tracks and nets at each channel, slot and gap, the bus stages' timing, the region densities, the grid against the bus corridor, and the 512-word reads. It found the channels and the gaps beside P within their tracks, the bus stages with at least 2.1 ns of setup and 0.136 ns of hold, no Metal5 strap of T or H in the corridor, and hold into every macro at least 0.165 ns. Workload power, static drop and the ECO stage were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - With the stack of D0 and D1 40 um east of the strip's centre (trial t5), the gap between D0 and H is 87 um at the height where H's top reaches 20 um above D0's bottom. The global route had 82 gcells over the reserve there and 40 of the 54 places over by five tracks or more, with about 259 vertical tracks asked for where 190 exist.
+     - The stack stands at the strip's centre, which leaves 127 um to H and 110 um to S. Placement regions for the framer, which the review proposed, were not tried.
+     - run record Compact floorplan (t4, t11 and the chosen trial), the release build's per-layer congestion report
+   * - C2
+     - serious
+     - D2's pin edge stands 23 um above D1's top and 70 um east of it in t5. 290 nets that cross y = 495 um turn round D2's lower west corner, and one vertical gcell edge there carries 24 routes on 14 tracks.
+     - Fixed with C1: the gap east of D1 is 110 um with the stack centred. The FFT's stage 4 delay line was not given a region.
+     - as C1
+   * - C3
+     - serious
+     - The first bus stage's 144 fixed flip-flops stand over DDC data pins 0 to 10 in the input band, where the cells reach 78.8% of the free area, and 31% of t5's overflow lies within 100 um of them.
+     - Tried and not adopted: with the stage 150 um west and its columns twice as far apart (t9, t10) the overflow rose to 877 edges over the reserve and 65 over by five, against 732 and 6. The stage stays at the centre line.
+     - run record Compact floorplan (t9, t10)
+   * - C4
+     - serious
+     - t5 misses setup at the slow corner after the routed repair (-0.087 ns). D1's write data register is driven from the input band by a NAND3 of drive 1 on 124 fF with 1.68 ns of slew.
+     - A derivative's layout goes through an ECO stage on the finished database, which buffers every stage slower than 0.8 ns on a failing path halfway to its load, then repairs and routes the touched nets again. On t5 it gave +0.142 ns.
+     - sign-off's slack check on the derivative, the flow's final report
+   * - C5
+     - serious
+     - The derivative's configuration included the base revision's feed points, 157 of whose 1,261 points lie outside the compact die.
+     - ``signoff/ifc_compact_sources.toml`` is written by ``scripts/gen_power_sources.py`` from the derivative's outline, and the configuration includes it.
+     - sign-off's ir check, the flow's drop report
+   * - C6
+     - minor
+     - Regions within 75% at placement reach 77.1% at the end of the flow in t5, and the check's centre region covers the whole strip, so the input band is never judged alone.
+     - Not changed. The limit holds the placed netlist before the clock tree, as in the revisions, and nothing in the later flow failed on density.
+     - floorplan check in CI (compact-place)
+   * - C7
+     - minor
+     - The 512-word reads keep positive slack in t5 but lose most of their margin against the final revision (F0 0.249 ns against 0.657 ns), and 37 capture registers stand more than 150 um from their macro's pins.
+     - Not changed. No flow step places the capture registers at the pin edge, and the margin is listed among the weak points.
+     - sign-off's slack check at the slow corner
+   * - C8
+     - minor
+     - The spare check failed its control-unit rule on t5 (the span extractor's registers 63.0 um from a cluster against 61.5 um for the other cells), and on t11 its reach (159.7 um from a tie cell on F0's pin edge).
+     - The further clusters also reach a line 5 um outside each macro's pin edge, where repair adds tie cells after the spares are placed. Trials with more reach margin or smaller register groups added so many clusters that the control-unit rule failed for up to four units.
+     - ``make spares`` in the derivative's own checks
+   * - C9
+     - minor
+     - The route-only slots keep their rows, so their Metal1 rails and via stacks to TopMetal1 take 9 of the 190 vertical tracks across the gap between D0 and H.
+     - Not changed.
+     - none
+   * - C10
+     - minor
+     - The Specification cited a run record that did not exist and gave no overflow for the chosen arrangement.
+     - The run record Compact floorplan gives every trial's per-layer overflow and timing.
+     - run record Compact floorplan

@@ -491,3 +491,71 @@ The registers of each control unit (the registers, the ring node, the packer, th
 A further cluster is placed, last, at the free place nearest any placed cell or any place in a channel that repair buffers may take, where that point is more than 115 um from a cluster's centre, or more than 364 um from a sequential cluster's. The margins below the reach cover the cluster's own size and the cells that legalization and repair move later. Where no place is free outside the channels, the cluster goes into the channel.
 
 Placement, repair, the clock tree, hold repair, antenna repair and fill keep every spare where it is and at its size, since each is fixed and marked so that no repair touches it. The same marks make the database refuse to reconnect their pins, so a change clears them on the cells that it uses. The run record Release 1.2 gives the number of clusters in each revision and the cost of the spares in area, power and skew.
+
+Compact derivative
+------------------
+
+The compact derivative ``ifc_compact`` has the final revision's function with metal change 1 in its RTL and reads ``ID`` as 0x49464304 (Parity, Compact derivative). It is laid out anew in an outline of at most 2,878,000 um2, 8% below the base revision's 3,128,300 um2, for a chip floorplan with less room for the block. Its pins are on the same edges and in the same order as the final revision's, with positions that follow the new edges. The flow runs with ``DERIVATIVE=compact``, which reads ``flow/compact/settings.tcl`` over the revisions' settings.
+
+Outline
+~~~~~~~
+
+The floorplan script computes the outline from the derivative's own netlist, as for the base revision, and writes it to ``flow/compact/outline.tcl``. The cell area after the scan swap, over 57% utilization outside the macros, plus the macro area gives the core area. The height is set by the macro arrangement below. D2 must stand above D1, so the core holds the input band (200 um), D0, the 10 um gap and D1 (283.94 um) and a halo (20 um) under D2, F1, the smallest pin channel and E1 (736.51 um), which is 1,240.45 um and 329 rows. The width follows from the area.
+
+=================================== ==============================
+Figure                              Value
+=================================== ==============================
+standard cells                      45,932 (8,275 flip-flops)
+standard-cell area after scan swap  903,303 um2
+macro area                          1,288,499 um2
+core and die                        2,310.72 x 1,243.62 um
+die area                            2,873,647 um2
+aspect                              1.86
+utilization outside the macros      57.0%
+centre strip                        922.40 um
+=================================== ==============================
+
+Macros
+~~~~~~
+
+The eleven macros keep their sizes, orientations and units, and the arrangement follows the data flow as in the revisions: H by the DDC pins, D0 to D2 along the FFT, F0 and F1 and P by the packer, E0 and E1 by the egress pins, and T and S by the detector. The west column holds E0, F0, S and T, and the east column E1, F1, D2 and H, each flush with the north and south edges. P stands under a 60 um band at the north edge with its pins facing south, and D1 stands on D0's back above the input band.
+
+======== ====================== ====================== =========================================================
+Macro    Lower left (um)        Orientation            Faces
+======== ====================== ====================== =========================================================
+E0       0.00, 1,023.85         R0                     a 191.48 um channel to F0
+F0       0.00, 612.60           MX                     that channel; back to back with S
+S        0.00, 382.83           R0                     a 191.48 um channel to T; the slot beside D1
+T        448.69, 0.00           MX                     that channel
+E1       1,625.23, 1,023.85     R0                     a 150 um channel to F1
+F1       1,625.23, 654.08       MX                     that channel; back to back with D2
+D2       1,607.89, 507.11       R0                     a 287.34 um channel to H
+H        1,625.23, 0.00         MX                     that channel
+P        754.45, 1,119.26       R0                     the centre strip, under the 60 um band
+D1       795.28, 346.97         MX                     the centre strip; back to back with D0
+D0       795.28, 200.00         R0                     the 200 um input band
+======== ====================== ====================== =========================================================
+
+The arrangement differs from the revisions' in two places, each found in a placed and globally routed trial (run record Compact floorplan).
+
+* In the revisions' arrangement at this height, S, D1 and D2 overlap in height and form a wall across the core with two slots of 150 um. The global router then counted 925 nets across the line under the wall and 668 tracks for them. The east column's spare height now goes to the channel between D2 and H, so that D2 stands 23 um above D1's top, and the routes between the south band and the rest of the core pass east of D1 through that channel.
+* The input band is 200 um, against 240 um in the revisions, so that D2 can stand above D1 in this height. At 180 um the band under D0, where the DDC inputs, the bus corridor and D0's pins meet, overflowed by up to 6 Metal3 tracks.
+
+The stack of D0 and D1 stands at the strip's centre. It leaves 110 um to S in the west slot, 110 um to D2 and 127 um to H. Trials that moved the stack 20 or 40 um east, to widen the slot, narrowed the gap to H, and the routes between the input band and the channel under D2 then overflowed there by up to 8 Metal2 tracks. The slot between S and D1, and the gap between D0 and H, are kept free of cells by soft blockages and carry routes only. In a trial with cells there, the two slots beside D1 held about 900 cells each, which could reach the rest of the core only at the slots' ends, and overflowed by up to 10 Metal2 tracks a gcell. The gaps beside P (69 and 86 um) are kept free of cells as in the revisions.
+
+Bus, grid and bands
+~~~~~~~~~~~~~~~~~~~
+
+The aggregation bus keeps its corridor, 130 um on Metal5 centred 100 um above the south edge, with each bit at one height on both edges. Its first stage stands at the middle of the core and its second at the west edge, so that each stage spans half the block, now 1,155 um. The corridor crosses T and H, whose Metal5 straps stop short of it, as in the revisions.
+
+The grid is the revisions' grid on the new outline: Metal1 rails, TopMetal1 straps of 4 um every 50.4 um from 12.6 um, which are the supply pins, and Metal5 straps of 1.6 um every 12.6 um across each macro. The chip's TopMetal2 straps, every 100 um, feed each rail where they cross its TopMetal1 straps (``signoff/ifc_compact_sources.toml``, written by ``scripts/gen_power_sources.py`` from the outline).
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The placer's target density is 0.68 instead of 0.58, because the utilization is 57% instead of 48%. The floorplan check holds every region of the placed netlist to 75% instead of 65%, which leaves room for repair buffers and the clock tree in the densest region.
+
+Spares
+~~~~~~
+
+The spare plan is the revisions': the same kinds in each kind of cluster, the diamond lattice of 220 by 110 um, a control cluster for about 300 registers of each control unit, and further clusters wherever a cell is out of reach. The reach stays at 150 um to each logic kind and 400 um to a flip-flop and clock gate. The lattice covers the new outline, and lattice points that fall on a macro, a halo or a slot move or are dropped as in the revisions. The further clusters also reach a line 5 um outside each macro's pin edge, because in a trial the tie cells that repair later adds along F0's pin edge stood up to 160 um from a cluster.

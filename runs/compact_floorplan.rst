@@ -1,0 +1,80 @@
+Compact floorplan
+=================
+
+The compact derivative puts the netlist of the revisions into 8% less area, at 57% utilization outside the macros where the revisions have 48%. Its floorplan was decided by the trial layouts below, each judged at global placement and global route and most of them carried through detailed routing. Every trial laid out the derivative's patched RTL (45,932 cells, 8,275 flip-flops) with ``make final DERIVATIVE=compact THREADS=8`` in a working folder, with ``flow/compact/settings.tcl`` as it stood for that trial. The overflow columns come from the per-layer report of the second global route (``route/congestion_layers.rpt``), in gcell edges above the reserved capacity, and setup is the worst slack at the slow corner in ``func`` after the global route's repair unless the column says otherwise. The derivative's goal is fewer than 855 edges over the reserve and none over by five tracks or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Floorplan
+     - Over the reserve
+     - Over by five or more
+     - Setup, ``func`` slow (ns)
+     - Outcome
+   * - t1
+     - revisions' arrangement, 2,390.40 x 1,202.04 um, input band 240 um, slots beside D1 open to cells
+     - 1,948 (M2 1,051, M3 193, M4 540, M5 164)
+     - 268 (M2 260, M3 8)
+     - -1.385 at global route, -2.127 after its repair
+     - rejected: the slots between S, D1 and D2 filled with about 900 cells each and overflowed by up to 10 Metal2 tracks
+   * - t2
+     - t1 with the slots kept free of cells and the east column's spare height in the channel between E1 and F1
+     - global route stopped (GRT-0116)
+     - none routed
+     - -0.029 after the clock tree
+     - rejected: S, D1 and D2 overlapped in height, and 925 nets had to cross the line at y = 475 um on 668 tracks
+   * - t3
+     - 2,353.44 x 1,220.94 um, D2 above D1, input band 180 um, stack centred
+     - 763 (M2 182, M3 359, M4 23, M5 199)
+     - 14 (M2 1, M3 13)
+     - +0.495
+     - rejected: the band under D0, where the DDC inputs, the bus and D0's pins meet, over by up to 6 Metal3 tracks
+   * - t4
+     - 2,310.72 x 1,243.62 um, D2 above D1, input band 200 um, stack centred
+     - 732 (M2 381, M3 126, M4 180, M5 45)
+     - 6 (M2 5, M3 1)
+     - +0.450
+     - the fewest edges over by five; slot between S and D1 (110 um) the most crowded place
+   * - t5
+     - t4 with the stack 40 um east
+     - 792 (M2 218, M3 354, M4 70, M5 150)
+     - 39 (M2 38, M3 1)
+     - +0.190; -0.087 in the final report, +0.142 after the ECO stage
+     - rejected: the 87 um gap between D0 and H over by up to 8 Metal2 tracks
+   * - t6
+     - t4 with the stack 20 um east
+     - global route stopped (GRT-0116)
+     - none routed
+     - +0.484 after the clock tree
+     - rejected: 680 nets had to leave the band under D0 and H on 828 tracks
+   * - t7
+     - t4 with the channel between S and T widened to 233 um, so that S overlaps D1 by 60 um
+     - 777 (M2 331, M3 170, M4 204, M5 72)
+     - 142 (M2 140, M3 2)
+     - +0.180 in the final report
+     - rejected: the shorter slot between S and D1 still over by up to 8 Metal2 tracks
+   * - t8
+     - t7 with the stack 20 um west
+     - 687 (M2 287, M3 115, M4 190, M5 95)
+     - 171 (M2 165, M3 6)
+     - +0.191 in the final report
+     - rejected: the slot between S and D1 (90 um) over by up to 10 tracks
+   * - t9
+     - t5 with the first bus stage 150 um west of the centre line and its columns twice as far apart
+     - 378 (M2 163, M3 101, M4 71, M5 43)
+     - 75 (M2 52, M3 23)
+     - -1.999 after the global route's repair
+     - rejected
+   * - t10
+     - t4 with the first bus stage moved as in t9
+     - 877 (M2 426, M3 149, M4 237, M5 65)
+     - 65 (M2 64, M3 1)
+     - +0.185 in the final report
+     - rejected: more overflow than t4; the stage stays at the centre
+   * - t11
+     - t4 again, with the outline frozen
+     - 732 (M2 381, M3 126, M4 180, M5 45)
+     - 6 (M2 5, M3 1)
+     - +0.008 in the final report
+     - chosen arrangement; the spare check failed its reach at 159.7 um, from a tie cell on F0's pin edge
