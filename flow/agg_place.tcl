@@ -81,6 +81,6 @@ proc place_array {flops left} {
 
 set array_width [expr {(144 / $agg_rows) * $agg_column_spacing * \
   [microns [[[lindex $first_stage 0] getMaster] getWidth]]}]
-place_array $first_stage [expr {($core_left + $core_right - $array_width) / 2.0}]
+place_array $first_stage [expr {($core_left + $core_right - $array_width) / 2.0 + $agg_first_stage_offset}]
 place_array $second_stage [expr {$core_left + $agg_west_offset}]
 puts "flow: 144 first-stage and 144 second-stage bus flip-flops placed"
