@@ -80,16 +80,20 @@ endef
 
 SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own ifc_compact ifc_compact_own
 
-.PHONY: base-layout base-verdict final-verdict release base-release final-release m1-release
+.PHONY: base-layout m1-chain base-verdict final-verdict release base-release final-release m1-release
 
 signoff:
 	@rm -rf $(VERDICT_DIR)
 	$(MAKE) --no-print-directory -j 2 base-layout compact-layout
 	$(MAKE) --no-print-directory -j 2 base-verdict final-layout
-	$(MAKE) --no-print-directory -j 3 final-verdict m1-layout m1-synth compact-verdict SIGNOFF_THREADS=4 \
+	$(MAKE) --no-print-directory -j 3 final-verdict compact-verdict m1-chain SIGNOFF_THREADS=4 \
 	  COMPACT_PIN_REFERENCE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def
-	$(MAKE) --no-print-directory -j 2 m1-verdict m1-picture
 	$(call print_verdicts,$(SIGNOFF_RUNS))
+
+# metal change 1 from the final revision's layout to its verdict, beside the other two sign-off runs
+m1-chain:
+	$(MAKE) --no-print-directory -j 2 m1-layout m1-synth
+	$(MAKE) --no-print-directory -j 2 m1-verdict m1-picture
 
 base-layout:
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
