@@ -156,7 +156,7 @@ The floorplan of the compact derivative (Specification, Compact derivative) was 
      - sign-off's slack check at the slow corner
    * - C8
      - minor
-     - The spare check failed its control-unit rule on t5 (the span extractor's registers 63.0 um from a cluster against 61.5 um for the other cells), and on t11 its reach (159.7 um from a tie cell on F0's pin edge).
+     - The spare check failed its control-unit rule on t5 (the span extractor's registers 63.0 um from a cluster against 61.5 um for the other cells), and a layout of the base revision's netlist in the same floorplan failed its reach (159.7 um from a tie cell on F0's pin edge, run record Compact floorplan).
      - The further clusters also reach a line 5 um outside each macro's pin edge, where repair adds tie cells after the spares are placed. Trials with more reach margin or smaller register groups added so many clusters that the control-unit rule failed for up to four units.
      - ``make spares`` in the derivative's own checks
    * - C9

@@ -77,4 +77,17 @@ The compact derivative puts the netlist of the revisions into 8% less area, at 5
      - 732 (M2 381, M3 126, M4 180, M5 45)
      - 6 (M2 5, M3 1)
      - +0.008 in the final report
-     - chosen arrangement; the spare check failed its reach at 159.7 um, from a tie cell on F0's pin edge
+     - chosen arrangement; a layout of the base revision's netlist in this floorplan (see below) failed the spare check's reach at 159.7 um, from a tie cell on F0's pin edge
+   * - t13
+     - t11 with spare clusters that also reach a line 5 um outside each macro's pin edge
+     - 836 (M2 381, M3 181, M4 208, M5 66)
+     - 48 (M2 47, M3 1)
+     - +0.251 in the final report, hold +0.123
+     - released; the goal of none over by five is missed
+
+The trials show three different kinds of fix. Keeping the slots free of cells (t2) did not help while S, D1 and D2 stood at one height. Moving D2 above D1 (t3 to t8) made the global route complete, and the remaining overflow moved between the slot west of D1 and the gap between D0 and H as the stack moved east or west, with no position that cleared both. Moving the first bus stage off the DDC pins (t9, t10) made it worse. The count of edges over by five or more also changed from 6 to 48 between t11 and t13, whose only difference is five more spare clusters, so the figure depends on the placement's details as much as on the floorplan. The goal of none over by five is therefore listed in ``signoff/pending`` with the best figure and the cause, and the released layout has 48 such edges, all but one on Metal2 in the slot between S and D1. Every trial that reached detailed routing routed without a violation.
+
+Spare checks on the wrong netlist
+---------------------------------
+
+The spare checks of trials t7 to t13 were run with a make command that named the trial's folder but not the derivative's RTL. Make then synthesized the base revision's RTL in that folder and laid it out again in the same floorplan before the check ran, so those checks judged a layout of the base revision's netlist (45,072 cells) in the derivative's floorplan, not the trial itself. Their figures are not given above for that reason. One of them, t11's, found a tie cell on F0's pin edge 159.7 um from a cluster, and the fix that t13 carries (clusters that also reach the macros' pin edges) answers that case, which the derivative's netlist has as well. The derivative's own spare check is the one in the release build. The overflow and timing figures above come from each trial's own flow log and global route, before any such check ran.
