@@ -216,11 +216,14 @@ proc compare_pins {record reference name summary} {
   report $name $faults $summary
 }
 
-# a derivative in a new outline keeps each pin's edge, layer and rank along the edge, not its position
+# a derivative in a new outline keeps each signal pin's edge, layer and rank along the edge, not its position;
+# the supply pins are the grid's straps, whose number follows the outline
 proc pin_order {lines} {
   set order {}
   foreach line [lrange $lines 1 end] {
-    lappend order [lrange $line 0 2]
+    if {[lindex $line 1] ni {VDD VSS}} {
+      lappend order [lrange $line 0 2]
+    }
   }
   return $order
 }
