@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with the views below. ``make views`` writes them to ``build/ifc/views/`` from the routed layout, ``make final-layout`` writes the final revision's to ``build/final/layout/ifc/views/``, and ``make m1-layout`` writes those of the final revision after metal change 1 to ``build/m1/layout/ifc/views/``. The metal change keeps every pin and the outline, so its abstract has the final revision's pins and size. Everything at the ports is specified in the Interface document.
+The block is delivered as a hard macro with the views below. ``make views`` writes them to ``build/ifc/views/`` from the routed layout, ``make final-layout`` writes the final revision's to ``build/final/layout/ifc/views/``, and ``make m1-layout`` writes those of the final revision after metal change 1 to ``build/m1/layout/ifc/views/``. The metal change keeps every pin and the outline, so its abstract has the final revision's pins and size. Everything at the ports is specified in the Interface document. ``make compact-layout`` writes those of the compact derivative to ``build/compact/layout/ifc/views/``. The derivative is 2,310.72 x 1,243.62 um instead of 2,434.08 x 1,285.20 um. Its pins are on the same edges and in the same order along each edge as the revisions', the bus bits at the same heights on both edges, and their positions follow the new edges, so the chip's floorplan must take the derivative's own abstract. Its supply straps are the revisions' grid on the new width, 46 of each rail.
 
 ========================================================== ==========================================================================
 File                                                       Contents
@@ -97,18 +97,18 @@ between ``clk_core`` and ``clk_ring``                   the two clocks, since ev
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.2 build of both revisions (run record Release 1.2). The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches. The tree of release 1.2 is about 0.3 ns shorter at the slow corner than that of release 1.1 (2.099 to 2.880 ns for the base revision), with the new floorplan of the centre strip.
+The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.2 build of both revisions (run record Release 1.2). The compact derivative's were written by ``make release`` in the release 1.4 build (run record Release 1.4). The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches. The tree of release 1.2 is about 0.3 ns shorter at the slow corner than that of release 1.1 (2.099 to 2.880 ns for the base revision), with the new floorplan of the centre strip.
 
-============ ======= ================= =================
-Clock        Corner  Base revision     Final revision
-============ ======= ================= =================
-``clk_core`` slow    1.816 to 2.470 ns 1.936 to 2.632 ns
-``clk_core`` typical 1.138 to 1.590 ns 1.240 to 1.712 ns
-``clk_core`` fast    0.773 to 1.093 ns 0.848 to 1.189 ns
-``clk_ring`` slow    0.802 to 0.826 ns 0.879 to 0.956 ns
-``clk_ring`` typical 0.516 to 0.533 ns 0.567 to 0.619 ns
-``clk_ring`` fast    0.352 to 0.366 ns 0.385 to 0.422 ns
-============ ======= ================= =================
+============ ======= ================= ================= =================
+Clock        Corner  Base revision     Final revision    Compact derivative
+============ ======= ================= ================= =================
+``clk_core`` slow    1.816 to 2.470 ns 1.936 to 2.632 ns 1.934 to 2.712 ns
+``clk_core`` typical 1.138 to 1.590 ns 1.240 to 1.712 ns 1.239 to 1.715 ns
+``clk_core`` fast    0.773 to 1.093 ns 0.848 to 1.189 ns 0.837 to 1.171 ns
+``clk_ring`` slow    0.802 to 0.826 ns 0.879 to 0.956 ns 1.050 to 1.083 ns
+``clk_ring`` typical 0.516 to 0.533 ns 0.567 to 0.619 ns 0.660 to 0.691 ns
+``clk_ring`` fast    0.352 to 0.366 ns 0.385 to 0.422 ns 0.438 to 0.469 ns
+============ ======= ================= ================= =================
 
 Operation
 ---------
