@@ -25,9 +25,9 @@ The specification allows a static drop of 3% per rail for the whole path from th
 Fill and density
 ----------------
 
-The block carries no fill. Its GDS holds no shape on any fill layer, and the free places in its rows hold the kit's filler cells. The kit's density rules were run on the GDS of all three configurations (run record Density and extra rules). The block meets these rules alone: the global Activ and GatPoly densities, the Activ and Metal1 coverage of every 800 x 800 um window, every maximum density and coverage rule, and the slit density of wide plates.
+The block carries no fill. Its GDS holds no shape on any fill layer, and the free places in its rows hold the kit's filler cells. The kit's density rules were run on the GDS of all four configurations (run record Density and extra rules). The block meets these rules alone: the global Activ and GatPoly densities, the Activ and Metal1 coverage of every 800 x 800 um window, every maximum density and coverage rule, and the slit density of wide plates.
 
-The block falls short of the minimums below, which the chip's fill must make up over the block. Metal1 meets its window coverage alone. The block's figure is the lowest of the three configurations, in percent.
+The block falls short of the minimums below, which the chip's fill must make up over the block. Metal1 meets its window coverage alone. The block's figure is the lowest of the revisions, in percent. The compact derivative falls short of the same minimums by less on every metal layer, because the same wiring covers a smaller area.
 
 ========= ============================ ======= ====================================== ===================
 Layer     Global density, minimum      Block   Coverage of every window, minimum      Block, worst window

@@ -50,17 +50,17 @@ The density deck read the merged GDS, the SRAMs' own layout included, over the b
 ============================== ======= ============== ============== ================ ===============
 Rule                           Minimum ``ifc``        ``ifc_final``  ``ifc_final_m1`` ``ifc_compact``
 ============================== ======= ============== ============== ================ ===============
-M1.j, global Metal1            35      32.62          32.78          32.78            not run
-M2.j, global Metal2            35      22.22          22.29          22.29            not run
-M3.j, global Metal3            35      27.66          28.01          28.02            not run
-M4.j, global Metal4            35      23.77          23.75          23.75            not run
-M5.j, global Metal5            35      16.74          17.08          17.07            not run
-TM1.c, global TopMetal1        25      15.93          15.93          15.93            not run
-TM2.c, global TopMetal2        25      0.00           0.00           0.00             not run
-M2Fil.h, Metal2 in a window    25      13.48 (10)     13.64 (10)     13.64 (10)       not run
-M3Fil.h, Metal3 in a window    25      18.71 (4)      19.91 (5)      19.93 (5)        not run
-M4Fil.h, Metal4 in a window    25      14.05 (9)      14.03 (9)      14.04 (9)        not run
-M5Fil.h, Metal5 in a window    25      12.41 (18)     13.22 (18)     13.21 (18)       not run
+M1.j, global Metal1            35      32.62          32.78          32.78            34.57
+M2.j, global Metal2            35      22.22          22.29          22.29            24.06
+M3.j, global Metal3            35      27.66          28.01          28.02            30.15
+M4.j, global Metal4            35      23.77          23.75          23.75            25.99
+M5.j, global Metal5            35      16.74          17.08          17.07            18.37
+TM1.c, global TopMetal1        25      15.93          15.93          15.93            15.91
+TM2.c, global TopMetal2        25      0.00           0.00           0.00             0.00
+M2Fil.h, Metal2 in a window    25      13.48 (10)     13.64 (10)     13.64 (10)       (9)
+M3Fil.h, Metal3 in a window    25      18.71 (4)      19.91 (5)      19.93 (5)        (2)
+M4Fil.h, Metal4 in a window    25      14.05 (9)      14.03 (9)      14.04 (9)        (7)
+M5Fil.h, Metal5 in a window    25      12.41 (18)     13.22 (18)     13.21 (18)       (15)
 ============================== ======= ============== ============== ================ ===============
 
 For a window rule the table gives the worst window and, in brackets, how many of the 18 windows fall below the minimum. The worst window is the same on every layer and in every configuration, x 800 to 1,600 um and y 486 to 1,286 um, over the northern part of the centre strip. TopMetal2 is empty because it belongs to the chip. TopMetal1 holds nothing but the block's supply straps.
@@ -80,4 +80,4 @@ The 11 rules that fail are minimums, which the chip's fill must make up (Integra
 Not run
 -------
 
-The compact derivative (``ifc_compact``) has no density configuration and no GDS yet, so its column is empty. The density figures are the block's alone, without the chip's fill or its TopMetal2 straps, and were not run with fill. In this record the extra rules ran only inside the density runs, with ``--only drc``, so no other check of sign-off ran beside them.
+The compact derivative (``ifc_compact``) was run later, on the GDS of the release 1.4 build, with ``signoff run signoff/ifc_compact_density.toml --only drc -j 2`` beside that build, in 3,584 s for the drc check (59 min 44 s in all, under load). It fails the same eleven rules and meets the same others, with global Activ at 37.65% and GatPoly at 18.85%. Its column gives the global densities from the density deck's log and, in brackets, the number of failing windows from its markers. The worst window coverage of the derivative was not worked out. Its extra rules ran as one deck of the same rules (3,414 s) and gave no marker. The density figures are the block's alone, without the chip's fill or its TopMetal2 straps, and were not run with fill. In this record the extra rules ran only inside the density runs, with ``--only drc``, so no other check of sign-off ran beside them.
