@@ -511,9 +511,13 @@ macro area                          1,288,499 um2
 core and die                        2,310.72 x 1,243.62 um
 die area                            2,873,647 um2
 aspect                              1.86
-utilization outside the macros      57.0%
+utilization outside the macros      57.0%, 67.7% placed with all that layout adds
 centre strip                        922.40 um
 =================================== ==============================
+
+The derivative's placement in the release 1.4 build, drawn by ``make compact-floorplan-picture``, shows the arrangement below.
+
+.. image:: ../runs/ifc_compact_floorplan.png
 
 Macros
 ~~~~~~
