@@ -509,7 +509,7 @@ standard cells                      45,932 (8,275 flip-flops)
 standard-cell area after scan swap  903,303 um2
 macro area                          1,288,499 um2
 core and die                        2,310.72 x 1,243.62 um
-die area                            2,873,647 um2
+die area                            2,873,658 um2
 aspect                              1.86
 utilization outside the macros      57.0%, 67.7% placed with all that layout adds
 centre strip                        922.40 um

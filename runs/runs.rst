@@ -410,3 +410,48 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 1,076,505 um2
      - Release 1.3
+   * - Compact derivative, trials t1 to t13 in a working folder
+     - routed; the floorplan chosen from them, t13
+     - 0.251
+     - 0.000
+     - 0.123
+     - 0 (836)
+     - 0
+     - 2310.72 x 1243.62 um, 1,073,746 um2
+     - Compact floorplan
+   * - Release 1.4, base revision, clean checkout of ``e8e99d8``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of release 1.3; power 31.69 mW
+     - 0.176
+     - 0.000
+     - 0.117
+     - 0 (34)
+     - 0
+     - 2434.08 x 1285.20 um, 1,062,543 um2
+     - Release 1.4
+   * - Release 1.4, final revision, clean checkout of ``e8e99d8``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of release 1.3; power 31.85 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - 0 (123)
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.4
+   * - Release 1.4, metal change 1, clean checkout of ``e8e99d8``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of release 1.3; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 19 nets routed again
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.4
+   * - Release 1.4, compact derivative, clean checkout of ``e8e99d8``
+     - sign-off: SIGNOFF PASS, also at the release bars; own checks: spare control-unit rule missed; power 31.92 mW
+     - 0.252
+     - 0.000
+     - 0.123
+     - 0 (836)
+     - 0
+     - 2310.72 x 1243.62 um, 1,073,746 um2
+     - Release 1.4
