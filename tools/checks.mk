@@ -108,3 +108,26 @@ compact-seen-netlist: compact-src
 
 compact-seen-bad: compact-src m1-src
 	$(call seen_fail,$(M1_RTL),$(COMPACT_SEEN_DIR)/bad,$(COMPACT_SRC),metal change 1's RTL,49464303,49464304)
+
+# metal change 2 keeps metal change 1's run and adds the context_only run, which must fail on metal change 1's
+# RTL on the ID
+M2_SEEN_DIR = $(M2_BUILD)/seen
+
+.PHONY: m2-seen m2-seen-netlist m2-context m2-context-netlist m2-context-bad
+
+m2-context m2-context-netlist m2-context-bad: SEEN_PLUSARGS := +test=context_only +seed=13 +period_ns=8.138
+
+m2-seen: m2-src
+	$(call seen_pass,$(M2_RTL),$(M2_SEEN_DIR)/rtl,$(M2_SRC),the patched RTL)
+
+m2-seen-netlist: m2-src
+	$(call seen_pass,$(M2_LAYOUT)/$(TOP)/final/$(TOP).v,$(M2_SEEN_DIR)/netlist,$(M2_SRC),the change's final netlist)
+
+m2-context: m2-src
+	$(call seen_pass,$(M2_RTL),$(M2_SEEN_DIR)/context_rtl,$(M2_SRC),the patched RTL)
+
+m2-context-netlist: m2-src
+	$(call seen_pass,$(M2_LAYOUT)/$(TOP)/final/$(TOP).v,$(M2_SEEN_DIR)/context_netlist,$(M2_SRC),the change's final netlist)
+
+m2-context-bad: m2-src m1-src
+	$(call seen_fail,$(M1_RTL),$(M2_SEEN_DIR)/context_bad,$(M2_SRC),metal change 1's RTL,49464303,49464305)
