@@ -95,6 +95,7 @@ Bits    Field
 2       dropped: at least one frame was dropped since the previous context packet
 3       skipped: at least one window was skipped since the previous frame
 4       parity present (always 0 in this revision)
+5       data held back (always 0 in this revision, see Parity, Metal change 2)
 12-8    number of spans (0 to 16)
 24-16   runs found in the map (0 to 256); more than 16 means that runs were merged
 31-25   zero

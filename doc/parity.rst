@@ -77,6 +77,42 @@ Address    Name         Access Reset        Fields
 
 ``OVERFLOW_SEEN`` is set in the cycle in which the span extractor counts an overflow frame in ``OVERFLOWS``, so it is set by exactly the frames that ``OVERFLOWS`` counts. It then holds, over frames without overflow and over a disable, until a core reset or a write of 1 to ``CONTROL.ENABLE`` while ``ENABLE`` is 0. The write clears it with the restart that the write causes, two core cycles after the write is taken, which is long before the ring can read ``STATUS`` again. A frame that is counted in the cycle of the restart sets the bit, because the frame is counted after the clear. A core reset clears it, and it reads 0 after the reset. It lives with ``OVERFLOWS`` in the span extractor's clock domain, whose clock runs while frames are in flight.
 
+Metal change 2
+~~~~~~~~~~~~~~
+
+The final revision's second metal change, made on top of metal change 1, adds a context-only mode. While it is in effect, a frame sends its context packet and no data packet, so a receiver follows the spectrum's occupancy alone at a lower link rate. It is made on spare cells in Metal1 to Metal3 alone, with every mask from Via3 up kept (Metal-only changes, Metal change 2). ``OVERFLOW_SEEN`` and every other register and port behave as after metal change 1.
+
+========== ============ ====== ============ ==========================================================
+Address    Name         Access Reset        Fields
+========== ============ ====== ============ ==========================================================
+0x0000     ``ID``       RO     0x49464305   block identifier, final revision after metal change 2
+0x0001     ``CONTROL``  RW     0x00000000   bit 0 ``ENABLE``; bit 1 ``PARITY``; bit 2 ``CONTEXT_ONLY``
+========== ============ ====== ============ ==========================================================
+
+A write to ``CONTROL`` sets all three bits from its data, and a read returns them at once. The packer takes ``CONTEXT_ONLY`` once for each frame, in the cycle in which it decides whether the frame's packets fit the egress buffer, before the frame's context packet. Every packet of a frame is therefore sent under one value, and a frame that is being sent when the bit changes is completed as it was begun. A write takes effect from the first frame whose decision follows it. Frames that were decided before the write, including a frame that waits at a stopped sink, keep the old value.
+
+In a frame taken in the mode:
+
+* the context packet is sent as usual, with bit 5 of the frame status set (below), and no data packet follows it;
+* the sent map, the number of spans and the runs found are those of the frame's spans, as without the mode, so the map still shows the bins that the spans cover;
+* the context packet count of the header and ``FRAMES`` count the context packet, and the data packet count does not advance, because no data packet is sent. It goes on from its value when the mode ends;
+* the drop check is unchanged. It still counts the data beats of the frame's spans, so a frame is dropped, counted in ``DROPS`` and flagged in the next context packet exactly when it would be without the mode.
+
+The parity word, when ``PARITY`` is set for the frame, covers the words of the context packet given under Byte order. The frame status (word 5) is not among them, so bit 5 does not change the parity.
+
+Frame status (word 5), bit 5:
+
+======= ===================================================================================
+Bit     Field
+======= ===================================================================================
+5       data held back: 1 in the context packet of every frame taken in the mode, underrun
+        frames included, and 0 in every other frame
+======= ===================================================================================
+
+A disable is a write to ``CONTROL`` with ``ENABLE`` at 0, so it writes ``CONTEXT_ONLY`` as well. A disable with bit 2 set keeps the mode for the frames after the next enable, and the frames that drain after a disable are sent under the value taken at their decision. A core reset clears ``CONTEXT_ONLY`` and the frame's copy of it, so ``CONTROL`` reads 0 and the first frames after the reset send their data packets.
+
+The bench adds the run ``context_only`` beside the twelve runs and the overflow_seen run. Both are sign-off's extra benches, and the project runs the new one on the patched RTL (``make m2-context``), on the change's final netlist (``make m2-context-netlist``) and on the RTL of metal change 1, where it must fail at the first read of ``ID`` (``make m2-context-bad``).
+
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 

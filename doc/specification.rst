@@ -352,7 +352,7 @@ Frame information (``frame_info_t`` in ``ifc_pkg``) holds the timestamp, frame n
 Final revision
 --------------
 
-The final revision adds Reed-Solomon parity to the context packet. It is built from the frozen RTL with a patch and two new files (``eco/``), in the base revision's outline and with every pin in place. Its parity, byte order, register bit and drop check are given below. ``ID`` reads 0x49464302 in the final revision, 0x49464303 after its first metal change, which also adds ``STATUS`` bit 2 (Parity, Metal change 1), and 0x49464304 in the compact derivative, which has the registers of metal change 1 in a smaller outline (Parity, Compact derivative).
+The final revision adds Reed-Solomon parity to the context packet. It is built from the frozen RTL with a patch and two new files (``eco/``), in the base revision's outline and with every pin in place. Its parity, byte order, register bit and drop check are given below. ``ID`` reads 0x49464302 in the final revision, 0x49464303 after its first metal change, which also adds ``STATUS`` bit 2 (Parity, Metal change 1), 0x49464305 after its second, which also adds ``CONTROL`` bit 2 and a context-only mode (Parity, Metal change 2), and 0x49464304 in the compact derivative, which has the registers of metal change 1 in a smaller outline (Parity, Compact derivative).
 
 .. include:: parity.rst
 
