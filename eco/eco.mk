@@ -1,8 +1,7 @@
 # content stamp of a patched copy's inputs; $(1) the inputs
 define source_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # copy of another configuration's patched sources with one more patch; $(1) their folder, $(2) the patch
@@ -68,7 +67,7 @@ final-signoff: final-layout
 	$(call print_verdicts,ifc_final ifc_final_own)
 
 final-verdict:
-	$(call judged_run,ifc_final,signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_final,signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_final_own,$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
 	  PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def)
 
@@ -123,7 +122,7 @@ m1-verdict:
 	$(MAKE) --no-print-directory -j 2 m1-verdict-signoff m1-verdict-own
 
 m1-verdict-signoff:
-	$(call judged_run,ifc_final_m1,signoff run $(M1_CONFIG) -j $(THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_final_m1,signoff run $(M1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 
 m1-verdict-own:
 	$(call judged_run,ifc_final_m1_own,$(MAKE) --no-print-directory m1-own)
@@ -240,3 +239,124 @@ compact-release:
 compact-floorplan-picture: compact-src
 	$(MAKE) --no-print-directory picture PICTURE_WIDTH=600 $(COMPACT_LAYOUT_VARIABLES)
 	cp $(COMPACT_LAYOUT)/$(TOP)/place/$(TOP)_placed.png runs/ifc_compact_floorplan.png
+
+# metal change 2 of the final revision: metal change 1's patched copy with a third patch, under build/m2
+M2_BUILD := $(BUILD)/m2
+M2_SRC := $(M2_BUILD)/src
+M2_PATCH := eco/metal_change_2.patch
+M2_RTL = $(patsubst $(ECO_SRC)/%,$(M2_SRC)/%,$(ECO_RTL))
+M2_CONFIG := signoff/ifc_final_m2.toml
+M2_SYNTH_NETLIST := $(M2_BUILD)/synth/$(TOP).v
+
+.PHONY: m2-src m2-bench m2-synth m2-inputs
+
+m2-src: $(M2_SRC)/patched
+
+$(M2_SRC)/inputs.sha256: m2-inputs
+	$(call source_stamp,$(ECO_INPUTS) $(M1_PATCH) $(M2_PATCH))
+
+$(M2_SRC)/patched: $(M2_SRC)/inputs.sha256 $(M1_SRC)/patched
+	$(call patched_copy,$(M1_SRC),$(M2_PATCH))
+
+# the twelve runs as sign-off runs them, then both changes' own runs on the patched RTL, and the context_only run
+# on metal change 1's RTL, where it must fail
+m2-bench: m2-src
+	$(call bench_run,$(M2_CONFIG),$(M2_BUILD))
+	$(MAKE) --no-print-directory m2-seen m2-context m2-context-bad
+
+# synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
+m2-synth: m2-src
+	$(MAKE) --no-print-directory synth RTL="$(M2_RTL)" SYNTH_DIR=$(M2_BUILD)/synth SYNTH_NETLIST=$(M2_SYNTH_NETLIST)
+
+# the change's layout: metal change 1's routed database through the stage that keeps every mask above Metal3
+# (Metal-only changes, Keeping the upper masks), then extraction, timing, GDS and views, under build/m2/layout
+M2_LAYOUT := $(M2_BUILD)/layout
+M2_CHANGE := eco/metal_change_2.tcl
+M2_FINAL := $(M2_LAYOUT)/$(TOP)/final
+.PHONY: m2-layout m2-signoff m2-verdict m2-verdict-signoff m2-verdict-own m2-own m2-picture m2-release \
+  m2-gds-bad m2-splice-bad
+
+M2_LAYOUT_VARIABLES = BUILD=$(M2_LAYOUT) RTL="$(M2_RTL)" CHANGE=$(M2_CHANGE) CHANGE_KEEP=1 \
+  CHANGE_START=$(M1_FINAL)/12_final.odb CHANGE_CHAINS=$(ECO_LAYOUT)/$(TOP)/place/scan_chains.txt
+
+m2-layout: m1-layout
+	$(MAKE) --no-print-directory final gds views $(M2_LAYOUT_VARIABLES)
+
+# the change alone: its layout, its sign-off and the own checks on its layout
+m2-signoff: m2-layout m2-synth
+	$(MAKE) --no-print-directory m2-verdict
+	$(call print_verdicts,ifc_final_m2 ifc_final_m2_own)
+
+m2-verdict:
+	$(MAKE) --no-print-directory -j 2 m2-verdict-signoff m2-verdict-own
+
+m2-verdict-signoff:
+	$(call judged_run,ifc_final_m2,signoff run $(M2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+
+m2-verdict-own:
+	$(call judged_run,ifc_final_m2_own,$(MAKE) --no-print-directory m2-own)
+
+m2-release:
+	$(call judged_run,ifc_final_m2_release,signoff run $(M2_CONFIG) --release -j $(SIGNOFF_THREADS) \
+	  --out $(RELEASE_DIR)/ifc_final_m2)
+
+# the own checks on the change's layout, with both changes' spares and the chains that the change's flip-flops
+# joined. Only Metal1 to Metal3, Via1 and Via2 may differ from metal change 1's GDS, and the comparison must fail on
+# a copy with one Metal4 shape added. Last, both changes' own runs on the change's netlist
+M2_UPPER_KEPT := Metal1 Metal2 Metal3 Via1 Via2
+
+m2-own:
+	@sort -u $(M1_FINAL)/spares_used.txt $(M2_FINAL)/spares_used.txt > $(M2_FINAL)/spares_both.txt
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-own $(M2_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
+	    SIGNOFF_CHAINS=$(M2_FINAL)/scan_chains.txt SIGNOFF_SPARES=$(ECO_LAYOUT)/$(TOP)/place/spare_clusters.txt \
+	    SPARES_USED=$(M2_FINAL)/spares_both.txt || status=1; \
+	  $(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(M1_FINAL)/$(TOP).gds GDS_AFTER=$(M2_FINAL)/$(TOP).gds \
+	    GDS_REPORT=$(M2_FINAL)/gds_compare.rpt GDS_ALLOWED="$(M2_UPPER_KEPT)" \
+	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m2-gds-bad || { echo "signoff-own: m2-gds-bad FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m2-splice-bad || { echo "signoff-own: m2-splice-bad FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m2-seen-netlist m2-context-netlist || { echo "signoff-own: m2 runs FAILED"; status=1; }; \
+	  $(PYTHON) scripts/change_record.py $(M2_FINAL) --gds $(M2_FINAL)/gds_compare.rpt \
+	    --out $(M2_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
+	  test $$status -eq 0 && echo "signoff-own: PASS"
+
+# the change's GDS with one square added on Metal4 (50/0): the comparison must fail on that layer alone
+M2_BAD_GDS := $(M2_LAYOUT)/own-checks/gds_bad_metal4
+
+m2-gds-bad:
+	@mkdir -p $(M2_BAD_GDS)
+	@$(PYTHON) tests/cases/gds_bad.py $(M2_FINAL)/$(TOP).gds $(M2_BAD_GDS)/bad.gds 50/0
+	@$(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(M1_FINAL)/$(TOP).gds GDS_AFTER=$(M2_BAD_GDS)/bad.gds \
+	  GDS_REPORT=$(M2_BAD_GDS)/compare.rpt GDS_ALLOWED="$(M2_UPPER_KEPT)" \
+	  && { echo "m2-gds-bad: the copy with a Metal4 shape passed"; exit 1; }; \
+	  grep -q "layers outside the allowed ones differ: Metal4" $(M2_BAD_GDS)/compare.log \
+	  || { echo "m2-gds-bad: the comparison failed for another reason"; exit 1; }
+	@echo "m2-gds-bad: the comparison failed on the copy with a Metal4 shape, as it must"
+
+# the stage's splice on a copy of its routed connections with one wire moved onto Metal4: it must stop
+M2_BAD_SPLICE := $(M2_LAYOUT)/own-checks/splice_bad
+
+m2-splice-bad:
+	@mkdir -p $(M2_BAD_SPLICE)
+	@awk '!done && /^ *NEW Metal2 \( [0-9]+ [0-9]+ \) \(/ { sub(/NEW Metal2/, "NEW Metal4"); done = 1 } { print }' \
+	  $(M2_FINAL)/connections.def > $(M2_BAD_SPLICE)/connections.def
+	@grep -q "NEW Metal4" $(M2_BAD_SPLICE)/connections.def || { echo "m2-splice-bad: no wire was moved"; exit 1; }
+	@$(PYTHON) scripts/change_splice.py $(M2_FINAL)/cut.def $(M2_BAD_SPLICE)/connections.def $(M2_FINAL)/plan.txt \
+	  $(M2_BAD_SPLICE)/spliced.def > $(M2_BAD_SPLICE)/splice.log 2>&1 \
+	  && { echo "m2-splice-bad: the splice took a wire on Metal4"; exit 1; }; \
+	  grep -h "^splice: FAIL" $(M2_BAD_SPLICE)/splice.log; \
+	  grep -q "^splice: FAIL connection .* has wiring above Metal3: NEW Metal4" $(M2_BAD_SPLICE)/splice.log
+	@echo "m2-splice-bad: the splice stopped on the wire on Metal4, as it must"
+
+# the change's wires over metal change 1's, in the window that they span
+M2_PICTURE := $(M2_FINAL)/change.png
+
+m2-picture: $(M2_PICTURE)
+
+$(M2_PICTURE): $(M2_FINAL)/$(TOP).def $(M1_FINAL)/$(TOP).def scripts/change_picture.py
+	klayout -zz -rd before=$(M1_FINAL)/$(TOP).def -rd after=$(M2_FINAL)/$(TOP).def \
+	  -rd lefs="$(VIEW_LEFS)" -rd nets=$(M2_FINAL)/change_nets.txt -rd spares=$(M2_FINAL)/spares_used.txt \
+	  -rd out=$@ -rd width=1000 -rd mode=keep -r scripts/change_picture.py > $(M2_FINAL)/change_picture.log 2>&1 \
+	  || { tail -20 $(M2_FINAL)/change_picture.log; exit 1; }
+	@grep -h "^change picture:" $(M2_FINAL)/change_picture.log

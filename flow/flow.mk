@@ -240,7 +240,7 @@ $(FINAL_DIR)/12_final.sha256: $(ROUTE_DIR)/11_repaired.odb FORCE
 $(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
 	$(call layout_run,flow/finish.tcl,$(FINAL_DIR)/12_final.log)
 	$(if $(DERIVATIVE),$(call layout_run,flow/eco.tcl,$(FINAL_DIR)/12_eco.log))
-else
+else ifeq ($(CHANGE_KEEP),)
 $(FINAL_DIR)/12_final.sha256: $(CHANGE_START) FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(CHANGE) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) \
 	  flow/metal_change.tcl)
@@ -248,6 +248,31 @@ $(FINAL_DIR)/12_final.sha256: $(CHANGE_START) FORCE
 $(FINAL_DIR)/12_final.odb: FLOW_ENV += FLOW_CHANGE_START=$(CHANGE_START) FLOW_CHANGE=$(CHANGE)
 $(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
 	$(call layout_run,flow/metal_change.tcl,$(FINAL_DIR)/12_final.log)
+else
+# a change that keeps every mask above Metal3 (CHANGE_KEEP=1): the pins move in the changed revision's database,
+# the touched nets are cut on Metal3 and below, the connections are routed in a scratch session that holds every
+# other wire, and the spliced DEF is read back and checked. CHANGE_CHAINS is the chain list that the change's
+# flip-flops join
+KEEP_STAGE := flow/metal_change_move.tcl scripts/change_cut.py flow/metal_change_route.tcl scripts/change_splice.py \
+  flow/metal_change_keep.tcl
+
+$(FINAL_DIR)/12_final.sha256: $(CHANGE_START) FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(CHANGE) $(CHANGE_CHAINS) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) \
+	  $(KEEP_STAGE))
+
+$(FINAL_DIR)/12_final.odb: FLOW_ENV += FLOW_CHANGE_START=$(CHANGE_START) FLOW_CHANGE=$(CHANGE) \
+  FLOW_CHANGE_CHAINS=$(CHANGE_CHAINS)
+$(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
+	@date +%s > $(FINAL_DIR)/stage_start.txt
+	$(call layout_run,flow/metal_change_move.tcl,$(FINAL_DIR)/12_move.log)
+	$(PYTHON) scripts/change_cut.py $(FINAL_DIR)/moved.def $(FINAL_DIR)/change_pin_boxes.txt $(FINAL_DIR)/cut.def \
+	  $(FINAL_DIR)/plan.txt $(FINAL_DIR)/cut.rpt $(FINAL_DIR)/change_attach.txt
+	$(call layout_run,flow/metal_change_route.tcl,$(FINAL_DIR)/12_route.log)
+	$(PYTHON) scripts/change_splice.py $(FINAL_DIR)/cut.def $(FINAL_DIR)/connections.def $(FINAL_DIR)/plan.txt \
+	  $(FINAL_DIR)/spliced.def
+	$(call layout_run,flow/metal_change_keep.tcl,$(FINAL_DIR)/12_final.log)
+	@echo "flow: the stage took $$(( $$(date +%s) - $$(cat $(FINAL_DIR)/stage_start.txt) )) s" \
+	  | tee $(FINAL_DIR)/stage_time.txt
 endif
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DIR)/12_final.odb

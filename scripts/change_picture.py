@@ -4,7 +4,8 @@ import klayout.db as db
 import klayout.lay as lay
 
 # arguments by -rd: before and after (the DEFs of the changed revision and of the change), lefs, nets (the
-# change's nets routed again), spares (the spares that it used), out, width in pixels
+# change's nets routed again), spares (the spares that it used), out, width in pixels, and mode: "keep" for a
+# change that keeps the wiring of its touched nets and adds to it, drawn as kept and added wiring
 
 
 def fail(message):
@@ -13,6 +14,7 @@ def fail(message):
 
 
 image_width = int(globals().get("width", "1000"))
+keep_mode = globals().get("mode", "") == "keep"
 with open(nets) as channel:
     changed = set(channel.read().split())
 with open(spares) as channel:
@@ -83,7 +85,11 @@ cell_layer = layer("standard cells", 0x3a444e)
 macro_layer = layer("macros", 0x24507a)
 spare_layer = layer("spares used", 0x39ff88)
 removed_layer = layer("wires removed", 0xff3030, 1, 2)
-rerouted_layer = layer("design nets routed again", 0x00d8ff, 1, 2)
+if keep_mode:
+    kept_layer = layer("kept wiring of touched nets", 0x5a7080, 1, 1)
+    rerouted_layer = layer("wires added to design nets", 0x00d8ff, 1, 2)
+else:
+    rerouted_layer = layer("design nets routed again", 0x00d8ff, 1, 2)
 new_layer = layer("new nets", 0xffd000, 1, 2)
 text_layer = layer("labels", 0xffffff)
 
@@ -108,6 +114,10 @@ for net, region in before_wires.items():
     kept = after_wires.get(net, db.Region())
     top.shapes(removed_layer).insert((region - kept) & db.Region(window))
 for net, region in after_wires.items():
+    if keep_mode and net in before_wires:
+        top.shapes(kept_layer).insert((region & before_wires[net]) & db.Region(window))
+        top.shapes(rerouted_layer).insert((region - before_wires[net]) & db.Region(window))
+        continue
     target = rerouted_layer if net in before_wires else new_layer
     top.shapes(target).insert(region & db.Region(window))
 
@@ -118,7 +128,9 @@ legend_height = 0.025 * window.height()
 swatch = db.Box(0, -legend_height // 2, int(1.6 * legend_height), legend_height // 2)
 x = window.left
 y = top.bbox().bottom - int(1.5 * legend_height)
-for index in (cell_layer, macro_layer, spare_layer, removed_layer, rerouted_layer, new_layer):
+legend = (cell_layer, macro_layer, spare_layer, removed_layer) + ((kept_layer,) if keep_mode else ()) \
+    + (rerouted_layer, new_layer)
+for index in legend:
     top.shapes(index).insert(swatch.moved(x, y))
     x += swatch.width() + int(0.4 * legend_height)
     text = generator.text(styles[index][0], picture.dbu, legend_height * picture.dbu / (letter_height * picture.dbu))

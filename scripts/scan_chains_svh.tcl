@@ -31,11 +31,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
-# every scan flip-flop of the netlist must be on a chain, but the spares, whose scan pins are tied
+# every scan flip-flop of the netlist must be on a chain, but the spares that no change has put on one, whose
+# scan pins are tied
 set channel [open $netlist]
 set text [read $channel]
 close $channel
-set scan_flops [expr {[regexp -all -line {^\s*sg13g2_sdf\S+\s} $text] - [regexp -all -line {^\s*sg13g2_sdf\S+\s+spare_} $text]}]
+set chained_spares 0
+foreach {chain position name} $members {
+  if {[string match spare_* $name]} {
+    if {![regexp -line "^\\s*sg13g2_sdf\\S+\\s+[string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} $name]\\s" $text]} {
+      puts "scan: FAIL chain $chain lists $name, which is no scan flip-flop of the netlist"
+      exit 1
+    }
+    incr chained_spares
+  }
+}
+set scan_flops [expr {[regexp -all -line {^\s*sg13g2_sdf\S+\s} $text] - [regexp -all -line {^\s*sg13g2_sdf\S+\s+spare_} $text] \
+  + $chained_spares}]
 if {$scan_flops != [llength $members] / 3} {
   puts "scan: FAIL the netlist has $scan_flops scan flip-flops and the chain file [expr {[llength $members] / 3}]"
   exit 1

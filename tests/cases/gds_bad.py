@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-# Copies a GDS with one 2 um square added on Activ (1/0) and one on TopMetal1 (126/0) in the top cell.
+# Copies a GDS with one 2 um square added on Activ (1/0) and one on TopMetal1 (126/0) in the top cell, or on the
+# layers given as LAYER/DATATYPE after the two file names.
 import sys
 
 import klayout.db as kdb
 
 source, target = sys.argv[1:3]
+layers = [tuple(int(part) for part in item.split("/")) for item in sys.argv[3:]] or [(1, 0), (126, 0)]
 layout = kdb.Layout()
 layout.read(source)
 top = layout.top_cell()
@@ -13,7 +15,7 @@ size = int(2.0 / layout.dbu)
 
 # each square goes east of the centre onto the first place where its layer is empty, because a square over an
 # existing shape leaves the mask as it was
-for layer, datatype in ((1, 0), (126, 0)):
+for layer, datatype in layers:
     index = layout.layer(layer, datatype)
     for step in range(2000):
         square = kdb.Box(size, size).moved(center.x + step * size, center.y)
