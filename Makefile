@@ -52,48 +52,71 @@ ci-synth:
 	$(MAKE) synth
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 
-# sign-off of both revisions and of the final revision's metal change from one build. The base revision is
-# laid out first. Its sign-off and own checks then run beside the final revision's layout, the final
-# revision's sign-off beside the change's stage, and the change is judged last, against the final revision's
-# routed DEF.
+# sign-off of every configuration from one build. Phases keep at most three sign-off runs going at once,
+# because four of them beside a layout ran the machine out of memory in the release 1.4 build. Every phase runs
+# after a failure too, and the judgment at the end fails only on a failure that the pending list does not hold.
 VERDICT_DIR := $(BUILD)/verdicts
 SIGNOFF_THREADS ?= 6
 SIGNOFF_OPTIONS ?=
 RELEASE_DIR := $(BUILD)/signoff-release
+PENDING ?= signoff/pending
 
-# $(1) name of the run, then the command; its output and exit status go to the run's log
+# $(1) name of the run, then the command; its output and exit status go to the run's log. OWN_NAME tells an own
+# check the configuration whose keys it reports a failure under
 define judged_run
 	@mkdir -p $(VERDICT_DIR)
-	-$(2) > $(VERDICT_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VERDICT_DIR)/$(1).log
+	-$(if $(filter %_own,$(1)),OWN_NAME=$(1:_own=)) $(2) > $(VERDICT_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VERDICT_DIR)/$(1).log
 	@tail -40 $(VERDICT_DIR)/$(1).log
 endef
 
-# the verdict line of each run, and a failure unless every run passed
+# the verdict line of each run, and a failure on any failure that the pending list does not hold
 define print_verdicts
-	@status=0; for name in $(1); do \
-	  log=$(VERDICT_DIR)/$$name.log; \
-	  line=$$(grep -h "^SIGNOFF \|^signoff-own: " $$log 2>/dev/null | tail -1); \
-	  printf '%-22s %s\n' $$name "$${line:-no verdict line}"; \
-	  grep -qx "exit 0" $$log 2>/dev/null && echo "$$line" | grep -Eq "^(SIGNOFF PASS|signoff-own: PASS)" || status=1; \
-	done; exit $$status
+	@$(PYTHON) scripts/verdicts.py --dir $(VERDICT_DIR) --pending $(PENDING) $(1)
 endef
 
-SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own ifc_compact ifc_compact_own
+# $(1) jobs, $(2) targets and variables; a phase that stops with an error is recorded for the judgment. The line
+# is marked recursive, since make sees no $(MAKE) in a call
+define phase
+	+$(MAKE) --no-print-directory -k -j $(1) $(2) \
+	  || echo "make -j $(1) $(strip $(2)) stopped with an error" >> $(VERDICT_DIR)/phases.txt
+endef
 
-.PHONY: base-layout m1-chain base-verdict final-verdict release base-release final-release m1-release
+SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own ifc_final_m2 ifc_final_m2_own \
+  ifc_compact ifc_compact_own
+RELEASE_RUNS := ifc_release ifc_final_release ifc_final_m1_release ifc_final_m2_release ifc_compact_release
+RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
-signoff:
+.PHONY: base-layout change-chain base-verdict final-verdict verdicts release base-release final-release m1-release
+
+# the base revision and the derivative are laid out first. The plain runs follow in two phases of two and three,
+# with the layouts of the final revision and its metal changes beside the first. The release adds the release
+# bars in phases of three and two. The sampler watches this make and stops with it
+signoff release:
 	@rm -rf $(VERDICT_DIR)
-	$(MAKE) --no-print-directory -j 2 base-layout compact-layout
-	$(MAKE) --no-print-directory -j 2 base-verdict final-layout
-	$(MAKE) --no-print-directory -j 3 final-verdict compact-verdict m1-chain SIGNOFF_THREADS=4 \
-	  COMPACT_PIN_REFERENCE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def
-	$(call print_verdicts,$(SIGNOFF_RUNS))
+	@mkdir -p $(VERDICT_DIR)
+	@scripts/memory_peak.sh $(VERDICT_DIR)/memory.txt $$PPID > /dev/null 2>&1 & echo $$! > $(VERDICT_DIR)/memory.pid
+	$(call phase,2,base-layout compact-layout)
+	$(call phase,3,base-verdict compact-verdict-signoff change-chain SIGNOFF_THREADS=4)
+	$(call phase,3,final-verdict m1-verdict m2-verdict SIGNOFF_THREADS=4)
+	$(if $(filter release,$@),$(call phase,3,base-release final-release compact-release SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),$(call phase,2,m1-release m2-release))
+	@kill $$(cat $(VERDICT_DIR)/memory.pid) 2> /dev/null; rm -f $(VERDICT_DIR)/memory.pid
+	@$(MAKE) --no-print-directory verdicts RUNS="$(SIGNOFF_RUNS) $(if $(filter release,$@),$(RELEASE_RUNS))"
 
-# metal change 1 from the final revision's layout to its verdict, beside the other two sign-off runs
-m1-chain:
-	$(MAKE) --no-print-directory -j 2 m1-layout m1-synth
-	$(MAKE) --no-print-directory -j 2 m1-verdict m1-picture
+# the judgment of the runs in VERDICT_DIR against PENDING, with the failed phases and the memory peak
+verdicts:
+	@$(PYTHON) scripts/verdicts.py --dir $(VERDICT_DIR) --pending $(PENDING) --phases $(VERDICT_DIR)/phases.txt \
+	  --memory $(VERDICT_DIR)/memory.txt $(RUNS)
+
+# the final revision's layout, then each metal change on the routed database of the one before. The patched
+# copies are synthesized in the same make as the final revision's layout, because two makes that refresh one
+# copy at once can clash. The derivative's own checks compare its pin order with the final revision's DEF
+change-chain:
+	$(MAKE) --no-print-directory -k -j 2 final-layout m1-synth m2-synth
+	$(MAKE) --no-print-directory -k -j 2 m1-layout compact-verdict-own \
+	  COMPACT_PIN_REFERENCE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def
+	$(MAKE) --no-print-directory -k -j 2 m2-layout m1-picture
+	$(MAKE) --no-print-directory m2-picture
 
 base-layout:
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
@@ -101,11 +124,6 @@ base-layout:
 base-verdict:
 	$(call judged_run,ifc,signoff run signoff/ifc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_own,$(MAKE) --no-print-directory signoff-own)
-
-# the release bars on every configuration of the same build; each must give the plain run's verdict
-release: signoff
-	$(MAKE) --no-print-directory -j 4 base-release final-release m1-release compact-release SIGNOFF_THREADS=4
-	$(call print_verdicts,$(SIGNOFF_RUNS) ifc_release ifc_final_release ifc_final_m1_release ifc_compact_release)
 
 base-release:
 	$(call judged_run,ifc_release,signoff run signoff/ifc.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/ifc)

@@ -8,6 +8,7 @@ PIN_REFERENCE_DEF ?= $(BUILD)/$(TOP)/place/$(TOP)_placed.def
 SIGNOFF_SPARES ?= $(BUILD)/$(TOP)/place/spare_clusters.txt
 SPARES_USED ?=
 OWN_DIR := $(BUILD)/own-checks
+OWN_NAME ?= $(TOP)
 PYTHON ?= python3
 
 # kit views; the layout reads the kit's own technology LEF, whose via rules the DEF names
@@ -20,12 +21,19 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins \
-  gds-compare gds-compare-bad
+  gds-compare gds-compare-bad verdicts-bad
 
-# every check runs, and the target fails when one of them fails
+# every check runs, and the target fails when one of them fails. A failed check names the keys of signoff/pending
+# that its failed items stand under, OWN_NAME_ITEM, which the release's judgment looks up. The logs are removed
+# first, so that a check that stops before judging names no key
+OWN_LOGS = scan/scan.log four_state/four_state.log layout/targets.log layout/top_metal.log spares/spares.log
+
 signoff-own:
+	@rm -f $(addprefix $(OWN_DIR)/,$(OWN_LOGS))
 	@status=0; for target in scan-sim four-state layout-targets spares; do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff-own: $$target FAILED"; status=1; }; done; \
+	  $(MAKE) --no-print-directory $$target || { status=1; \
+	    keys=$$($(PYTHON) scripts/own_keys.py $(OWN_NAME) $$target $(OWN_DIR)); \
+	    echo "signoff-own: $$target FAILED$${keys:+ under $$keys}"; }; done; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 signoff-own-bad:
@@ -162,3 +170,23 @@ gds-compare-bad:
 	  && grep -q "^gds: FAIL layers outside the allowed ones differ: Activ.drawing 1/0, TopMetal1.drawing 126/0$$" \
 	  $(BAD_GDS_DIR)/compare.log
 	@echo "gds-compare-bad: the comparison failed on Activ and TopMetal1, as it must"
+
+# an own check failed under the first own row of the pending list, judged with that list and with a copy without
+# the row, passed as PENDING; the first judgment must pass and the second fail on the key
+BAD_VERDICT_DIR = $(OWN_DIR)/verdicts_bad
+
+verdicts-bad:
+	@rm -rf $(BAD_VERDICT_DIR)
+	@mkdir -p $(BAD_VERDICT_DIR)
+	@key=$$(awk '$$1 !~ /^#/ && $$1 !~ /:/ && NF { print $$1; exit }' $(PENDING)); \
+	  test -n "$$key" || { echo "verdicts-bad: $(PENDING) has no row of an own check"; exit 1; }; \
+	  printf 'signoff-own: case FAILED under %s\nexit 2\n' $$key > $(BAD_VERDICT_DIR)/case_own.log; \
+	  grep -v "^$$key[[:space:]]" $(PENDING) > $(BAD_VERDICT_DIR)/pending; \
+	  $(MAKE) --no-print-directory verdicts VERDICT_DIR=$(BAD_VERDICT_DIR) RUNS=case_own \
+	    || { echo "verdicts-bad: the failure under $$key failed with its row"; exit 1; }; \
+	  $(MAKE) --no-print-directory verdicts VERDICT_DIR=$(BAD_VERDICT_DIR) RUNS=case_own PENDING=$(BAD_VERDICT_DIR)/pending \
+	    > $(BAD_VERDICT_DIR)/judgment.log 2>&1 \
+	    && { cat $(BAD_VERDICT_DIR)/judgment.log; echo "verdicts-bad: the failure under $$key passed without its row"; exit 1; }; \
+	  cat $(BAD_VERDICT_DIR)/judgment.log; \
+	  grep -q "^case_own  *FAIL  *signoff-own: case FAILED under $$key, no row for $$key, exit 2$$" $(BAD_VERDICT_DIR)/judgment.log
+	@echo "verdicts-bad: the judgment failed on the own check whose row was left out, as it must"

@@ -34,10 +34,11 @@ signoff_verdict() {
 mkdir -p build/ci
 
 # function: lock, design, bench, coverage and mutants of the base revision, and the benches of the final
-# revision, its metal change and the compact derivative
+# revision, its two metal changes and the compact derivative
 step bench signoff_verdict build/ci/bench.log signoff/ifc.toml -j 8 --only lock,design,bench,coverage,mutants
 step final-bench make final-bench
 step m1-bench make m1-bench
+step m2-bench make m2-bench
 step compact-bench make compact-bench
 
 # synthesis and layout through placement, with the flow's own checks
@@ -55,6 +56,9 @@ step equivalence make equiv
 
 # the compact derivative through placement, with the flow's own checks
 step compact-place make compact-ci
+
+# the release's judgment of the runs against the pending list, on a failure whose row is left out
+step verdicts-bad make verdicts-bad
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ] || { echo "failed:$failures"; exit 1; }

@@ -1,0 +1,36 @@
+#!/usr/bin/env python3
+# the keys in signoff/pending that a failed own check stands under, on one line:
+# own_keys.py NAME CHECK FOLDER, with the configuration, the check's make target and the own checks' folder.
+# A check that stopped before it judged anything gives no key, so that its failure never counts as listed.
+import re
+import sys
+from pathlib import Path
+
+name, check, folder = sys.argv[1], sys.argv[2], Path(sys.argv[3])
+
+
+def text(relative):
+    path = folder / relative
+    return path.read_text(errors="replace") if path.is_file() else ""
+
+
+def failed_items(log):
+    items = []
+    for match in re.finditer(r"^check: FAIL ([a-z][a-z ]*?)(?: in [^,\n]*)?,", log, re.MULTILINE):
+        item = match.group(1).replace(" ", "_")
+        if item not in items:
+            items.append(item)
+    return items
+
+
+items = []
+if check == "scan-sim" and "scan: FAIL" in text("scan/scan.log"):
+    items = ["scan_shift"]
+elif check == "four-state" and "four-state: FAIL" in text("four_state/four_state.log"):
+    items = ["four_state"]
+elif check == "layout-targets":
+    items = failed_items(text("layout/targets.log") + text("layout/top_metal.log"))
+elif check == "spares":
+    items = ["spare_" + item for item in failed_items(text("spares/spares.log"))]
+
+print(" ".join(f"{name}_{item}" for item in items))

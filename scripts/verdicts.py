@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# the verdict line of every run of a build, and the judgment: it fails only on a failure that signoff/pending
+# does not list. A sign-off run counts as listed when sign-off itself gives SIGNOFF OPEN; an own check counts as
+# listed when every check that failed names its keys and each key has a row.
+import argparse
+import re
+import sys
+from pathlib import Path
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--dir", required=True, type=Path, help="folder of the runs' logs, NAME.log each")
+parser.add_argument("--pending", required=True, type=Path)
+parser.add_argument("--phases", type=Path, help="phases of the build that stopped with an error, one a line")
+parser.add_argument("--memory", type=Path, help="the memory sampler's peak")
+parser.add_argument("runs", nargs="+")
+arguments = parser.parse_args()
+
+pending = set()
+for line in arguments.pending.read_text().splitlines():
+    if line.strip() and not line.startswith("#"):
+        pending.add(line.split()[0])
+
+OWN_FAILED = re.compile(r"^signoff-own: (\S+) FAILED(?: under (.+))?$")
+KILLED = re.compile(r"^(Killed|Terminated)$|^make.*\*\*\* .*(Error (12[89]|1[3-5][0-9])|Killed|Terminated)$")
+
+
+def judge_signoff(lines, status):
+    verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
+    verdict = verdicts[-1] if verdicts else "no verdict line"
+    if status == 0 and verdict.startswith("SIGNOFF PASS"):
+        return "pass", verdict
+    if status == 0 and verdict.startswith("SIGNOFF OPEN"):
+        return "listed", verdict
+    return "FAIL", verdict
+
+
+def judge_own(lines, status):
+    own = [line for line in lines if line.startswith("signoff-own: ")]
+    if status == 0 and own and own[-1] == "signoff-own: PASS":
+        return "pass", own[-1]
+    failed = [OWN_FAILED.match(line) for line in own]
+    failed = [match for match in failed if match]
+    killed = status not in (0, 1, 2) or any(KILLED.search(line) for line in lines)
+    if not failed:
+        return "FAIL", own[-1] if own else "no verdict line"
+    parts = []
+    listed = not killed
+    for match in failed:
+        keys = (match.group(2) or "").split()
+        missing = [key for key in keys if key not in pending]
+        if not keys:
+            parts.append(f"{match.group(1)} FAILED under no key")
+            listed = False
+        elif missing:
+            parts.append(f"{match.group(1)} FAILED under {' '.join(keys)}, no row for {' '.join(missing)}")
+            listed = False
+        else:
+            parts.append(f"{match.group(1)} FAILED under {' '.join(keys)}")
+    verdict = "signoff-own: " + ", ".join(parts)
+    if killed:
+        verdict += ", and the run was killed"
+    return ("listed" if listed else "FAIL"), verdict
+
+
+counts = {"pass": 0, "listed": 0, "FAIL": 0}
+for name in arguments.runs:
+    log = arguments.dir / f"{name}.log"
+    if not log.is_file():
+        judgment, verdict = "FAIL", "no log"
+    else:
+        lines = log.read_text(errors="replace").splitlines()
+        exits = [line for line in lines if re.fullmatch(r"exit \d+", line)]
+        status = int(exits[-1].split()[1]) if exits else None
+        judge = judge_own if name.endswith("_own") else judge_signoff
+        judgment, verdict = judge(lines, status)
+        if status is None:
+            verdict += ", no exit status"
+        elif judgment == "FAIL" and status != 0:
+            verdict += f", exit {status}"
+    counts[judgment] += 1
+    print(f"{name:<22} {judgment:<7} {verdict}")
+
+if arguments.phases and arguments.phases.is_file():
+    for line in arguments.phases.read_text().splitlines():
+        if line.strip():
+            counts["FAIL"] += 1
+            print(f"{'build':<22} {'FAIL':<7} {line}")
+
+if arguments.memory:
+    peak = arguments.memory.read_text().strip() if arguments.memory.is_file() else "no sample"
+    print(f"{'memory':<22} {'':<7} {peak}")
+
+print(f"verdicts: {len(arguments.runs)} runs, {counts['pass']} passed, {counts['listed']} failed under listed rows, "
+      f"{counts['FAIL']} failed otherwise")
+sys.exit(1 if counts["FAIL"] else 0)
