@@ -162,8 +162,8 @@ The floorplan of the compact derivative (Specification, Compact derivative) was 
    * - C9
      - minor
      - The route-only slots keep their rows, so their Metal1 rails and via stacks to TopMetal1 take 9 of the 190 vertical tracks across the gap between D0 and H.
-     - Not changed.
-     - none
+     - The route-only slots have no rows (``passage_rows_removed``), so they hold no rails, via stacks or cells. In trial t15 the slot between S and D1 has no gcell over the reserve by five tracks, and its Metal2 overflow falls from 768 to 496 tracks.
+     - run record Compact floorplan (t15), the derivative's per-layer congestion report
    * - C10
      - minor
      - The Specification cited a run record that did not exist and gave no overflow for the chosen arrangement.

@@ -545,14 +545,14 @@ The arrangement differs from the revisions' in two places, each found in a place
 * In the revisions' arrangement at this height, S, D1 and D2 overlap in height and form a wall across the core with two slots of 150 um. The global router then counted 925 nets across the line under the wall and 668 tracks for them. The east column's spare height now goes to the channel between D2 and H, so that D2 stands 23 um above D1's top, and the routes between the south band and the rest of the core pass east of D1 through that channel.
 * The input band is 200 um, against 240 um in the revisions, so that D2 can stand above D1 in this height. At 180 um the band under D0, where the DDC inputs, the bus corridor and D0's pins meet, overflowed by up to 6 Metal3 tracks.
 
-The stack of D0 and D1 stands at the strip's centre. It leaves 110 um to S in the west slot, 110 um to D2 and 127 um to H. Trials that moved the stack 20 or 40 um east, to widen the slot, narrowed the gap to H, and the routes between the input band and the channel under D2 then overflowed there by up to 8 Metal2 tracks. The slot between S and D1, and the gap between D0 and H, are kept free of cells by soft blockages and carry routes only. In a trial with cells there, the two slots beside D1 held about 900 cells each, which could reach the rest of the core only at the slots' ends, and overflowed by up to 10 Metal2 tracks a gcell. The gaps beside P (69 and 86 um) are kept free of cells as in the revisions.
+The stack of D0 and D1 stands at the strip's centre. It leaves 110 um to S in the west slot, 110 um to D2 and 127 um to H. Trials that moved the stack 20 or 40 um east, to widen the slot, narrowed the gap to H, and the routes between the input band and the channel under D2 then overflowed there by up to 8 Metal2 tracks. The slot between S and D1, and the gap between D0 and H, carry routes only. They have no rows, so they hold no cells, no Metal1 rails and no via stacks from the TopMetal1 straps, and a soft blockage keeps the placer's cells away from their mouths during global placement. In a trial with cells there, the two slots beside D1 held about 900 cells each, which could reach the rest of the core only at the slots' ends, and overflowed by up to 10 Metal2 tracks a gcell. The gaps beside P (69 and 86 um) are kept free of cells as in the revisions.
 
 Bus, grid and bands
 ~~~~~~~~~~~~~~~~~~~
 
 The aggregation bus keeps its corridor, 130 um on Metal5 centred 100 um above the south edge, with each bit at one height on both edges. Its first stage stands at the middle of the core and its second at the west edge, so that each stage spans half the block, now 1,155 um. The corridor crosses T and H, whose Metal5 straps stop short of it, as in the revisions.
 
-The grid is the revisions' grid on the new outline: Metal1 rails, TopMetal1 straps of 4 um every 50.4 um from 12.6 um, which are the supply pins, and Metal5 straps of 1.6 um every 12.6 um across each macro. The chip's TopMetal2 straps, every 100 um, feed each rail where they cross its TopMetal1 straps (``signoff/ifc_compact_sources.toml``, written by ``scripts/gen_power_sources.py`` from the outline).
+The grid is the revisions' grid on the new outline, without the rows of the two route-only slots: Metal1 rails, TopMetal1 straps of 4 um every 50.4 um from 12.6 um, which are the supply pins, and Metal5 straps of 1.6 um every 12.6 um across each macro. The chip's TopMetal2 straps, every 100 um, feed each rail where they cross its TopMetal1 straps (``signoff/ifc_compact_sources.toml``, written by ``scripts/gen_power_sources.py`` from the outline).
 
 Placement density
 ~~~~~~~~~~~~~~~~~

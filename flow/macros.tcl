@@ -154,6 +154,38 @@ foreach name $passage_macros {
     $blockage setSoft
     puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f between %s and %s" [expr {$left + $macro_halo}] \
       [expr {$bottom - $macro_halo}] [expr {$right - $macro_halo}] [expr {$top + $macro_halo}] $name $other]
+
+    # without rows the slot gets no rails, no via stacks from the TopMetal1 straps through the Metal2 and Metal4
+    # tracks that the passing routes need, and none of the cells that legalization and repair put past a soft
+    # blockage. A piece of a cut row narrower than the strap pitch may meet no strap, so it goes too
+    if {$passage_rows_removed} {
+      set removed 0
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] <= [dbu $left] || [$row_box xMin] >= [dbu $right]
+            || [$row_box yMax] <= [dbu $bottom] || [$row_box yMin] >= [dbu $top]} {
+          continue
+        }
+        set site [$row getSite]
+        set spacing [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set count [$row getSiteCount]
+        set first [expr {max(0, int(floor(([dbu $left] - $origin_x) / double($spacing))))}]
+        set last [expr {min($count, int(ceil(([dbu $right] - $origin_x) / double($spacing))))}]
+        set row_name [$row getName]
+        set orient [$row getOrient]
+        set direction [$row getDirection]
+        odb::dbRow_destroy $row
+        incr removed
+        foreach {start end} [list 0 $first $last $count] {
+          if {($end - $start) * $spacing >= [dbu $supply_strap_pitch]} {
+            odb::dbRow_create $block ${row_name}_$start $site [expr {$origin_x + $start * $spacing}] $origin_y \
+              $orient $direction [expr {$end - $start}] $spacing
+          }
+        }
+      }
+      puts [format "flow: %d rows cut between %s and %s" $removed $name $other]
+    }
   }
 }
 

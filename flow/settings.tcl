@@ -69,6 +69,7 @@ set channel_mouth_macros {P}
 # centre macros whose slots against a column macro, up to this width, are kept free of cells
 set passage_macros {}
 set passage_width 200.0
+set passage_rows_removed 0
 
 # share of a column's spare height that each of its channels takes, by the macro below the channel
 set channel_shares {}

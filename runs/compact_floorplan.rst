@@ -84,8 +84,55 @@ The compact derivative puts the netlist of the revisions into 8% less area, at 5
      - 48 (M2 47, M3 1)
      - +0.251 in the final report, hold +0.123
      - released; the goal of none over by five is missed
+   * - t15
+     - t13 with no rows in the slot between S and D1 and in the gap between D0 and H
+     - 616 (M2 349, M3 121, M4 96, M5 50)
+     - none
+     - +0.461; +0.184 in the final report, hold +0.121
+     - adopted: no edge over by five, and detailed routing without a violation or antenna
 
-The trials show three different kinds of fix. Keeping the slots free of cells (t2) did not help while S, D1 and D2 stood at one height. Moving D2 above D1 (t3 to t8) made the global route complete, and the remaining overflow moved between the slot west of D1 and the gap between D0 and H as the stack moved east or west, with no position that cleared both. Moving the first bus stage off the DDC pins (t9, t10) made it worse. The count of edges over by five or more also changed from 6 to 48 between t11 and t13, whose only difference is five more spare clusters, so the figure depends on the placement's details as much as on the floorplan. The goal of none over by five is therefore listed in ``signoff/pending`` with the best figure and the cause, and the released layout has 48 such edges, all but one on Metal2 in the slot between S and D1. Every trial that reached detailed routing routed without a violation.
+The trials up to t13 show three different kinds of fix. Keeping the slots free of cells (t2) did not help while S, D1 and D2 stood at one height. Moving D2 above D1 (t3 to t8) made the global route complete, and the remaining overflow moved between the slot west of D1 and the gap between D0 and H as the stack moved east or west, with no position that cleared both. Moving the first bus stage off the DDC pins (t9, t10) made it worse. The count of edges over by five or more also changed from 6 to 48 between t11 and t13, whose only difference is five more spare clusters, so the figure depends on the placement's details as much as on the floorplan. The goal of none over by five is therefore listed in ``signoff/pending`` with the best figure and the cause, and the released layout has 48 such edges, all but one on Metal2 in the slot between S and D1. Every trial that reached detailed routing routed without a violation.
+
+Route-only slots without rows
+-----------------------------
+
+The slots that carry routes alone kept their rows up to t13. Each row kept its Metal1 rails, and the grid dropped a via stack from each of the two TopMetal1 straps over the slot between S and D1 to every rail below them. The global router counts these stacks as usage on Metal2 to Metal5 in the gcells that they pass. The soft blockage also kept cells out only during global placement, so legalization, the clock tree and repair still put 23 cells (clock gates, flip-flops and buffers) into that slot in t13 and 14 into the gap between D0 and H. Every gcell of the slot was already over the reserve on Metal2 in t4 and t13, by four or five tracks, so a few more routes through it were enough to add many edges over by five.
+
+With ``passage_rows_removed`` set, the floorplan removes the rows over each route-only slot, between the facing macro edges and over their common height, and any piece of a cut row that is narrower than the strap pitch. The grid then draws no rails and no via stacks there, and no cell can be placed there. The flow's floorplan log of t15 reports ``flow: 28 rows cut between D1 and S`` and ``flow: 7 rows cut between D0 and H``. The setting is off by default and the revisions have no route-only slot, so their floorplan databases are byte for byte those of the release 1.4 build.
+
+A global route of t13's clock-tree database with the rails and via stacks of both slots deleted, and nothing else changed, gave 3 edges over by five (Metal2 2, Metal3 1) against 55 from the same database as it stands, and 720 edges over the reserve against 770. The trial t15 then ran the whole flow. Its second global route has no edge over by five on any layer:
+
+.. code-block:: text
+
+   layer    gcells over tracks over  most over over by 5 or more
+   Metal2          349        755          4              0
+   Metal3          121        134          4              0
+   Metal4           96        100          2              0
+   Metal5           50         50          1              0
+
+Inside the slot between S and D1 (the 182 gcells whose box lies between the two macros over their common height) every gcell is still over the reserve on Metal2, but by at most three tracks. Metal1, Metal3 and Metal5 have no overflow there in any of the three trials, and the gap between D0 and H has none on any layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot between S and D1
+     - t4
+     - t13
+     - t15
+   * - Metal2 gcells over, tracks over, most over
+     - 182, 706, 5
+     - 182, 768, 5
+     - 182, 496, 3
+   * - Metal2 gcells over by five or more
+     - 5
+     - 45
+     - 0
+   * - Metal4 gcells over, tracks over, most over
+     - 132, 132, 1
+     - 137, 137, 1
+     - 62, 62, 1
+
+The router's own congestion report of the second global route, which the congestion picture draws, has 2 edges at five or more (at the slot's north-east and south-west corners) against 154 in t13. Detailed routing finished with ``flow: 0 router violations and 0 antenna violations after fill``, and the ECO stage found no scene with a miss. The final report gives +0.184 ns setup at the slow corner in ``func`` (t13 +0.251 ns), and +0.375 ns hold at the slow corner and +0.121 ns at the fast one (t13 +0.383 and +0.123 ns). The flow's static drop is 0.135% (t13 0.137%). On t15's DEF and GDS, sign-off's placement, grid, routing, antenna, macros, DRC and LVS checks passed, and so did its slack, clocks, parasitics and electrical checks, with +0.185 ns setup and +0.136 ns hold. The bench, the logic checks, power and static drop at workload power, the spare checks and a whole sign-off run were not run on this trial, and the released layout stays t13 until a release build lays out the derivative again.
 
 Spare checks on the wrong netlist
 ---------------------------------

@@ -1,5 +1,3 @@
-# compact derivative: the final revision's function in an outline 8 % smaller
-
 # floorplan; the height keeps D2 above D1: the input band, D0, the gap, D1 and a halo (503.94 um) under D2, F1,
 # the channel and E1 (736.51 um)
 set target_utilization 0.57
@@ -21,6 +19,7 @@ set feed_points signoff/ifc_compact_sources.toml
 # D1 and not only through the slot between S and D1, which carries routes alone
 set input_band_height 200.0
 set passage_macros {D0 D1}
+set passage_rows_removed 1
 set channel_shares {F1 0.0 H 1.0}
 
 # spares: the tie cells that repair adds along F0's pin edge stood up to 160 um from a cluster, so the clusters
