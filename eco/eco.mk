@@ -274,7 +274,7 @@ M2_LAYOUT := $(M2_BUILD)/layout
 M2_CHANGE := eco/metal_change_2.tcl
 M2_FINAL := $(M2_LAYOUT)/$(TOP)/final
 .PHONY: m2-layout m2-signoff m2-verdict m2-verdict-signoff m2-verdict-own m2-own m2-picture m2-release \
-  m2-gds-bad m2-splice-bad
+  m2-gds-bad m2-splice-bad m2-record-bad
 
 M2_LAYOUT_VARIABLES = BUILD=$(M2_LAYOUT) RTL="$(M2_RTL)" CHANGE=$(M2_CHANGE) CHANGE_KEEP=1 \
   CHANGE_START=$(M1_FINAL)/12_final.odb CHANGE_CHAINS=$(ECO_LAYOUT)/$(TOP)/place/scan_chains.txt
@@ -316,6 +316,7 @@ m2-own:
 	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
 	  $(MAKE) --no-print-directory m2-gds-bad || { echo "signoff-own: m2-gds-bad FAILED"; status=1; }; \
 	  $(MAKE) --no-print-directory m2-splice-bad || { echo "signoff-own: m2-splice-bad FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m2-record-bad || { echo "signoff-own: m2-record-bad FAILED"; status=1; }; \
 	  $(MAKE) --no-print-directory m2-seen-netlist m2-context-netlist || { echo "signoff-own: m2 runs FAILED"; status=1; }; \
 	  $(PYTHON) scripts/change_record.py $(M2_FINAL) --gds $(M2_FINAL)/gds_compare.rpt \
 	    --out $(M2_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
@@ -348,6 +349,21 @@ m2-splice-bad:
 	  grep -h "^splice: FAIL" $(M2_BAD_SPLICE)/splice.log; \
 	  grep -q "^splice: FAIL connection .* has wiring above Metal3: NEW Metal4" $(M2_BAD_SPLICE)/splice.log
 	@echo "m2-splice-bad: the splice stopped on the wire on Metal4, as it must"
+
+# the change record on a copy of the change's path reports with one hold slack made negative: it must fail
+M2_BAD_RECORD := $(M2_LAYOUT)/own-checks/record_bad
+
+m2-record-bad:
+	@rm -rf $(M2_BAD_RECORD)
+	@mkdir -p $(M2_BAD_RECORD)
+	@cp $(M2_FINAL)/change_spares.txt $(M2_FINAL)/change_nets.txt $(M2_FINAL)/change_paths_*.txt $(M2_BAD_RECORD)/
+	@awk 'NR == 2 { $$3 = "-0.010" } { print }' $(M2_FINAL)/change_paths_func_fast.txt > $(M2_BAD_RECORD)/change_paths_func_fast.txt
+	@$(PYTHON) scripts/change_record.py $(M2_BAD_RECORD) --gds $(M2_FINAL)/gds_compare.rpt \
+	  --out $(M2_BAD_RECORD)/change_record.txt > $(M2_BAD_RECORD)/record.log 2>&1 \
+	  && { echo "m2-record-bad: the record passed a negative slack"; exit 1; }; \
+	  grep -h "^record: FAIL" $(M2_BAD_RECORD)/record.log; \
+	  grep -q "^record: FAIL a path through a moved pin misses its timing by 0.010 ns" $(M2_BAD_RECORD)/record.log
+	@echo "m2-record-bad: the record failed on the negative slack, as it must"
 
 # the change's wires over metal change 1's, in the window that they span
 M2_PICTURE := $(M2_FINAL)/change.png

@@ -14,21 +14,6 @@ ifc,setup_slack_ns,0.175846
 ifc,synth_cells,45072
 ifc,timed_endpoints,47459
 ifc,wire_length_um,4.08358e+06
-ifc_compact,bench_latency_cycles,1526
-ifc_compact,bench_transform_cycles,512
-ifc_compact,cell_area_um2,1.07375e+06
-ifc_compact,core_area_um2,2.87366e+06
-ifc_compact,die_area_um2,2.87366e+06
-ifc_compact,excepted_endpoints,2086
-ifc_compact,exceptions,12
-ifc_compact,hold_slack_ns,0.122828
-ifc_compact,max_delays_ns,8.138
-ifc_compact,period_ns,8.138
-ifc_compact,power_mw,31.9195
-ifc_compact,setup_slack_ns,0.251781
-ifc_compact,synth_cells,45932
-ifc_compact,timed_endpoints,47739
-ifc_compact,wire_length_um,4.09571e+06
 ifc_final,bench_latency_cycles,1526
 ifc_final,bench_transform_cycles,512
 ifc_final,cell_area_um2,1.07651e+06
@@ -59,3 +44,33 @@ ifc_final_m1,setup_slack_ns,0.212336
 ifc_final_m1,synth_cells,45882
 ifc_final_m1,timed_endpoints,47750
 ifc_final_m1,wire_length_um,4.19789e+06
+ifc_final_m2,bench_latency_cycles,1526
+ifc_final_m2,bench_transform_cycles,512
+ifc_final_m2,cell_area_um2,1.07651e+06
+ifc_final_m2,core_area_um2,3.12828e+06
+ifc_final_m2,die_area_um2,3.12828e+06
+ifc_final_m2,excepted_endpoints,2134
+ifc_final_m2,exceptions,12
+ifc_final_m2,hold_slack_ns,0.127001
+ifc_final_m2,max_delays_ns,8.138
+ifc_final_m2,period_ns,8.138
+ifc_final_m2,power_mw,31.8627
+ifc_final_m2,setup_slack_ns,0.212338
+ifc_final_m2,synth_cells,45975
+ifc_final_m2,timed_endpoints,47774
+ifc_final_m2,wire_length_um,4.20228e+06
+ifc_compact,bench_latency_cycles,1526
+ifc_compact,bench_transform_cycles,512
+ifc_compact,cell_area_um2,1.07266e+06
+ifc_compact,core_area_um2,2.87366e+06
+ifc_compact,die_area_um2,2.87366e+06
+ifc_compact,excepted_endpoints,2086
+ifc_compact,exceptions,12
+ifc_compact,hold_slack_ns,0.135842
+ifc_compact,max_delays_ns,8.138
+ifc_compact,period_ns,8.138
+ifc_compact,power_mw,31.898
+ifc_compact,setup_slack_ns,0.184829
+ifc_compact,synth_cells,45932
+ifc_compact,timed_endpoints,47739
+ifc_compact,wire_length_um,4.05022e+06

@@ -72,6 +72,9 @@ def main():
 
     args.out.write_text("\n".join(out) + "\n")
     print("\n".join(out))
+    if min(slacks) < 0:
+        print("record: FAIL a path through a moved pin misses its timing by %.3f ns" % -min(slacks))
+        return 1
     return 0
 
 
