@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is delivered as a hard macro with the views below. ``make views`` writes them to ``build/ifc/views/`` from the routed layout, ``make final-layout`` writes the final revision's to ``build/final/layout/ifc/views/``, and ``make m1-layout`` writes those of the final revision after metal change 1 to ``build/m1/layout/ifc/views/``. The metal change keeps every pin and the outline, so its abstract has the final revision's pins and size. Everything at the ports is specified in the Interface document. ``make compact-layout`` writes those of the compact derivative to ``build/compact/layout/ifc/views/``. The derivative is 2,310.72 x 1,243.62 um instead of 2,434.08 x 1,285.20 um. Its pins are on the same edges and in the same order along each edge as the revisions', the bus bits at the same heights on both edges, and their positions follow the new edges, so the chip's floorplan must take the derivative's own abstract. Its supply straps are the revisions' grid on the new width, 46 of each rail.
+The block is delivered as a hard macro with the views below. ``make views`` writes them to ``build/ifc/views/`` from the routed layout, ``make final-layout`` writes the final revision's to ``build/final/layout/ifc/views/``, ``make m1-layout`` writes those of the final revision after metal change 1 to ``build/m1/layout/ifc/views/``, and ``make m2-layout`` those after metal change 2 to ``build/m2/layout/ifc/views/``. The metal changes keep every pin and the outline, so their abstracts have the final revision's pins and size. Everything at the ports is specified in the Interface document. ``make compact-layout`` writes those of the compact derivative to ``build/compact/layout/ifc/views/``. The derivative is 2,310.72 x 1,243.62 um instead of 2,434.08 x 1,285.20 um. Its pins are on the same edges and in the same order along each edge as the revisions', the bus bits at the same heights on both edges, and their positions follow the new edges, so the chip's floorplan must take the derivative's own abstract. Its supply straps are the revisions' grid on the new width, 46 of each rail.
 
 ========================================================== ==========================================================================
 File                                                       Contents
@@ -137,4 +137,4 @@ shift   50 ns (20 MHz) 1             1           ``clk_ring`` low, both resets i
 capture 50 ns (20 MHz) 1             0           ``clk_ring`` low, both resets inactive
 ======= ============== ============= =========== ======================================
 
-With ``test_mode`` at 1 the clock mux passes ``clk_core`` to the ring domain and both reset synchronizers are bypassed, so the whole block is on one clock and no chain needs a lockup latch. Every clock gate of the design, the six of the units and the 1,017 (base) or 1,028 (final) that synthesis adds before register banks, takes ``scan_en`` on its test enable, so every gated register is clocked while the chains shift. The spare flip-flops (Specification, Spare cells) are on no chain, and their clock gates keep their test enables tied low, because those flip-flops hold 0 and serve only a later change. Metal change 1 uses one of them for ``OVERFLOW_SEEN``, which is therefore not scannable, and its gate's enable follows the datapath clock enable (Metal-only changes, Metal change 1). In capture the gates follow their functional enables. Capture is timed at the shift clock only and is not at speed. The budgets of the scan pins are given in the Specification under Scan port budgets, and the chip times the scan pins with the shift views and ``ifc_shift.sdc``.
+With ``test_mode`` at 1 the clock mux passes ``clk_core`` to the ring domain and both reset synchronizers are bypassed, so the whole block is on one clock and no chain needs a lockup latch. Every clock gate of the design, the six of the units and the 1,017 (base) or 1,028 (final) that synthesis adds before register banks, takes ``scan_en`` on its test enable, so every gated register is clocked while the chains shift. The spare flip-flops (Specification, Spare cells) are on no chain, and their clock gates keep their test enables tied low, because those flip-flops hold 0 and serve only a later change. Metal change 1 uses one of them for ``OVERFLOW_SEEN``, which is not scannable there, and its gate's enable follows the datapath clock enable (Metal-only changes, Metal change 1). Metal change 2 puts its two flip-flops and ``OVERFLOW_SEEN`` on chains 1, 2 and 3, with their clock gates' test enables on ``scan_en``, so those chains have 1,380 flip-flops after metal change 2 and the other three 1,379 (Metal-only changes, Metal change 2). The tester's patterns for metal change 2 must take the longer chains, whose order the stage writes to ``build/m2/layout/ifc/final/scan_chains.txt``. In capture the gates follow their functional enables. Capture is timed at the shift clock only and is not at speed. The budgets of the scan pins are given in the Specification under Scan port budgets, and the chip times the scan pins with the shift views and ``ifc_shift.sdc``.

@@ -71,14 +71,99 @@ Nine masks differ from the final revision: Metal1 to Metal5 and Via1 to Via4. Me
 Keeping the upper masks
 -----------------------
 
-The next change can keep Via3, Metal4, Via4 and Metal5 if the touched nets are cut and joined again on Metal3 or below instead of being routed again whole. The steps below replace step 4 of the procedure. They have not been run on any layout, and metal change 1 was made with the stage as it stands.
+A change can keep Via3, Metal4, Via4, Metal5 and every mask above if the touched nets are cut and joined again on Metal3 or below instead of being routed again whole. Metal change 2 was made so, with the stage below (``CHANGE_KEEP=1`` in the flow, ``make m2-layout``). It replaces steps 3 and 4 of the procedure and runs as five steps, each writing its files under the change's ``final`` folder.
 
-1. For each pin that leaves a net, find the branch of the net's wire that ends at that pin and remove its segments from the pin back to the point where the branch leaves the rest of the net. The cut must lie on Metal3 or below. Where the branch climbs to Metal4 or Metal5 before that point, it is cut on its last Metal3 segment, the Metal3 landing under the via above is kept, and the upper part stays in place as an open stub of the net.
-2. Keep the rest of each touched net's wire, and every other net's wire, as it is. A net that gains a pin keeps its whole wire, and the new pin is joined to it on Metal3 or below.
-3. Route only the new connections, with Metal3 as the router's top layer. In the revision's own database the detailed router stops at that setting, because the aggregation bus's pins on Metal5 then have no access point. The routing is therefore done in a scratch session read from the revision's DEF after the pins have moved, in which every kept wire is held as a special wire. The router takes special wires as fixed metal and routes no special net, so the bus's pins on Metal5 should no longer need an access point and only the open connections are left to route. The new segments are then spliced into the revision's database, each joined to the kept wire of its net.
-4. Compare the GDS with the revision's. Metal1 to Metal3 and Via1 to Via2 may differ, and any difference on Via3, Metal4, Via4 or Metal5 fails the change.
+1. The pins move in the changed revision's routed database as in step 3, after the same check of every net that the change reads, and the database is written as a DEF with every wire in place. Each pin of each touched net is listed as kept, lost or new, with its box.
+2. The cut (``scripts/change_cut.py``) treats each touched net's wiring as a graph of points joined by its wires and vias, and removes leaves from each pin that left the net inward, until a kept pin or a junction is reached. The branch is traced through every layer, but only statements on Metal1 to Metal3, Via1 and Via2 are deleted: a branch that climbed to Metal4 stays in place as an open stub, and the Metal3 landing under its via is kept. A wire that runs on through a lost pin to a kept one is removed as well, and the kept pins that it served join their net again as new pins do. A touched net that lies wholly on Metal3 and below is removed whole and routed again, which leaves the router room at the spares, whose tie nets are such nets. The cut fails when any wire of a net still lies on a pin that has left it.
+3. The connections are routed in a scratch session read from the cut DEF (``flow/metal_change_route.tcl``). Every other net is made special, with each of its shapes as a special wire, so the router takes it as fixed metal. Each group of new pins is joined to the kept pin of its net that lies nearest, or to one that the change names, as a net of its own, and the kept wiring on that pin's Metal1 and Via1 is left out of the held wiring so that the router can reach the pin. New nets and nets routed again whole are routed as they are. Global and detailed routing use Metal1 to Metal3 alone. The stage stops when the router leaves a violation that involves a connection, when a connection is left unrouted, or when any of its shapes lies above Metal3 or Via2, and says that the connection would need Metal4 or above or another spare. A marker between a connection and the net that it joins is no fault, because the two are one net once spliced.
+4. The splice (``scripts/change_splice.py``) adds each connection's routing statements to its net in the cut DEF, once each, and fails on any statement above Metal3 or Via2.
+5. The spliced DEF is read back into a database (``flow/metal_change_keep.tcl``), the router's rule check and the antenna check run on the whole layout, and the change's flip-flops are inserted into the chain list after the flip-flops that they follow. Where a connection meets its net's kept wiring at a pin, the two can leave a notch narrower than the spacing rule within the one net, and a patch of the net's own metal fills each such notch found by the check, which then runs again and must find nothing.
 
-Five masks then change instead of nine: Metal1 and Via1 with every pin that moves, and Metal2, Via2 and Metal3 with the cuts and the new wires. A stub left on the upper layers stays part of its net and is extracted and timed with it. A new pin whose net runs only on Metal4 or Metal5 near it needs a longer join on Metal3 or below, and where the lower layers have no room for it the change cannot keep the upper masks.
+The stage keeps the changed revision's routing of every other net as it was, statement for statement, so its GDS differs from the revision's on Metal1 to Metal3, Via1 and Via2 alone. The change's own checks compare the two GDS files with only those five layers allowed to differ (``make gds-compare`` with ``GDS_ALLOWED``), and its sign-off configuration freezes Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1, so that sign-off itself judges the upper masks unchanged.
+
+Joining at the nearest kept pin, rather than at the nearest point of the kept wire, is simpler and lets the router use the pin access it already knows, but it makes a join longer where the kept wire passes nearer than any pin. Two joins of metal change 2 name another kept pin than the nearest, because the router found no clean access at the nearest one. A branch that both climbs above Metal3 and serves only lost pins leaves an unconnected piece of Metal4 or Metal5, which stays in the GDS and carries no signal.
+
+Metal change 2
+--------------
+
+The second change of the final revision, made on top of metal change 1, adds ``CONTROL`` bit 2, ``CONTEXT_ONLY``, frame status bit 5 and ``ID`` 0x49464305 (Parity, Metal change 2). Its RTL is a third patch after the parity and metal change 1 patches, and its connections are listed in ``eco/metal_change_2.tcl``, which ``make m2-layout`` applies to metal change 1's routed database with the stage of Keeping the upper masks. The figures below are from a trial of the stage on the release 1.4 build and from the release 1.5 build, which gave the same layout (run records Metal change 2 stage and Release 1.5).
+
+Gates
+~~~~~
+
+The gates were worked out by hand from metal change 1's routed netlist. The mode needs two registers: the ``CONTROL`` bit, which the ring writes and reads, and the packer's copy of it for the frame in hand, taken at the drop decision.
+
+* The ``CONTROL`` bit is a core register beside the response register. Its spare flip-flop hangs on its cluster's clock gate, whose enable is the ``CONTROL`` write decode that the other two bits use, so the flip-flop needs no hold multiplexer. Its data is the ring's request data bit 2 and its reset the core reset.
+* The frame's copy is in the packer's clock domain. Its cluster's gate takes the datapath clock enable, as the packer's own gate does, and a multiplexer selected by the decode of the decision state loads the ``CONTROL`` bit or holds the copy.
+* The packer leaves ``CONTEXT`` for ``SPANS`` and asks for the first descriptor pair only when the span count is not zero. Both terms read one zero-detect of the span count, and a multiplexer whose select and 1 input are both on the frame's copy makes that net read 1 in the mode, so the frame ends after its context packet and no descriptor is read.
+* Bit 5 of the status word is 0 in every frame without the mode. A multiplexer selected by the decode of the status beat of a context packet puts the frame's copy on the next-state of ``egress_write_data[37]``, which is that bit.
+* The read value of bit 2 passes a multiplexer on the ``CONTROL`` decode, which puts the new bit in, and one on the inverted ``ID`` decode, which forces 1 for ``ID``. The read value of bit 1 passes a multiplexer on the inverted ``ID`` decode whose 0 input stays on its tie, which forces 0 for ``ID``. ``ID`` then reads 0x49464305 with metal change 1's multiplexer on bit 0.
+
+Every chosen net keeps the fanout limit of 8: the inverted ``ID`` decode is used where the decode itself already drives 6 loads.
+
+Spares
+~~~~~~
+
+=============== ========= ============================================= ================= =============
+Spare           Cluster   Pins                                          From drivers (um) To loads (um)
+=============== ========= ============================================= ================= =============
+``slgcp_1_0``   spare_043 GATE on the ``CONTROL`` write decode          322.0             0.0
+``sdfrbpq_1_0`` spare_043 ``CONTEXT_ONLY``, D on request data bit 2     317.8             820.4
+``mux2_1_0``    spare_043 read value of bit 2, ``CONTROL`` decode       134.2             3.8
+``mux2_1_1``    spare_043 read value of bit 2, ``ID`` forced to 1       266.5             71.8
+``buf_2_0``     spare_043 scan enable of the cluster and one chain link 203.5             158.3
+``mux2_1_0``    spare_051 read value of bit 1, ``ID`` forced to 0       301.7             89.6
+``slgcp_1_0``   spare_113 GATE on the datapath clock enable             259.0             0.0
+``sdfrbpq_1_0`` spare_113 the frame's copy                              137.5             235.6
+``mux2_1_0``    spare_113 the frame's copy, loaded at the decision      820.4             17.3
+``mux2_1_1``    spare_113 span count zero or the mode                   156.6             123.8
+``mux2_1_0``    spare_089 status bit 5 at the status beat               235.6             25.9
+``buf_2_0``     spare_078 scan enable of spare_113 and one chain link   112.0             79.8
+``buf_2_0``     spare_110 scan enable of spare_110 and one chain link   31.1              21.5
+``slgcp_1_0``   spare_110 test enable onto the scan enable              190.9             0.0
+``sdfrbpq_1_0`` spare_110 ``OVERFLOW_SEEN`` onto chain 2                191.1             21.0
+=============== ========= ============================================= ================= =============
+
+The last two were used by metal change 1 and only their scan pins move. Distances are Manhattan between cell centres, as for metal change 1. The longest is the ``CONTROL`` bit's wire from the register block to the packer, 820 um, which the two registers' placement makes unavoidable: the bit is written and read beside the response register, and the copy is taken beside the packer's state register. Spare_113's own buffer could not be reached by the router under a neighbouring net's Metal2, so spare_078's serves.
+
+Scan chains
+~~~~~~~~~~~
+
+The change's two flip-flops and metal change 1's ``OVERFLOW_SEEN`` flip-flop join three chains. Each cuts one chain link near its cluster and takes the link through its scan input and output, on a chain of its own, so the chains stay within one flip-flop of each other. Its clock gate's test enable and its scan enable go onto a new net driven by a spare buffer, which takes one load off a leaf of the scan-enable tree, because every leaf already drives the fanout limit of 8.
+
+===== ================================================= ================= =====================
+Chain Link cut                                          Flip-flop         Length before / after
+===== ================================================= ================= =====================
+1     ``u_spans.first_2`` to ``u_ring.request_data[2]`` ``CONTEXT_ONLY``  1,379 / 1,380
+2     ``u_regs.response_data[6]`` to ``[4]``            ``OVERFLOW_SEEN`` 1,379 / 1,380
+3     ``u_packer.packet_length[1]`` to ``[2]``          the frame's copy  1,379 / 1,380
+===== ================================================= ================= =====================
+
+Chains 0, 4 and 5 keep 1,379 flip-flops. Chain 1's link keeps its hold buffer in front of the new flip-flop. The scan shift simulation passes through all six chains with the new list, and fails on chains 1 to 3 with the final revision's list.
+
+Wiring
+~~~~~~
+
+The stage moves 57 pins and touches 44 nets: 11 new nets, 22 nets that lie wholly on Metal3 and below and are routed again whole (12 of them tie nets whose spares moved), and 11 nets that are cut and joined again with 12 connections. The cut removed 553 routing statements, on Metal1 (48), Metal2 (167), Metal3 (87), Via1 (139) and Via2 (112). On two nets, ``_006348_`` and ``_030831_``, a removed branch had climbed above Metal3, and its Metal4 part stays as an open stub. The new wiring is 3,554 um on Metal3, 1,677 um on Metal2 and 6 um on Metal1, with 164 Via1 and 248 Via2 cuts. The router left no violation on the connections, and the check of the spliced layout found three notches within one net where a connection met its net's kept wiring at a pin, which three patches filled. The stage took 95 s.
+
+Timing through the moved pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================== ===================================================== ===========================================
+Scene                  Worst setup slack (ns)                                Worst hold slack (ns)
+====================== ===================================================== ===========================================
+``func`` slow          2.147, read value of bit 2 into the response register 0.441, into the frame's copy from its chain
+``func`` fast          5.932                                                 0.147, from the frame's copy along its chain
+``shift`` slow         3.939, core reset of the frame's copy                 0.441
+``shift`` fast         6.533                                                 0.147
+====================== ===================================================== ===========================================
+
+No hold repair was needed, and no spare buffer or delay cell is used for timing.
+
+Masks
+~~~~~
+
+Five masks differ from metal change 1's: Metal1, Via1, Metal2, Via2 and Metal3. Metal1 and Via1 change with the pins that move and the wiring at them, and Metal2, Via2 and Metal3 carry the cuts and the new wires. Via3 and every layer above are the same shape for shape, which the GDS comparison and sign-off's frozen layers both show, because the stage deletes and adds routing only on those five layers and holds every other wire. Against the final revision, the masks of metal change 1 that were already new (Metal1 to Metal5, Via1 to Via4) stay as metal change 1 made them, so a chip that carries metal change 1 needs five new masks for metal change 2.
 
 Spare-cell map
 --------------
