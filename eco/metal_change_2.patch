@@ -194,17 +194,25 @@
    int parity_after_drop_frames = 0;
    int plain_after_drop_frames = 0;
    int last_frame_beats = 0;
-@@ -574,6 +579,9 @@
+@@ -574,6 +579,17 @@
    int packets_cut = 0;
    int empty_beats = 0;
    longint beats_total = 0;
 +  longint beat_shown_cycle = 0;
 +  int contexts_taken = 0;
 +  word_t last_context_status = '0;
++  longint last_beat_cycle = 0;
++  longint packet_idle_cycles = 0;
++
++  // context packets as they left: status, time of the first beat, and whether that beat left an empty buffer
++  // at once after an idle port
++  word_t context_statuses[$];
++  realtime context_first_times[$];
++  bit context_first_clean[$];
  
    function automatic void egress_core_reset();
      observed_packet marker = new();
-@@ -600,6 +608,7 @@
+@@ -600,6 +616,7 @@
            fail($sformatf("egress beat changed under backpressure: %h/%h/%b became %h/%h/%b",
                           stalled_data, stalled_keep, stalled_last, egress_tdata, egress_tkeep, egress_tlast));
        end
@@ -212,26 +220,34 @@
        stalled = (egress_tvalid === 1'b1 && egress_tready !== 1'b1);
        stalled_data = egress_tdata;
        stalled_keep = egress_tkeep;
-@@ -617,6 +626,7 @@
+@@ -617,9 +634,12 @@
          end else begin
            if (assembling == null) begin
              assembling = new();
 +            assembling.shown_cycle = beat_shown_cycle;
              assembling.first_cycle = cyc;
++            packet_idle_cycles = cyc - last_beat_cycle;
              beats_in_packet = 0;
            end
-@@ -641,6 +651,10 @@
++          last_beat_cycle = cyc;
+           beats_in_packet++;
+           if (egress_tkeep === 8'hff) begin
+             assembling.words.push_back(egress_tdata[31:0]);
+@@ -641,6 +661,13 @@
                               size, assembling.words.size(), assembling.words[0]));
              assembling.last_cycle = cyc;
              assembling.last_time = $realtime;
 +            if (assembling.words[0][31:28] == 4'h4 && assembling.words.size() > 5) begin
 +              last_context_status = assembling.words[5];
 +              contexts_taken++;
++              context_statuses.push_back(assembling.words[5]);
++              context_first_times.push_back($realtime - (cyc - assembling.first_cycle) * core_period);
++              context_first_clean.push_back(assembling.shown_cycle == assembling.first_cycle && packet_idle_cycles > 64);
 +            end
              observed.push_back(assembling);
              assembling = null;
              beats_in_packet = 0;
-@@ -902,6 +916,8 @@
+@@ -902,6 +929,8 @@
    int write_serial = 0;
    counter_read counter_reads[$];
    status_read status_reads[$];
@@ -240,7 +256,7 @@
  
    // checker state that the host reads too
    hypothesis hypotheses[$];
-@@ -916,6 +932,7 @@
+@@ -916,6 +945,7 @@
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
        else if (kind == WRITE_PARITY) hypotheses[i].parity = value[1];
@@ -248,7 +264,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -946,11 +963,14 @@
+@@ -946,11 +976,14 @@
      bit shaping = 0;
      int entry_epoch = core_epoch;
      bit enabling = address == ADDRESS_CONTROL && data[0] && !control_value[0];
@@ -263,7 +279,7 @@
      if (crossed_reset || entry_epoch != core_epoch) begin
        crossed_reset = 1;
        return;
-@@ -963,10 +983,16 @@
+@@ -963,10 +996,16 @@
          w.t_hi = t_hi;
          // a write that leaves ENABLE as it was neither starts nor ends a run
          if (data[0] != control_value[0]) writes.push_back(w);
@@ -281,7 +297,7 @@
          // the restart clears OVERFLOW_SEEN two core cycles after the core takes the write
          if (enabling) begin
            counter_event e = new(core_epoch, EVENT_OVERFLOW_SEEN_CLEAR, t_lo, t_hi + 3 * core_period, 1);
-@@ -1015,7 +1041,7 @@
+@@ -1015,7 +1054,7 @@
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -290,7 +306,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1148,12 +1174,16 @@
+@@ -1148,12 +1187,16 @@
  
    // block enable
    task automatic set_enable(input bit on);
@@ -310,7 +326,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1334,6 +1364,15 @@
+@@ -1334,6 +1377,15 @@
        if (early > arrival) return 1;
        return 2;
      end
@@ -326,7 +342,7 @@
      early = frame.read_time - core_period;
      late = frame.read_time + core_period;
      if (late < w.t_lo) return 0;
-@@ -1350,6 +1389,7 @@
+@@ -1350,6 +1402,7 @@
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
      else if (w.kind == WRITE_PARITY) h.parity = w.value[1];
@@ -334,7 +350,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1430,11 +1470,15 @@
+@@ -1430,11 +1483,15 @@
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
        entry.info.parity = h.parity;
@@ -350,7 +366,7 @@
      end
    endtask
  
-@@ -1462,7 +1506,7 @@
+@@ -1462,7 +1519,7 @@
      if (context_words[0][31:28] != 4'h4 || context_words[0][27:20] != 8'h01)
        fail($sformatf("frame %0d: context header %h", frame.frame_number, context_words[0]));
      if (context_words[4] != 0) fail($sformatf("frame %0d: context word 4 is %h", frame.frame_number, context_words[4]));
@@ -359,7 +375,7 @@
        fail($sformatf("frame %0d: status word %h has reserved bits set", frame.frame_number, context_words[5]));
      if (parity) begin
        logic [31:0] syndromes = context_syndromes(context_words);
-@@ -1495,7 +1539,8 @@
+@@ -1495,7 +1552,8 @@
        for (int k = first; k < first + length && k < 512; k++) map[k] = 1;
        previous_last = first + length - 1;
      end
@@ -369,7 +385,7 @@
        for (int j = 0; j < 32; j++)
          if (context_words[6 + w][j] != map[32 * w + j])
            fail($sformatf("frame %0d: sent map bin %0d is %b, the spans say %b", frame.frame_number, 32 * w + j,
-@@ -1617,6 +1662,10 @@
+@@ -1617,6 +1675,10 @@
                           candidate.frame_number, int'(candidate.timestamp), number));
          run_frame(candidate, 0);
          note_overflow_seen(candidate, context_packet.last_time);
@@ -380,7 +396,7 @@
          drops_total++;
          frames_dropped_seen++;
          drop_flag_pending = 1;
-@@ -1631,7 +1680,7 @@
+@@ -1631,7 +1693,7 @@
      // the packets of the frame
      packets.push_back(context_packet);
      underrun = context_packet.words[5][0];
@@ -389,7 +405,7 @@
      for (int i = 0; i < span_count; i++) begin
        observed_packet packet;
        while (observed.size() == 0) @(posedge clk_core);
-@@ -1639,6 +1688,13 @@
+@@ -1639,6 +1701,13 @@
        next_observed(packet);
        packets.push_back(packet);
      end
@@ -403,7 +419,7 @@
  
      run_frame(frame, $realtime - (cyc - context_packet.first_cycle) * core_period);
      cut = packets.size() < span_count + 1;
-@@ -1670,10 +1726,29 @@
+@@ -1670,10 +1739,29 @@
            events[e].earliest <= frame.read_time + 512 * core_period && events[e].latest > context_packet.last_time)
          events[e].latest = context_packet.last_time;
  
@@ -433,7 +449,7 @@
      frames_checked++;
      if (frame.underrun) underrun_frames_seen++;
      begin
-@@ -1698,6 +1773,7 @@
+@@ -1698,6 +1786,7 @@
        if (frame.underrun) flags = {flags, ", underrun"};
        if (frame.skipped) flags = {flags, ", after a skip"};
        if (context_packet.words[5][1]) flags = {flags, ", overflow"};
@@ -441,7 +457,7 @@
        note($sformatf("frame %0d window %0d read %0d: %0d spans%s, latency %0d after a hop pace of %0d",
                       frame.frame_number, frame.window_index, frame.read_cycle, span_count, flags,
                       packets[packets.size() - 1].last_cycle - frame.hop_cycle, frame.hop_pace));
-@@ -2848,6 +2924,237 @@
+@@ -2848,6 +2937,301 @@
      finish_run();
    endtask
  
@@ -532,6 +548,69 @@
 +    write_register(ADDRESS_CONTROL, data);
 +  endtask
 +
++  // A CONTEXT_ONLY write whose ninth ring byte is captured at t reaches the decision of a frame whose context
++  // packet leaves an idle port at p exactly when p - t is at least one ring period plus AIM_LEAD core cycles.
++  // The request crosses to the core one ring cycle after that byte, and the decision lies a fixed number of
++  // cycles before the first beat at an idle port. AIM_BAND on either side is accepted either way, and must stay
++  // well inside the 13 cycles from the decision to the end of the context packet.
++  localparam real AIM_LEAD = 17.0;
++  localparam real AIM_BAND = 1.5;
++  localparam int AIM_STEPS = 30;
++  localparam int AIM_TURN = 18;
++
++  // CONTEXT_ONLY toggled once a frame around its decision. Byte 8 of each write follows the last by 104 ring
++  // periods, while frames follow each other by 512 core cycles, so every write lands 0.82 core cycles earlier
++  // against its frame. The first pass runs from about 5 cycles after the decision to 9 before it, the second
++  // from 15 cycles after to 6 after.
++  task automatic aim_context_only_writes();
++    int late_writes = 0;
++    int early_writes = 0;
++    int seen = contexts_taken;
++    realtime byte_8 = 0;
++    while (contexts_taken == seen) @(posedge clk_core);
++    for (int step = 0; step < AIM_STEPS; step++) begin
++      int target = contexts_taken;
++      bit previous = control_value[2];
++      bit expected;
++      realtime lead;
++      word_t status;
++      config_write w;
++
++      // the host takes the request on the next ring edge, and the node captures byte 8 ten edges after that
++      if (step == 0) byte_8 = context_first_times[target - 1] + 512 * core_period - ring_period - (AIM_LEAD - 5.0) * core_period;
++      else byte_8 += ((step == AIM_TURN) ? 109 : 104) * ring_period;
++      while ($realtime < byte_8 - 10.5 * ring_period) @(posedge clk_core);
++      set_context_only(!previous);
++      w = context_only_writes[context_only_writes.size() - 1];
++      byte_8 = w.t_lo;
++      while (contexts_taken <= target) @(posedge clk_core);
++
++      status = context_statuses[target];
++      lead = (context_first_times[target] - w.t_lo - ring_period) / core_period;
++      if (!context_first_clean[target] || w.t_hi - w.t_lo > 30 * ring_period) begin
++        fail($sformatf("aimed CONTEXT_ONLY write %0d: the frame's decision cannot be timed", step));
++        continue;
++      end
++      if (lead >= AIM_LEAD + AIM_BAND) begin
++        expected = !previous;
++        early_writes++;
++      end else if (lead <= AIM_LEAD - AIM_BAND) begin
++        expected = previous;
++        if (lead > AIM_LEAD - 13.0) late_writes++;
++      end else begin
++        expected = status[5];
++      end
++      if (status[5] != expected)
++        fail($sformatf("CONTEXT_ONLY written to %b landed %0.2f cycles after the frame's decision, frame status %h, expected bit 5 %b",
++                       !previous, AIM_LEAD - lead, status, expected));
++    end
++    if (control_value[2]) set_context_only(0);
++    if (late_writes < 8 || early_writes < 3)
++      fail($sformatf("%0d aimed writes landed just after a decision and %0d before it", late_writes, early_writes));
++    note($sformatf("%0d CONTEXT_ONLY writes aimed at decisions, %0d landed up to 13 cycles after one and %0d before",
++                   AIM_STEPS, late_writes, early_writes));
++  endtask
++
 +  // CONTEXT_ONLY written in mid-frame, held under backpressure and with the sink stopped, carried over a disable,
 +  // and ended by a write of 0 and by a core reset
 +  task automatic run_context_only();
@@ -546,6 +625,7 @@
 +    start_traffic();
 +    wait_frames(4);
 +    read_check(ADDRESS_STATUS);
++    aim_context_only_writes();
 +
 +    // written while a frame's data packets leave, the first time with every upper bit set
 +    for (int i = 0; i < 3; i++) begin
@@ -679,7 +759,7 @@
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -2929,6 +3236,7 @@
+@@ -2929,6 +3313,7 @@
        "overflow": run_overflow();
        "spans": run_spans();
        "overflow_seen": run_overflow_seen();
