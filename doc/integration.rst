@@ -25,7 +25,7 @@ The specification allows a static drop of 3% per rail for the whole path from th
 Fill and density
 ----------------
 
-The block carries no fill. Its GDS holds no shape on any fill layer, and the free places in its rows hold the kit's filler cells. The kit's density rules were run on the GDS of all four configurations (run record Density and extra rules). The block meets these rules alone: the global Activ and GatPoly densities, the Activ and Metal1 coverage of every 800 x 800 um window, every maximum density and coverage rule, and the slit density of wide plates.
+The block carries no fill. Its GDS holds no shape on any fill layer, and the free places in its rows hold the kit's filler cells. The kit's density rules were run on the GDS of all five configurations (run record Density and extra rules). The block meets these rules alone: the global Activ and GatPoly densities, the Activ and Metal1 coverage of every 800 x 800 um window, every maximum density and coverage rule, and the slit density of wide plates.
 
 The block falls short of the minimums below, which the chip's fill must make up over the block. Metal1 meets its window coverage alone. The block's figure is the lowest of the revisions, in percent. The compact derivative falls short of the same minimums by less on every metal layer, because the same wiring covers a smaller area.
 
@@ -97,17 +97,17 @@ between ``clk_core`` and ``clk_ring``                   the two clocks, since ev
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.2 build of both revisions (run record Release 1.2). The compact derivative's were written by ``make release`` in the release 1.4 build (run record Release 1.4). The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches. The tree of release 1.2 is about 0.3 ns shorter at the slow corner than that of release 1.1 (2.099 to 2.880 ns for the base revision), with the new floorplan of the centre strip.
+The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.2 build of both revisions (run record Release 1.2). The compact derivative's were written by ``make release`` in the release 1.5 build (run record Release 1.5), with its route-only slots without rows. The views of metal changes 1 and 2 give the final revision's figures to within 1 ps, since neither change touches the clock tree. The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches. The tree of release 1.2 is about 0.3 ns shorter at the slow corner than that of release 1.1 (2.099 to 2.880 ns for the base revision), with the new floorplan of the centre strip.
 
 ============ ======= ================= ================= =================
 Clock        Corner  Base revision     Final revision    Compact derivative
 ============ ======= ================= ================= =================
-``clk_core`` slow    1.816 to 2.470 ns 1.936 to 2.632 ns 1.934 to 2.712 ns
-``clk_core`` typical 1.138 to 1.590 ns 1.240 to 1.712 ns 1.239 to 1.715 ns
-``clk_core`` fast    0.773 to 1.093 ns 0.848 to 1.189 ns 0.837 to 1.171 ns
-``clk_ring`` slow    0.802 to 0.826 ns 0.879 to 0.956 ns 1.050 to 1.083 ns
-``clk_ring`` typical 0.516 to 0.533 ns 0.567 to 0.619 ns 0.660 to 0.691 ns
-``clk_ring`` fast    0.352 to 0.366 ns 0.385 to 0.422 ns 0.438 to 0.469 ns
+``clk_core`` slow    1.816 to 2.470 ns 1.936 to 2.632 ns 2.065 to 2.716 ns
+``clk_core`` typical 1.138 to 1.590 ns 1.240 to 1.712 ns 1.301 to 1.734 ns
+``clk_core`` fast    0.773 to 1.093 ns 0.848 to 1.189 ns 0.882 to 1.183 ns
+``clk_ring`` slow    0.802 to 0.826 ns 0.879 to 0.956 ns 0.976 to 1.059 ns
+``clk_ring`` typical 0.516 to 0.533 ns 0.567 to 0.619 ns 0.627 to 0.684 ns
+``clk_ring`` fast    0.352 to 0.366 ns 0.385 to 0.422 ns 0.415 to 0.471 ns
 ============ ======= ================= ================= =================
 
 Operation

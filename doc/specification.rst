@@ -515,7 +515,7 @@ utilization outside the macros      57.0%, 67.7% placed with all that layout add
 centre strip                        922.40 um
 =================================== ==============================
 
-The derivative's placement in the release 1.4 build, drawn by ``make compact-floorplan-picture``, shows the arrangement below.
+The derivative's placement in the release 1.5 build, drawn by ``make compact-floorplan-picture``, shows the arrangement below.
 
 .. image:: ../runs/ifc_compact_floorplan.png
 

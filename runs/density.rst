@@ -81,3 +81,8 @@ Not run
 -------
 
 The compact derivative (``ifc_compact``) was run later, on the GDS of the release 1.4 build, with ``signoff run signoff/ifc_compact_density.toml --only drc -j 2`` beside that build, in 3,584 s for the drc check (59 min 44 s in all, under load). It fails the same eleven rules and meets the same others, with global Activ at 37.65% and GatPoly at 18.85%. Its column gives the global densities from the density deck's log and, in brackets, the number of failing windows from its markers. The worst window coverage of the derivative was not worked out. Its extra rules ran as one deck of the same rules (3,414 s) and gave no marker. The density figures are the block's alone, without the chip's fill or its TopMetal2 straps, and were not run with fill. In this record the extra rules ran only inside the density runs, with ``--only drc``, so no other check of sign-off ran beside them.
+
+Release 1.5
+-----------
+
+The two layouts that release 1.5 changed were run again, with ``signoff run signoff/ifc_final_m2_density.toml --only drc -j 4`` on metal change 2's GDS and ``signoff/ifc_compact_density.toml`` on the compact derivative's, both from GDS files that are identical to those of the release 1.5 build, side by side while that build's last release runs went. Both fall short of the same eleven minimums as before and meet the other rules. Metal change 2 fails as many windows as metal change 1 (Metal2 10, Metal3 5, Metal4 9, Metal5 18), and the derivative without rows in its route-only slots as many as in release 1.4 (Metal2 9, Metal3 2, Metal4 7, Metal5 15). The drc check took 1,888 and 1,715 s. No extra rule gave a marker.

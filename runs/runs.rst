@@ -455,3 +455,66 @@ without fill.
      - 0
      - 2310.72 x 1243.62 um, 1,073,746 um2
      - Release 1.4
+   * - Compact derivative, trial t15, route-only slots without rows
+     - sign-off: SIGNOFF PASS (30 passed); own checks: spare control-unit rule missed; power 31.90 mW
+     - 0.185
+     - 0.000
+     - 0.136
+     - 0 (616), none over by five
+     - 0
+     - 2310.72 x 1243.62 um, 1,072,655 um2
+     - Compact floorplan
+   * - Metal change 2 on the release 1.4 build's metal change 1, stage that keeps Via3 and above
+     - sign-off: 30 passed, record failed before the change's figures were recorded; own checks PASS; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 45 connections on Metal1 to Metal3
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Metal change 2 stage
+   * - Release 1.5, base revision, clean checkout of ``2efb859``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of release 1.4; power 31.69 mW
+     - 0.176
+     - 0.000
+     - 0.117
+     - 0 (34)
+     - 0
+     - 2434.08 x 1285.20 um, 1,062,543 um2
+     - Release 1.5
+   * - Release 1.5, final revision, clean checkout of ``2efb859``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of release 1.4; power 31.85 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - 0 (123)
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.5
+   * - Release 1.5, metal change 1, clean checkout of ``2efb859``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of release 1.4; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 19 nets routed again
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.5
+   * - Release 1.5, metal change 2, clean checkout of ``2efb859``
+     - sign-off: SIGNOFF PASS, also at the release bars; the layout of its trial; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 45 connections on Metal1 to Metal3
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.5
+   * - Release 1.5, compact derivative, clean checkout of ``2efb859``
+     - sign-off: SIGNOFF PASS, also at the release bars; own checks: spare control-unit rule missed; the layout of t15; power 31.90 mW
+     - 0.185
+     - 0.000
+     - 0.136
+     - 0 (616)
+     - 0
+     - 2310.72 x 1243.62 um, 1,072,655 um2
+     - Release 1.5

@@ -8,32 +8,32 @@ The base revision's final layout from the release 1.2 build, drawn by `make read
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.4, all four configurations built from a clean checkout (commit `e8e99d8`, run record [Release 1.4](runs/release_1_4.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal change 1, and the compact derivative. The first three are the layouts of release 1.3, byte for byte.
+Figures are from the sign-off runs of release 1.5, all five configurations built from one clean checkout by one `make release` (commit `2efb859`, run record [Release 1.5](runs/release_1_5.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, and the compact derivative. The first three are the layouts of releases 1.3 and 1.4, byte for byte.
 
-| Target | Limit | Base revision | Final revision | Metal change 1 | Compact derivative |
-|---|---|---|---|---|---|
-| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns | +0.212 ns | +0.252 ns |
-| Clock, `shift` | 50 ns | setup slack +1.450 ns | +1.341 ns | +1.343 ns | +1.638 ns |
-| Hold, both modes, fast corner | 0 ns | +0.117 ns | +0.127 ns | +0.127 ns | +0.123 ns |
-| Throughput | one transform per 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles |
-| Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles |
-| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% | 0.112% | 0.116% |
-| Utilization | 48% base, about 52% final, about 57% compact | 48.4% at the floorplan; 57.8% placed with all that layout adds, the spares 1.9 points of it | 49.1% at the floorplan; 58.5% placed | as the final revision | 57.0% at the floorplan; 67.7% placed |
-| Cells, requirements' estimate | about 31,000 placed | 61,851 placed, 3,210 of them spares and their ties | 62,297 placed, 3,232 of them spares and their ties | 62,297 placed, the same cells as the final revision, 6 spares of them in use | 62,499 placed, 2,966 of them spares and their ties |
-| Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 45,072 synthesized | 45,868 synthesized, against its own bound of 50,830 | 45,882 synthesized from the patched RTL | 45,932 synthesized from the patched RTL |
-| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 58 ps | 57 ps | 57 ps | 67 ps |
-| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 90.8 ps, 90.8 ps | 89.0 ps, 89.0 ps | 89.0 ps, 89.0 ps | 104.9 ps, 104.9 ps |
-| Port skew | 300 ps (500 with macros) | 145 ps | 168 ps | 168 ps | 176 ps |
-| Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% | 99.7%, 99.5% | 99.7%, 99.5% |
-| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| DRC, LVS, routing, antennas | none | none | none | none | none |
-| Pins and outline | as the base revision, and as release 1.0; the compact derivative at most 2,878,000 um2, aspect 1.7 to 2.1 | as release 1.0 | unchanged | as the final revision, with its base layers | 2,310.72 x 1,243.62 um, 2,873,658 um2 (8.1% below the base revision's), aspect 1.86; the revisions' pin edges and order |
-| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final and compact | 31.69 mW (release 1.1: 31.47) | 31.85 mW (release 1.1: 31.48) | 31.86 mW, against the final revision's 32.5 mW | 31.92 mW, against the final revision's 32.5 mW |
-| Spare cells, reach from every standard cell | 150 um to each logic kind, 400 um to a flip-flop and a clock gate (Specification, Spare cells) | 135.5 um, 368.6 um | 141.7 um, 357.4 um | 141.7 um, 357.4 um, over the spares left | 127.7 um, 360.1 um; the own check's control-unit rule is missed (`signoff/pending`) |
-| Global route, gcell edges above the reserved capacity | fewer than release 1.0's 855, none by five tracks or more | 34, none by more than one | 123, none by more than one | no new global route; 19 nets routed again | 836, 48 by five tracks or more (Metal2 47, Metal3 1), a missed goal (`signoff/pending`) |
-| Cells added, removed, moved or resized (sign-off's `frozen` figures) | 0 in a metal-only change | | | 0, 0, 0, 0 | |
-| Masks that differ from the final revision's GDS | Metal and Via layers only | | | 9: Metal1 to Metal5, Via1 to Via4 | |
-| Worst slack through a pin that the change moved, every mode and corner | 0 ns | | | setup +2.695 ns, hold +0.265 ns | |
+| Target | Limit | Base revision | Final revision | Metal change 1 | Metal change 2 | Compact derivative |
+|---|---|---|---|---|---|---|
+| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns | +0.212 ns | +0.212 ns | +0.185 ns |
+| Clock, `shift` | 50 ns | setup slack +1.450 ns | +1.341 ns | +1.343 ns | +1.342 ns | +1.517 ns |
+| Hold, both modes, fast corner | 0 ns | +0.117 ns | +0.127 ns | +0.127 ns | +0.127 ns | +0.136 ns |
+| Throughput | one transform per 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles |
+| Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles |
+| Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% | 0.112% | 0.112% | 0.120% |
+| Utilization | 48% base, about 52% final, about 57% compact | 48.4% at the floorplan; 57.8% placed with all that layout adds, the spares 1.9 points of it | 49.1% at the floorplan; 58.5% placed | as the final revision | as the final revision | 57.0% at the floorplan; 67.7% placed |
+| Cells, requirements' estimate | about 31,000 placed | 61,851 placed, 3,210 of them spares and their ties | 62,297 placed, 3,232 of them spares and their ties | 62,297 placed, the same cells as the final revision, 6 spares of them in use | 62,297 placed, the same cells as the final revision, 19 spares of them in use with metal change 1's | 62,703 placed, 2,966 of them spares and their ties |
+| Cells, specification's estimate | 47,064 synthesized, corrected at the first synthesis; sign-off's bound 93,000 | 45,072 synthesized | 45,868 synthesized, against its own bound of 50,830 | 45,882 synthesized from the patched RTL | 45,975 synthesized from the patched RTL | 45,932 synthesized from the patched RTL |
+| Clock-pin slew, sign-off's `clocks` check at typical | 150 ps | 58 ps | 57 ps | 57 ps | 57 ps | 70 ps |
+| Clock-pin slew, slow corner, `func` and `shift` (flow's final report) | none | 90.8 ps, 90.8 ps | 89.0 ps, 89.0 ps | 89.0 ps, 89.0 ps | 89.0 ps, 89.0 ps | 109.7 ps, 109.7 ps |
+| Port skew | 300 ps (500 with macros) | 145 ps | 168 ps | 168 ps | 168 ps | 148 ps |
+| Coverage, lines and branches | 90% | 99.9%, 99.6% | 99.7%, 99.5% | 99.7%, 99.5% | 99.7%, 99.5% | 99.7%, 99.5% |
+| Mutants, all and control | 85%, 70% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| DRC, LVS, routing, antennas | none | none | none | none | none | none |
+| Pins and outline | as the base revision, and as release 1.0; the compact derivative at most 2,878,000 um2, aspect 1.7 to 2.1 | as release 1.0 | unchanged | as the final revision, with its base layers | as the final revision, with its base layers | 2,310.72 x 1,243.62 um, 2,873,658 um2 (8.1% below the base revision's), aspect 1.86; the revisions' pin edges and order |
+| Power, workload | release 1.1's own goal, 15% below release 1.0: 32.0 mW base, 32.5 mW final and compact | 31.69 mW (release 1.1: 31.47) | 31.85 mW (release 1.1: 31.48) | 31.86 mW, against the final revision's 32.5 mW | 31.86 mW, against the final revision's 32.5 mW | 31.90 mW, against the final revision's 32.5 mW |
+| Spare cells, reach from every standard cell | 150 um to each logic kind, 400 um to a flip-flop and a clock gate (Specification, Spare cells) | 135.5 um, 368.6 um | 141.7 um, 357.4 um | 141.7 um, 357.4 um, over the spares left | 141.7 um, 357.4 um, over the spares left | 128.8 um, 356.8 um; the own check's control-unit rule is missed (`signoff/pending`) |
+| Global route, gcell edges above the reserved capacity | fewer than release 1.0's 855, none by five tracks or more | 34, none by more than one | 123, none by more than one | no new global route; 19 nets routed again | no new global route; 45 connections routed on Metal1 to Metal3 | 616, none by five tracks or more (Metal2 349, Metal3 121, Metal4 96, Metal5 50) |
+| Cells added, removed, moved or resized (sign-off's `frozen` figures) | 0 in a metal-only change | | | 0, 0, 0, 0 | 0, 0, 0, 0 | |
+| Masks that differ from the GDS of the revision before | Metal and Via layers only; metal change 2 only Metal1 to Metal3, Via1 and Via2 | | | 9: Metal1 to Metal5, Via1 to Via4 | 5 against metal change 1's: Metal1 to Metal3, Via1, Via2 | |
+| Worst slack through a pin that the change moved, every mode and corner | 0 ns | | | setup +2.695 ns, hold +0.265 ns | setup +2.147 ns, hold +0.147 ns | |
 
 Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. The plain sign-off runs include the kit's extra DRC rules, which a release run leaves out above 10,000 cells.
 
@@ -42,7 +42,7 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 ## Releases
 
 | Release | Revision | Commit | Sign-off verdict | Run record |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | base, `ifc` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
 | 1.0 | final, `ifc_final` | `e500483` | SIGNOFF PASS, also at the release bars | [Release 1.0](runs/release_1_0.rst) |
 | 1.1 | base, `ifc` | `c7618fc` | SIGNOFF PASS, also at the release bars | [Release 1.1](runs/release_1_1.rst) |
@@ -56,18 +56,25 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 | 1.4 | final, `ifc_final` | `e8e99d8` | SIGNOFF PASS, also at the release bars | [Release 1.4](runs/release_1_4.rst) |
 | 1.4 | final after metal change 1, `ifc_final_m1` | `e8e99d8` | SIGNOFF PASS, also at the release bars | [Release 1.4](runs/release_1_4.rst) |
 | 1.4 | compact derivative, `ifc_compact` | `e8e99d8` | SIGNOFF PASS, also at the release bars; two own goals missed (`signoff/pending`) | [Release 1.4](runs/release_1_4.rst) |
+| 1.5 | base, `ifc` | `2efb859` | SIGNOFF PASS, also at the release bars | [Release 1.5](runs/release_1_5.rst) |
+| 1.5 | final, `ifc_final` | `2efb859` | SIGNOFF PASS, also at the release bars | [Release 1.5](runs/release_1_5.rst) |
+| 1.5 | final after metal change 1, `ifc_final_m1` | `2efb859` | SIGNOFF PASS, also at the release bars | [Release 1.5](runs/release_1_5.rst) |
+| 1.5 | final after metal change 2, `ifc_final_m2` | `2efb859` | SIGNOFF PASS, also at the release bars | [Release 1.5](runs/release_1_5.rst) |
+| 1.5 | compact derivative, `ifc_compact` | `2efb859` | SIGNOFF PASS, also at the release bars; one own goal missed (`signoff/pending`) | [Release 1.5](runs/release_1_5.rst) |
 
 A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit.
 
 ## Status
 
-All four configurations of release 1.4 pass sign-off from one clean build: the base revision (`ifc`, `signoff/ifc.toml`), the final revision with the Reed-Solomon parity of the context packet (`ifc_final`), its metal change 1 (`ifc_final_m1`), and the compact derivative (`ifc_compact`, `signoff/ifc_compact.toml`). The first three are the layouts of release 1.3, byte for byte, and the project's own checks pass on them. From this release on, every plain sign-off run includes the kit's extra DRC rules, which found nothing on any configuration, and the kit's density rules were run once on each configuration's GDS (run record [Density and extra rules](runs/density.rst)).
+All five configurations of release 1.5 pass sign-off from one clean build: the base revision (`ifc`, `signoff/ifc.toml`), the final revision with the Reed-Solomon parity of the context packet (`ifc_final`), its metal changes 1 (`ifc_final_m1`) and 2 (`ifc_final_m2`), and the compact derivative (`ifc_compact`, `signoff/ifc_compact.toml`). The base revision, the final revision and metal change 1 are the layouts of release 1.4, byte for byte, and the project's own checks pass on the four revisions and changes. Every plain sign-off run includes the kit's extra DRC rules, which found nothing, and the kit's density rules were run on every configuration's GDS (run record [Density and extra rules](runs/density.rst)). `make release` ran once from start to end and judged all fifteen runs against `signoff/pending`.
 
-The compact derivative has the final revision's function with metal change 1 in its RTL and reads `ID` as 0x49464304 (Parity, Compact derivative). It is laid out anew in 2,310.72 x 1,243.62 um, 8.1% below the base revision's area, at 57% utilization outside the macros, with the revisions' pins on the same edges in the same order (Specification, Compact derivative). D2 stands above D1 and the input band is 200 um, so that the macros no longer form a wall across the core, and the slots beside D1 carry routes only (run record [Compact floorplan](runs/compact_floorplan.rst); Design review, Compact derivative). It meets every target of the requirements and its workload power goal, and a scripted ECO stage on its finished layout stands ready for the last setup misses. Two of its own goals are missed and stand in `signoff/pending`: the global route has 48 gcell edges over the reserve by five tracks or more, and its spare check's control-unit rule fails.
+Metal change 2 is the final revision's second late change, made on top of metal change 1 in Metal1 to Metal3 alone. It adds a context-only mode: with `CONTROL` bit 2 set, each frame sends its context packet with frame status bit 5 set and no data packet, the bit being taken once a frame at the drop decision, and `ID` reads 0x49464305 (Parity, Metal change 2). A new stage starts from metal change 1's routed database of the same build, reconnects 15 spare cells in six clusters, cuts the touched nets on Metal3 and below, routes the 45 new connections on Metal1 to Metal3 in a scratch session that holds every other wire, and splices them in (Metal-only changes, Keeping the upper masks; run record [Metal change 2 stage](runs/metal_change_2.rst)). Five masks differ from metal change 1's, Metal1, Via1, Metal2, Via2 and Metal3, and sign-off judges Via3 to TopMetal1 unchanged. The change's two flip-flops and metal change 1's `OVERFLOW_SEEN` join three scan chains. Every path through the change has at least 2.147 ns of setup and 0.147 ns of hold slack. The change over metal change 1 is drawn in [runs/ifc_final_m2_change.png](runs/ifc_final_m2_change.png).
+
+The compact derivative has the final revision's function with metal change 1 in its RTL and reads `ID` as 0x49464304 (Parity, Compact derivative). It is laid out anew in 2,310.72 x 1,243.62 um, 8.1% below the base revision's area, at 57% utilization outside the macros, with the revisions' pins on the same edges in the same order (Specification, Compact derivative). D2 stands above D1 and the input band is 200 um, so that the macros no longer form a wall across the core, and the slots beside D1 carry routes only. Since release 1.5 those slots have no rows, so the grid drops no via stacks into them and no cell stands there, and the global route has no gcell edge over the reserve by five tracks (48 in release 1.4; run record [Compact floorplan](runs/compact_floorplan.rst), t15). It meets every target of the requirements and its workload power goal, and a scripted ECO stage on its finished layout stands ready for the last setup misses. One of its own goals is missed and stands in `signoff/pending`: its spare check's control-unit rule fails.
 
 ![Final layout of the compact derivative](runs/ifc_compact_layout.png)
 
-The compact derivative's final layout from the release 1.4 build, drawn like the base revision's picture above.
+The compact derivative's final layout from the release 1.5 build, drawn like the base revision's picture above. The two dark slots beside D1 hold no rows.
 
 Metal change 1 is the final revision's first late change, made in the metal and via layers alone. It adds `STATUS` bit 2, `OVERFLOW_SEEN`, and raises `ID` to 0x49464303 (Parity, Metal change 1). A scripted stage starts from the final revision's routed database of the same build, reconnects six spare cells of one cluster beside the register block, and routes the 18 touched nets again. Sign-off finds no cell added, removed, moved or resized, the base layers, pins and outline of the final revision kept, the layout equal to the re-synthesized patched RTL, and every path through the change with at least 2.695 ns of setup and 0.265 ns of hold slack. Nine masks differ from the final revision's: Metal1 to Metal5 and Via1 to Via4, because the stage routes every touched net again whole (Metal-only changes, Metal change 1). The change over the final revision is drawn in [runs/ifc_final_m1_change.png](runs/ifc_final_m1_change.png).
 
@@ -79,16 +86,18 @@ The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had ca
 
 What is weak or left out:
 
-- The compact derivative's global route leaves 48 gcell edges over the reserve by five tracks or more, 47 of them on Metal2 in the 110 um slot between S and D1, against its goal of none. Trials of the same floorplan gave from 6 to 48 with no change but the spare clusters, and moving the centre stack or the first bus stage made it worse (run record Compact floorplan). Detailed routing finished without a violation.
-- The compact derivative's spare check fails its control-unit rule: the registers of the register block and the span extractor stand 64.4 and 62.3 um from a cluster on average, against 62.3 um for the other cells. Its counts and reach pass. Its own pin order check failed in the release build because it counted the supply straps, and passes on the same DEF since the check was corrected after the release.
-- In the compact derivative the 512-word reads keep positive slack but lose much of their margin, and no flow step places their capture registers at the macros' pin edge (Design review, Compact derivative, C7). The route-only slots keep their rails and via stacks.
+- The compact derivative's global route has no gcell edge over the reserve by five tracks since its route-only slots lost their rows, but every gcell of the 110 um slot between S and D1 is still over the reserve on Metal2, by up to three tracks (run record Compact floorplan). Its setup slack fell from +0.252 to +0.185 ns with the change, on a path in the FFT's stage 2 rotator away from the slot.
+- The compact derivative's spare check fails its control-unit rule: the registers of the register block and the span extractor stand 64.6 and 62.3 um from a cluster on average, against 62.1 um for the other cells. Its counts and reach pass. The miss stands in `signoff/pending`.
+- In the compact derivative the 512-word reads keep positive slack but lose much of their margin, and no flow step places their capture registers at the macros' pin edge (Design review, Compact derivative, C7).
 - The kit's extra DRC rules add about 20 minutes to each plain sign-off run, mostly in one deck that runs on one core.
+- `make release` left 1.9 GB of the machine's 47.2 GB free at its peak, while three plain sign-off runs and the own checks of both metal changes ran together (run record Release 1.5). A larger design or a sixth configuration needs another phase.
 - The block carries no fill and misses the kit's minimum metal densities, globally on Metal1 to Metal5, TopMetal1 and TopMetal2 and in many 800 um windows on Metal2 to Metal5. The chip's fill must make them up over the block (Integration notes, Fill and density).
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
-- Metal change 1 changes nine masks, every Metal and Via layer below TopMetal1. The stage routes each touched net again whole, and six of its eight design nets ran partly on Metal4 and Metal5. Keeping those four masks would need the touched nets cut on Metal3 or below and every other wire held while the new ones are routed, which the stage does not do; Metal-only changes, Keeping the upper masks, describes the procedure, which has not been run.
-- The change's flag register is a spare flip-flop on no scan chain, so it has no scan access, and its cluster's clock gate now follows the datapath clock enable, which also clocks the cluster's second spare flip-flop.
-- The change's gates were worked out by hand from the final revision's netlist, and its connection list names nets of that layout. The stage checks each net's driver before it moves a pin, and sign-off's equivalence check proves the result against the re-synthesized patched RTL.
-- A bench holds twelve runs at most, so the change's own run (`+test=overflow_seen`) is sign-off's extra bench, which counts for coverage and mutants in a plain run but not at the release bars. The project runs it itself on the patched RTL in CI and on the change's netlist in the change's own checks. The bench cannot place a restart and an overflow count in one core cycle, so the rule that the count wins is not simulated.
+- Metal change 1 changes nine masks, every Metal and Via layer below TopMetal1, because its stage routes each touched net again whole. Metal change 2 was made with the stage that keeps Via3 and every mask above, and changes five. That stage joins each new pin at the nearest kept pin of its net rather than at the nearest point of its wire, two joins name another pin by hand, and two nets keep a piece of Metal4 that no longer joins anything (Metal-only changes, Keeping the upper masks).
+- Metal change 1's flag register is a spare flip-flop on no scan chain in that change, and metal change 2 puts it on chain 2 with its own two flip-flops on chains 1 and 3, which leaves those three chains one flip-flop longer than the others. The longest new wire of metal change 2, 820 um on Metal2 and Metal3, carries the `CONTROL` bit from the register block to the packer.
+- The changes' gates were worked out by hand from the netlist of the layout that each changes, and their connection lists name nets of that layout. Each stage checks each net's driver before it moves a pin, and sign-off's equivalence check proves the result against the re-synthesized patched RTL.
+- A bench holds twelve runs at most, so the changes' own runs (`+test=overflow_seen`, `+test=context_only`) are sign-off's extra benches, which count for coverage and mutants in a plain run but not at the release bars. The project runs them itself on the patched RTL in CI and on the change's netlist in the change's own checks. The bench cannot place a restart and an overflow count in one core cycle, so the rule that the count wins is not simulated. The context_only run checks the mode's drop check 7 beats (12 with parity) away from the exact boundary, and runs no overflow frame and no ring reset in the mode.
+- The locked bench goes on placing window reads until the ring answers a disable, and a read placed in the 35 cycles before the answer is counted as an underrun that the block never makes. Random disables of the enable run can meet this at seeds not run; it is listed in `signoff/pending`.
 - The final revision's backpressure run failed its own stimulus check at seeds 24 and 26 under sign-off's simulator, because it ended without a steady frame of more than 257 beats. This is fixed in the bench of the parity patch, which now switches the signal to the chirp after the parity toggles, and seeds 21 to 30 pass on the final revision, metal change 1 and the compact derivative (run record [Backpressure run at other seeds](runs/backpressure_seeds.rst)). No seed beyond 30 was tried.
 - The spare clusters sit in fixed places chosen before the timed placement, and a few stand in the channels beside P where no free place was near. The reach is measured between cell centres, and the farthest cell of the final revision lies 141.7 um from a spare of one logic kind against 150 um. A spliced NAND2 on the packer's worst path (0.38 ns of slack in release 1.1) needs the cluster's buffer to fit.
 - The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
@@ -102,18 +111,22 @@ What is weak or left out:
 
 ## Use
 
-The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutant checks, the benches of the final revision, of metal change 1 and of the compact derivative with the change's own run and its bad input, synthesis and layout through placement with the flow's own checks, the floorplan check and its bad input, the spare-cell check and its bad inputs on the placed design, the early sign-off of the placed design in both modes, the equivalence of the placed netlist with the RTL, and the compact derivative through placement with the floorplan check. It ends with a line `ci: N passed, M failed`.
+The test command is `make ci` (what `.ci/run` calls). It runs the sign-off command's lock, design, bench and mutant checks, the benches of the final revision, of metal changes 1 and 2 and of the compact derivative with the changes' own runs and their bad inputs, synthesis and layout through placement with the flow's own checks, the floorplan check and its bad input, the spare-cell check and its bad inputs on the placed design, the early sign-off of the placed design in both modes, the equivalence of the placed netlist with the RTL, the compact derivative through placement with the floorplan check, and the release's judgment of the runs on a failure whose pending row is left out. It ends with a line `ci: N passed, M failed`.
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth` | synthesized netlist, `build/ifc/synth/ifc.v` |
 | `make place` | floorplan, grid, scan, placement |
 | `make final gds views` | clock tree, routing, final DEF and netlist, GDS, LEF, Liberty of both modes, SPEF and SDC |
-| `make signoff` | all four configurations from a clean build: the base revision's and the compact derivative's layouts, views and pictures, the final revision's layout from the patch in `eco/`, the change's stage on the final revision's routed database, the sign-off command, with the kit's extra DRC rules, and the project's own checks on each; it prints the eight verdict lines and fails if any is not a pass |
-| `make release` | `make signoff`, then the sign-off command's release bars on all four |
+| `make signoff` | all five configurations from a clean build: the base revision's and the compact derivative's layouts, views and pictures, the final revision's layout from the patch in `eco/`, the two changes' stages, each on the routed database of the one before, the sign-off command, with the kit's extra DRC rules, and the project's own checks on each, in phases of at most three sign-off runs; it runs on after a failure, prints the ten verdict lines and the memory peak, and fails only on a failure that `signoff/pending` does not list |
+| `make release` | the same, then the sign-off command's release bars on all five, with fifteen verdict lines |
+| `make verdicts` | the judgment of a build's verdict logs against `signoff/pending`, as `make release` ends |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
 | `make m1-picture` | the change's wires over the final revision's, `build/m1/layout/ifc/final/change.png` |
 | `make m1-signoff` | metal change 1 alone: the patched copy, its synthesis, the change's stage on the final revision's routed database, sign-off, the own checks, the GDS comparison with the final revision and the change record `build/m1/layout/ifc/final/change_record.txt` |
+| `make m2-signoff` | metal change 2 alone: the patched copy, its synthesis, the stage that keeps every mask above Metal3 on metal change 1's routed database, sign-off, the own checks, the GDS comparison with metal change 1 limited to Metal1 to Metal3, Via1 and Via2, and the change record `build/m2/layout/ifc/final/change_record.txt` |
+| `make m2-picture` | metal change 2's wires over metal change 1's, `build/m2/layout/ifc/final/change.png` |
+| `make m2-bench` | metal change 2's twelve bench runs as sign-off runs them, then its `overflow_seen` and `context_only` runs, and the `context_only` run on metal change 1's RTL, where it must fail |
 | `make compact-signoff` | the compact derivative alone: its patched copy, its layout in its own outline with the ECO stage, sign-off and the own checks |
 | `make compact-outline` | the derivative's outline from its netlist (`flow/compact/outline.tcl`) and the feed points that follow it (`signoff/ifc_compact_sources.toml`) |
 | `make compact-bench` | the derivative's twelve bench runs as sign-off runs them, then its `overflow_seen` run and that run's bad input |
@@ -121,7 +134,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `signoff run signoff/NAME_density.toml --only drc --out DIR` | the kit's density rules on a configuration's GDS, with its own output folder |
 | `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
-| `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than the metal and via layers of a metal-only change differs |
+| `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than those in `GDS_ALLOWED` (by default the metal and via layers of a metal-only change) differs |
 | `make release-pins RELEASE_DEF=DEF RELEASE=N` | the committed pin list of a release, from its base revision's routed DEF |
 | `make readme-pictures` | the layout, congestion and spare-cell pictures in `runs/`, from the final DEF and the global route |
 
@@ -133,7 +146,7 @@ The project needs the machine's `signoff` command (sign-off), OpenROAD and KLayo
 
 - [Specification](doc/specification.rst): function, frame schedule, arithmetic, memories, floorplan, clocks, resets and the implementation figures.
 - [Interface](doc/interface.rst): ports, packet formats, the ring protocol and the register map.
-- [Parity](doc/parity.rst): the Reed-Solomon parity of the final revision.
+- [Parity](doc/parity.rst): the Reed-Solomon parity of the final revision, and the registers of its metal changes and of the compact derivative.
 - [Design review](doc/design_review.rst): findings on the plan, their fixes and the tests that cover them.
 - [Integration notes](doc/integration.rst): what chip integration must provide and may rely on.
 - [Metal-only changes](doc/metal_change.rst): how a revision takes a late change on its spare cells, in the metal and via layers alone.
