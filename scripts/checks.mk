@@ -21,7 +21,7 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins \
-  gds-compare gds-compare-bad verdicts-bad
+  gds-compare gds-compare-bad verdicts-bad current current-own current-bad
 
 # every check runs, and the target fails when one of them fails. A failed check names the keys of signoff/pending
 # that its failed items stand under, OWN_NAME_ITEM, which the release's judgment looks up. The logs are removed
@@ -37,7 +37,7 @@ signoff-own:
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 signoff-own-bad:
-	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad; do \
+	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad current-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-own-bad: $$target FAILED"; status=1; }; done; \
 	  test $$status -eq 0 && echo "signoff-own-bad: every check failed on its bad input"
 
@@ -190,3 +190,52 @@ verdicts-bad:
 	  cat $(BAD_VERDICT_DIR)/judgment.log; \
 	  grep -q "^case_own  *FAIL  *signoff-own: case FAILED under $$key, no row for $$key, exit 2$$" $(BAD_VERDICT_DIR)/judgment.log
 	@echo "verdicts-bad: the judgment failed on the own check whose row was left out, as it must"
+
+# current density of the supply grid, the SRAM supply pins and the signal nets, from a plain sign-off run's
+# output folder, which is build/signoff/NAME for the configuration NAME. The check reads that folder while the
+# configuration's own checks may still run beside its sign-off, so it runs as a judged run of its own after the
+# sign-off run; $(1) output folder, $(2) log, then more variables
+SIGNOFF_OUT ?= build/signoff/$(OWN_NAME)
+CURRENT_LOG ?= $(OWN_DIR)/current/current.log
+CURRENT_RUN = CHECK_OUT=$(1) CHECK_LEF=$(TECH_LEF) CHECK_SDC=$(SDC_FUNC) \
+  CHECK_LIBS="$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)" $(3) \
+  openroad -python -no_splash -exit -threads 1 scripts/current_density.py > $(2) 2>&1
+
+current:
+	@mkdir -p $(dir $(CURRENT_LOG))
+	@$(call CURRENT_RUN,$(SIGNOFF_OUT),$(CURRENT_LOG)); status=$$?; \
+	  grep -h "^current:" $(CURRENT_LOG); \
+	  test $$status -eq 0 && grep -q "^current: PASS all" $(CURRENT_LOG)
+
+# the check as an own run of the configuration OWN_NAME, with the keys of signoff/pending that its failure
+# stands under; CURRENT_BAD=1 adds the bad inputs
+current-own:
+	@rm -f $(CURRENT_LOG)
+	@status=0; \
+	  $(MAKE) --no-print-directory current || { status=1; \
+	    keys=$$($(PYTHON) scripts/own_keys.py $(OWN_NAME) current $(dir $(CURRENT_LOG))); \
+	    echo "signoff-own: current FAILED$${keys:+ under $$keys}"; }; \
+	  $(if $(CURRENT_BAD),$(MAKE) --no-print-directory current-bad || { echo "signoff-own: current-bad FAILED"; status=1; };) \
+	  test $$status -eq 0 && echo "signoff-own: PASS"
+
+# one copy of the output with a Metal5 segment of the first supply net at 0.5 A, and one with a segment on a layer
+# that the kit does not have; the grid part must fail on each
+BAD_CURRENT_DIR = $(OWN_DIR)/current_bad
+
+current-bad:
+	@rm -rf $(BAD_CURRENT_DIR)
+	@$(PYTHON) tests/cases/current_bad.py $(SIGNOFF_OUT) $(BAD_CURRENT_DIR)/raised raise Metal5 0.5
+	@$(PYTHON) tests/cases/current_bad.py $(SIGNOFF_OUT) $(BAD_CURRENT_DIR)/renamed rename Metal5 Metal9
+	@$(call CURRENT_RUN,$(BAD_CURRENT_DIR)/raised,$(BAD_CURRENT_DIR)/raised.log,CHECK_PARTS=grid) \
+	  && { echo "current-bad: the segment at 0.5 A passed"; exit 1; }; \
+	  cat $(BAD_CURRENT_DIR)/raised/changed.txt; grep -h "Metal5\|^current: FAIL" $(BAD_CURRENT_DIR)/raised.log; \
+	  grep -qF "of the limit, 500 mA in " $(BAD_CURRENT_DIR)/raised.log \
+	  && grep "^current:   Metal5  *worst" $(BAD_CURRENT_DIR)/raised.log | grep -qF "at $$(cat $(BAD_CURRENT_DIR)/raised/place.txt) to" \
+	  && grep -q "^current:   grid: Metal5 over its limit" $(BAD_CURRENT_DIR)/raised.log \
+	  && grep -q "^current: FAIL grid," $(BAD_CURRENT_DIR)/raised.log
+	@$(call CURRENT_RUN,$(BAD_CURRENT_DIR)/renamed,$(BAD_CURRENT_DIR)/renamed.log,CHECK_PARTS=grid) \
+	  && { echo "current-bad: the segment on an unknown layer passed"; exit 1; }; \
+	  cat $(BAD_CURRENT_DIR)/renamed/changed.txt; grep -h "unknown layer\|^current: FAIL" $(BAD_CURRENT_DIR)/renamed.log; \
+	  grep -q "^current:   grid: .* unknown layer in Metal9," $(BAD_CURRENT_DIR)/renamed.log \
+	  && grep -q "^current: FAIL grid," $(BAD_CURRENT_DIR)/renamed.log
+	@echo "current-bad: the check failed on the raised segment and on the unknown layer, as it must"

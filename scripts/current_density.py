@@ -323,345 +323,352 @@ if sram_worst:
         fail("sram", f"{name} over its limit by {ratio:.3f}")
 
 # signal nets: the whole switched charge of a net through its narrowest wire or via
-say("signal nets")
-clocks = []
-for line in SDC.read_text().splitlines():
-    if line.strip().startswith("create_clock"):
-        period = re.search(r"-period\s+([0-9.eE+-]+)", line)
-        name = re.search(r"-name\s+(\S+)", line)
-        if not period:
-            stop(f"{SDC.name}: create_clock without a period: {line.strip()}")
-        clocks.append((float(period.group(1)), name.group(1) if name else "?"))
-if not clocks:
-    stop(f"{SDC} creates no clock")
-period, clock_name = min(clocks)
-frequency = 1e9 / period
+def judge_nets():
+    say("signal nets")
+    clocks = []
+    for line in SDC.read_text().splitlines():
+        if line.strip().startswith("create_clock"):
+            period = re.search(r"-period\s+([0-9.eE+-]+)", line)
+            name = re.search(r"-name\s+(\S+)", line)
+            if not period:
+                stop(f"{SDC.name}: create_clock without a period: {line.strip()}")
+            clocks.append((float(period.group(1)), name.group(1) if name else "?"))
+    if not clocks:
+        stop(f"{SDC} creates no clock")
+    period, clock_name = min(clocks)
+    frequency = 1e9 / period
 
-voltages = {}
-for library in LIBS:
-    text = Path(library).read_text(errors="replace") if Path(library).is_file() else ""
-    value = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+)", text, re.MULTILINE)
-    if not value:
-        stop(f"no nom_voltage in Liberty {library}")
-    voltages[Path(library).name] = float(value.group(1))
-if not voltages:
-    stop("CHECK_LIBS names no Liberty file")
-supply = max(voltages.values())
-supply_library = max(voltages, key=voltages.get)
+    voltages = {}
+    for library in LIBS:
+        text = Path(library).read_text(errors="replace") if Path(library).is_file() else ""
+        value = re.search(r"^\s*nom_voltage\s*:\s*([0-9.]+)", text, re.MULTILINE)
+        if not value:
+            stop(f"no nom_voltage in Liberty {library}")
+        voltages[Path(library).name] = float(value.group(1))
+    if not voltages:
+        stop("CHECK_LIBS names no Liberty file")
+    supply = max(voltages.values())
+    supply_library = max(voltages, key=voltages.get)
 
-figures = report.get("figures", {})
-corners = {key[len("wire_capacitance_"):-len("_pf")]: value for key, value in figures.items()
-           if key.startswith("wire_capacitance_") and key.endswith("_pf")}
-if not corners:
-    stop(f"{REPORT} gives no wire capacitance per corner")
-corner = max(corners, key=corners.get)
-SPEF = OUT / "parasitics" / f"{corner}.spef"
-if not SPEF.is_file():
-    stop(f"no {SPEF}")
-
-
-# pin capacitance of the same corner's Liberty files
-def pin_capacitances(path):
-    cells = {}
-    stack = []
-    cell = None
-    group = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
-    attribute = re.compile(r"^\s*(capacitance|rise_capacitance|fall_capacitance)\s*:\s*([0-9.eE+-]+)")
-    scale = None
-    text = Path(path).read_text(errors="replace")
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.DOTALL)
-    for line in text.splitlines():
-        line = line.split("//")[0]
-        unit_match = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", line)
-        if unit_match:
-            scale = float(unit_match.group(1)) * {"pf": 1e-12, "ff": 1e-15}[unit_match.group(2).lower()]
-        opened = group.match(line)
-        if opened:
-            stack.append((opened.group(1), opened.group(2)))
-            if opened.group(1) == "cell":
-                cell = cells.setdefault(opened.group(2), {})
-            line = line[opened.end():]
-        value = attribute.match(line)
-        if value and stack and stack[-1][0] in ("pin", "bus") and cell is not None:
-            name = stack[-1][1]
-            cell[name] = max(cell.get(name, 0.0), float(value.group(2)))
-        for character in line:
-            if character == "{":
-                stack.append(("", ""))
-            elif character == "}":
-                if stack:
-                    stack.pop()
-    if scale is None:
-        stop(f"no capacitive_load_unit in Liberty {path}")
-    return {name: {pin: value * scale for pin, value in pins.items()} for name, pins in cells.items()}
+    figures = report.get("figures", {})
+    corners = {key[len("wire_capacitance_"):-len("_pf")]: value for key, value in figures.items()
+               if key.startswith("wire_capacitance_") and key.endswith("_pf")}
+    if not corners:
+        stop(f"{REPORT} gives no wire capacitance per corner")
+    corner = max(corners, key=corners.get)
+    SPEF = OUT / "parasitics" / f"{corner}.spef"
+    if not SPEF.is_file():
+        stop(f"no {SPEF}")
 
 
-pin_farads = {}
-corner_libraries = [library for library in LIBS if Path(library).name.endswith(f"{corner}.lib")]
-if not corner_libraries:
-    stop(f"CHECK_LIBS holds no Liberty file of the corner {corner}")
-for library in corner_libraries:
-    pin_farads.update(pin_capacitances(library))
+    # pin capacitance of the same corner's Liberty files
+    def pin_capacitances(path):
+        cells = {}
+        stack = []
+        cell = None
+        group = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{')
+        attribute = re.compile(r"^\s*(capacitance|rise_capacitance|fall_capacitance)\s*:\s*([0-9.eE+-]+)")
+        scale = None
+        text = Path(path).read_text(errors="replace")
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.DOTALL)
+        for line in text.splitlines():
+            line = line.split("//")[0]
+            unit_match = re.search(r"capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)", line)
+            if unit_match:
+                scale = float(unit_match.group(1)) * {"pf": 1e-12, "ff": 1e-15}[unit_match.group(2).lower()]
+            opened = group.match(line)
+            if opened:
+                stack.append((opened.group(1), opened.group(2)))
+                if opened.group(1) == "cell":
+                    cell = cells.setdefault(opened.group(2), {})
+                line = line[opened.end():]
+            value = attribute.match(line)
+            if value and stack and stack[-1][0] in ("pin", "bus") and cell is not None:
+                name = stack[-1][1]
+                cell[name] = max(cell.get(name, 0.0), float(value.group(2)))
+            for character in line:
+                if character == "{":
+                    stack.append(("", ""))
+                elif character == "}":
+                    if stack:
+                        stack.pop()
+        if scale is None:
+            stop(f"no capacitive_load_unit in Liberty {path}")
+        return {name: {pin: value * scale for pin, value in pins.items()} for name, pins in cells.items()}
 
 
-def pin_farad(cell, pin):
-    pins = pin_farads.get(cell)
-    if pins is None:
-        return None
-    if pin in pins:
-        return pins[pin]
-    return pins.get(re.sub(r"\[\d+\]$", "", pin))
+    pin_farads = {}
+    corner_libraries = [library for library in LIBS if Path(library).name.endswith(f"{corner}.lib")]
+    if not corner_libraries:
+        stop(f"CHECK_LIBS holds no Liberty file of the corner {corner}")
+    for library in corner_libraries:
+        pin_farads.update(pin_capacitances(library))
 
 
-# parasitics: total capacitance and connections of each net
-spef_farads = None
-names = {}
-spef_nets = {}
-unescape = re.compile(r"\\(.)")
-with SPEF.open(errors="replace") as handle:
-    current = None
-    section = None
-    for line in handle:
-        if line.startswith("*C_UNIT"):
-            words = line.split()
-            spef_farads = float(words[1]) * {"PF": 1e-12, "FF": 1e-15}[words[2].upper()]
-        elif line.startswith("*NAME_MAP"):
-            section = "map"
-        elif line.startswith("*D_NET"):
-            words = line.split()
-            name = names.get(words[1], words[1])
-            current = {"farads": float(words[2]), "pins": []}
-            spef_nets[unescape.sub(r"\1", name)] = current
-            section = None
-        elif line.startswith("*CONN"):
-            section = "conn"
-        elif line.startswith("*CAP") or line.startswith("*RES") or line.startswith("*END"):
-            section = None
-        elif section == "map" and line.startswith("*"):
-            words = line.split()
-            if len(words) == 2:
-                names[words[0]] = words[1]
-        elif section == "conn" and line.startswith("*I"):
-            words = line.split()
-            if "*D" not in words:
-                stop(f"{SPEF.name}: no cell in {line.strip()}")
-            # the driver's own output carries no load
-            if words[2] != "O":
-                pin = words[1].split(":")[-1]
-                current["pins"].append((words[words.index("*D") + 1], unescape.sub(r"\1", pin)))
-if spef_farads is None or not spef_nets:
-    stop(f"{SPEF} has no C_UNIT or no net")
-say(f"  C from {SPEF.relative_to(OUT)} (the corner of the largest wire capacitance, C_UNIT "
-    f"{spef_farads / 1e-12:g} pF) with pin capacitance of its Liberty files, V {supply:g} V ({supply_library}), "
-    f"f {frequency / 1e6:.2f} MHz ({clock_name}, {SDC.name}); I = 2CVf on clock nets, CVf on others")
+    def pin_farad(cell, pin):
+        pins = pin_farads.get(cell)
+        if pins is None:
+            return None
+        if pin in pins:
+            return pins[pin]
+        return pins.get(re.sub(r"\[\d+\]$", "", pin))
 
 
-# wires of a net: segments and vias with their limits
-def decode(net):
-    wire = net.getWire()
-    if wire is None:
-        return None
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    Decoder = odb.dbWireDecoder
-    edges = []
-    layer = None
-    width = None
-    point = None
-    while True:
-        operation = decoder.next()
-        if operation == Decoder.END_DECODE:
-            break
-        if operation in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
-            layer = decoder.getLayer()
-            width = layer.getWidth()
-            point = None
-        elif operation == Decoder.RULE:
-            width = decoder.getRule().getWidth()
-        elif operation in (Decoder.POINT, Decoder.POINT_EXT):
-            xy = decoder.getPoint()
-            here = (xy[0], xy[1])
-            if point is not None and here != point:
-                edges.append(("wire", layer.getName(), width, point, here))
-            point = here
-        elif operation in (Decoder.TECH_VIA, Decoder.VIA):
-            via = decoder.getTechVia() if operation == Decoder.TECH_VIA else decoder.getVia()
-            bottom, top = via.getBottomLayer(), via.getTopLayer()
-            cut = via_cut_layer(via)
-            edges.append(("via", cut, cut_count(via, cut), (bottom.getName(),) + point, (top.getName(),) + point))
-            layer = top if layer.getName() == bottom.getName() else bottom
-    return edges
+    # parasitics: total capacitance and connections of each net
+    spef_farads = None
+    names = {}
+    spef_nets = {}
+    unescape = re.compile(r"\\(.)")
+    with SPEF.open(errors="replace") as handle:
+        current = None
+        section = None
+        for line in handle:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                spef_farads = float(words[1]) * {"PF": 1e-12, "FF": 1e-15}[words[2].upper()]
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = names.get(words[1], words[1])
+                current = {"farads": float(words[2]), "pins": []}
+                spef_nets[unescape.sub(r"\1", name)] = current
+                section = None
+            elif line.startswith("*CONN"):
+                section = "conn"
+            elif line.startswith("*CAP") or line.startswith("*RES") or line.startswith("*END"):
+                section = None
+            elif section == "map" and line.startswith("*"):
+                words = line.split()
+                if len(words) == 2:
+                    names[words[0]] = words[1]
+            elif section == "conn" and line.startswith("*I"):
+                words = line.split()
+                if "*D" not in words:
+                    stop(f"{SPEF.name}: no cell in {line.strip()}")
+                # the driver's own output carries no load
+                if words[2] != "O":
+                    pin = words[1].split(":")[-1]
+                    current["pins"].append((words[words.index("*D") + 1], unescape.sub(r"\1", pin)))
+    if spef_farads is None or not spef_nets:
+        stop(f"{SPEF} has no C_UNIT or no net")
+    say(f"  C from {SPEF.relative_to(OUT)} (the corner of the largest wire capacitance, C_UNIT "
+        f"{spef_farads / 1e-12:g} pF) with pin capacitance of its Liberty files, V {supply:g} V ({supply_library}), "
+        f"f {frequency / 1e6:.2f} MHz ({clock_name}, {SDC.name}); I = 2CVf on clock nets, CVf on others")
 
 
-def edge_limit(edge):
-    kind, layer, size = edge[0], edge[1], edge[2]
-    if layer not in limits:
-        return None
-    return limit_amps(layer, size / unit) if kind == "wire" else limit_amps(layer, size)
-
-
-def describe(edge):
-    if edge[0] == "wire":
-        return f"{edge[1]} {edge[2] / unit:g} um wide at ({edge[3][0] / unit:g}, {edge[3][1] / unit:g})"
-    return f"{edge[1]} via of {edge[2]} cuts at ({edge[3][1] / unit:g}, {edge[3][2] / unit:g})"
-
-
-# the net's charge shared out along its wires from the driver: wire capacitance by length, pin capacitance at pins
-def tree_ratio(net, edges, wire_farads, factor):
-    nodes = collections.defaultdict(list)
-    keyed = []
-    for edge in edges:
-        if edge[0] == "wire":
-            keyed.append((edge, (edge[1],) + edge[3], (edge[1],) + edge[4]))
-        else:
-            keyed.append((edge, edge[3], edge[4]))
-    points = collections.defaultdict(set)
-    for _, first, second in keyed:
-        points[first[0]].update((first[1:], second[1:]))
-    split = []
-    for edge, first, second in keyed:
-        if edge[0] != "wire":
-            split.append((edge, first, second, 0))
-            continue
-        (x0, y0), (x1, y1) = first[1:], second[1:]
-        inside = [p for p in points[edge[1]] if (x0 == x1 == p[0] and min(y0, y1) < p[1] < max(y0, y1))
-                  or (y0 == y1 == p[1] and min(x0, x1) < p[0] < max(x0, x1))]
-        chain = [first[1:]] + sorted(inside, key=lambda p: abs(p[0] - x0) + abs(p[1] - y0)) + [second[1:]]
-        for a, b in zip(chain, chain[1:]):
-            split.append((edge, (edge[1],) + a, (edge[1],) + b, abs(a[0] - b[0]) + abs(a[1] - b[1])))
-    for number, (edge, first, second, length) in enumerate(split):
-        nodes[first].append((number, second))
-        nodes[second].append((number, first))
-    total_length = sum(item[3] for item in split)
-    farads = collections.defaultdict(float)
-    for edge, first, second, length in split:
-        share = wire_farads * length / total_length if total_length else 0.0
-        farads[first] += share / 2
-        farads[second] += share / 2
-    if not total_length:
-        for node in nodes:
-            farads[node] += wire_farads / len(nodes)
-
-    root = None
-    terminals = [(terminal.getGeometries(), terminal.getIoType(), terminal.getInst().getMaster().getName(),
-                  terminal.getMTerm().getName()) for terminal in net.getITerms()]
-    for port in net.getBTerms():
-        boxes = [(box.getTechLayer(), box) for pin in port.getBPins() for box in pin.getBoxes()]
-        terminals.append((boxes, "OUTPUT" if port.getIoType() == "INPUT" else "INPUT", None, port.getName()))
-    for geometries, direction, cell, pin in terminals:
-        found = None
-        for layer, rect in geometries:
-            for node in nodes:
-                if node[0] == layer.getName() and rect.xMin() <= node[1] <= rect.xMax() \
-                        and rect.yMin() <= node[2] <= rect.yMax():
-                    found = node
-                    break
-            if found:
+    # wires of a net: segments and vias with their limits
+    def decode(net):
+        wire = net.getWire()
+        if wire is None:
+            return None
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        Decoder = odb.dbWireDecoder
+        edges = []
+        layer = None
+        width = None
+        point = None
+        while True:
+            operation = decoder.next()
+            if operation == Decoder.END_DECODE:
                 break
-        if found is None:
-            return None, f"pin {pin} meets no wire"
-        if cell is not None:
-            farads[found] += pin_farad(cell, pin) or 0.0
-        if direction in ("OUTPUT", "INOUT") and root is None:
-            root = found
-    if root is None:
-        return None, "no driver"
-    parent = {root: None}
-    order = [root]
-    for node in order:
-        for number, other in nodes[node]:
-            if other not in parent:
-                parent[other] = (node, number)
-                order.append(other)
-    if len(parent) != len(nodes):
-        return None, f"{len(nodes) - len(parent)} wire points are not reached from the driver"
-    downstream = dict(farads)
-    worst = (0.0, None, 0.0)
-    for node in reversed(order[1:]):
-        above, number = parent[node]
-        downstream[above] += downstream[node]
-        edge = split[number][0]
-        amps = factor * downstream[node]
-        ratio = amps / edge_limit(edge)
-        if ratio > worst[0]:
-            worst = (ratio, edge, amps)
-    return worst, None
+            if operation in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+                layer = decoder.getLayer()
+                width = layer.getWidth()
+                point = None
+            elif operation == Decoder.RULE:
+                width = decoder.getRule().getWidth()
+            elif operation in (Decoder.POINT, Decoder.POINT_EXT):
+                xy = decoder.getPoint()
+                here = (xy[0], xy[1])
+                if point is not None and here != point:
+                    edges.append(("wire", layer.getName(), width, point, here))
+                point = here
+            elif operation in (Decoder.TECH_VIA, Decoder.VIA):
+                via = decoder.getTechVia() if operation == Decoder.TECH_VIA else decoder.getVia()
+                bottom, top = via.getBottomLayer(), via.getTopLayer()
+                cut = via_cut_layer(via)
+                edges.append(("via", cut, cut_count(via, cut), (bottom.getName(),) + point, (top.getName(),) + point))
+                layer = top if layer.getName() == bottom.getName() else bottom
+        return edges
 
 
-nets_by_name = {}
-for net in block.getNets():
-    if net.getSigType() not in ("POWER", "GROUND"):
-        nets_by_name[net.getName().replace("\\", "")] = net
-missing = [name for name in spef_nets if name not in nets_by_name]
-if missing:
-    fail("nets", f"{len(missing)} nets of the parasitics are not in the layout, such as {missing[0]}")
+    def edge_limit(edge):
+        kind, layer, size = edge[0], edge[1], edge[2]
+        if layer not in limits:
+            return None
+        return limit_amps(layer, size / unit) if kind == "wire" else limit_amps(layer, size)
 
-judged = 0
-bounds = []
-worst_bound = (0.0, None)
-unknown_pins = set()
-without_wire = []
-for name, entry in spef_nets.items():
-    net = nets_by_name.get(name)
-    if net is None:
-        continue
-    edges = decode(net)
-    if not edges:
-        if len(entry["pins"]) + len(net.getBTerms()) > 1:
-            without_wire.append(name)
-        continue
-    pin_total = 0.0
-    for cell, pin in entry["pins"]:
-        value = pin_farad(cell, pin)
-        if value is None:
-            unknown_pins.add(f"{cell}/{pin}")
-        else:
-            pin_total += value
-    wire_farads = entry["farads"] * spef_farads
-    clock = net.getSigType() == "CLOCK"
-    factor = (2 if clock else 1) * supply * frequency
-    amps = factor * (wire_farads + pin_total)
-    narrowest = None
-    for edge in edges:
-        limit = edge_limit(edge)
-        if limit is None:
-            fail("nets", f"{name}: no limit for {edge[1]}")
+
+    def describe(edge):
+        if edge[0] == "wire":
+            return f"{edge[1]} {edge[2] / unit:g} um wide at ({edge[3][0] / unit:g}, {edge[3][1] / unit:g})"
+        return f"{edge[1]} via of {edge[2]} cuts at ({edge[3][1] / unit:g}, {edge[3][2] / unit:g})"
+
+
+    # the net's charge shared out along its wires from the driver: wire capacitance by length, pin capacitance at pins
+    def tree_ratio(net, edges, wire_farads, factor):
+        nodes = collections.defaultdict(list)
+        keyed = []
+        for edge in edges:
+            if edge[0] == "wire":
+                keyed.append((edge, (edge[1],) + edge[3], (edge[1],) + edge[4]))
+            else:
+                keyed.append((edge, edge[3], edge[4]))
+        points = collections.defaultdict(set)
+        for _, first, second in keyed:
+            points[first[0]].update((first[1:], second[1:]))
+        split = []
+        for edge, first, second in keyed:
+            if edge[0] != "wire":
+                split.append((edge, first, second, 0))
+                continue
+            (x0, y0), (x1, y1) = first[1:], second[1:]
+            inside = [p for p in points[edge[1]] if (x0 == x1 == p[0] and min(y0, y1) < p[1] < max(y0, y1))
+                      or (y0 == y1 == p[1] and min(x0, x1) < p[0] < max(x0, x1))]
+            chain = [first[1:]] + sorted(inside, key=lambda p: abs(p[0] - x0) + abs(p[1] - y0)) + [second[1:]]
+            for a, b in zip(chain, chain[1:]):
+                split.append((edge, (edge[1],) + a, (edge[1],) + b, abs(a[0] - b[0]) + abs(a[1] - b[1])))
+        for number, (edge, first, second, length) in enumerate(split):
+            nodes[first].append((number, second))
+            nodes[second].append((number, first))
+        total_length = sum(item[3] for item in split)
+        farads = collections.defaultdict(float)
+        for edge, first, second, length in split:
+            share = wire_farads * length / total_length if total_length else 0.0
+            farads[first] += share / 2
+            farads[second] += share / 2
+        if not total_length:
+            for node in nodes:
+                farads[node] += wire_farads / len(nodes)
+
+        root = None
+        terminals = [(terminal.getGeometries(), terminal.getIoType(), terminal.getInst().getMaster().getName(),
+                      terminal.getMTerm().getName()) for terminal in net.getITerms()]
+        for port in net.getBTerms():
+            boxes = [(box.getTechLayer(), box) for pin in port.getBPins() for box in pin.getBoxes()]
+            terminals.append((boxes, "OUTPUT" if port.getIoType() == "INPUT" else "INPUT", None, port.getName()))
+        for geometries, direction, cell, pin in terminals:
+            found = None
+            for layer, rect in geometries:
+                for node in nodes:
+                    if node[0] == layer.getName() and rect.xMin() <= node[1] <= rect.xMax() \
+                            and rect.yMin() <= node[2] <= rect.yMax():
+                        found = node
+                        break
+                if found:
+                    break
+            if found is None:
+                return None, f"pin {pin} meets no wire"
+            if cell is not None:
+                farads[found] += pin_farad(cell, pin) or 0.0
+            if direction in ("OUTPUT", "INOUT") and root is None:
+                root = found
+        if root is None:
+            return None, "no driver"
+        parent = {root: None}
+        order = [root]
+        for node in order:
+            for number, other in nodes[node]:
+                if other not in parent:
+                    parent[other] = (node, number)
+                    order.append(other)
+        if len(parent) != len(nodes):
+            return None, f"{len(nodes) - len(parent)} wire points are not reached from the driver"
+        downstream = dict(farads)
+        worst = (0.0, None, 0.0)
+        for node in reversed(order[1:]):
+            above, number = parent[node]
+            downstream[above] += downstream[node]
+            edge = split[number][0]
+            amps = factor * downstream[node]
+            ratio = amps / edge_limit(edge)
+            if ratio > worst[0]:
+                worst = (ratio, edge, amps)
+        return worst, None
+
+
+    nets_by_name = {}
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            nets_by_name[net.getName().replace("\\", "")] = net
+    missing = [name for name in spef_nets if name not in nets_by_name]
+    if missing:
+        fail("nets", f"{len(missing)} nets of the parasitics are not in the layout, such as {missing[0]}")
+
+    judged = 0
+    bounds = []
+    worst_bound = (0.0, None)
+    unknown_pins = set()
+    without_wire = []
+    for name, entry in spef_nets.items():
+        net = nets_by_name.get(name)
+        if net is None:
             continue
-        if narrowest is None or limit < narrowest[0]:
-            narrowest = (limit, edge)
-    if narrowest is None:
-        continue
-    judged += 1
-    ratio = amps / narrowest[0]
-    if ratio > worst_bound[0]:
-        worst_bound = (ratio, f"{name}{' (clock)' if clock else ''}, {amps * 1e3:.4g} mA from "
-                              f"{(wire_farads + pin_total) * 1e15:.1f} fF through {describe(narrowest[1])}")
-    bounds.append((ratio, name, net, edges, wire_farads, factor))
+        edges = decode(net)
+        if not edges:
+            if len(entry["pins"]) + len(net.getBTerms()) > 1:
+                without_wire.append(name)
+            continue
+        pin_total = 0.0
+        for cell, pin in entry["pins"]:
+            value = pin_farad(cell, pin)
+            if value is None:
+                unknown_pins.add(f"{cell}/{pin}")
+            else:
+                pin_total += value
+        wire_farads = entry["farads"] * spef_farads
+        clock = net.getSigType() == "CLOCK"
+        factor = (2 if clock else 1) * supply * frequency
+        amps = factor * (wire_farads + pin_total)
+        narrowest = None
+        for edge in edges:
+            limit = edge_limit(edge)
+            if limit is None:
+                fail("nets", f"{name}: no limit for {edge[1]}")
+                continue
+            if narrowest is None or limit < narrowest[0]:
+                narrowest = (limit, edge)
+        if narrowest is None:
+            continue
+        judged += 1
+        ratio = amps / narrowest[0]
+        if ratio > worst_bound[0]:
+            worst_bound = (ratio, f"{name}{' (clock)' if clock else ''}, {amps * 1e3:.4g} mA from "
+                                  f"{(wire_farads + pin_total) * 1e15:.1f} fF through {describe(narrowest[1])}")
+        bounds.append((ratio, name, net, edges, wire_farads, factor))
 
-if unknown_pins:
-    fail("nets", f"{len(unknown_pins)} pins without a capacitance in the Liberty files, such as {sorted(unknown_pins)[0]}")
-if without_wire:
-    fail("nets", f"{len(without_wire)} nets of several pins have no wire, such as {without_wire[0]}")
-say(f"  {judged} nets judged, worst bound {worst_bound[0]:.4f} on {worst_bound[1]}")
-# the nets over the bound, and always the highest ten so that the tracing is seen to work
-bounds.sort(key=lambda item: item[0], reverse=True)
-over_bound = sum(1 for item in bounds if item[0] > 1)
-traced = bounds[:max(over_bound, 10)]
-say(f"  {over_bound} nets over the bound, {len(traced)} worked out along their wires")
-worst_tree = (0.0, None)
-for ratio, name, net, edges, wire_farads, factor in traced:
-    result, problem = tree_ratio(net, edges, wire_farads, factor)
-    if result is None:
-        fail("nets", f"{name} is over its bound by {ratio:.3f} and its wires cannot be traced: {problem}")
-        continue
-    tree, edge, amps = result
-    say(f"    {name} bound {ratio:.4f}, along its wires {tree:.4f}, {amps * 1e3:.4g} mA in {describe(edge)}")
-    if tree > worst_tree[0]:
-        worst_tree = (tree, name)
-    if tree > 1:
-        fail("nets", f"{name} over the limit by {tree:.3f} along its wires")
-if traced:
-    say(f"  worst along the wires {worst_tree[0]:.4f} on {worst_tree[1]}")
+    if unknown_pins:
+        fail("nets", f"{len(unknown_pins)} pins without a capacitance in the Liberty files, such as {sorted(unknown_pins)[0]}")
+    if without_wire:
+        fail("nets", f"{len(without_wire)} nets of several pins have no wire, such as {without_wire[0]}")
+    say(f"  {judged} nets judged, worst bound {worst_bound[0]:.4f} on {worst_bound[1]}")
+    # the nets over the bound, and always the highest ten so that the tracing is seen to work
+    bounds.sort(key=lambda item: item[0], reverse=True)
+    over_bound = sum(1 for item in bounds if item[0] > 1)
+    traced = bounds[:max(over_bound, 10)]
+    say(f"  {over_bound} nets over the bound, {len(traced)} worked out along their wires")
+    worst_tree = (0.0, None)
+    for ratio, name, net, edges, wire_farads, factor in traced:
+        result, problem = tree_ratio(net, edges, wire_farads, factor)
+        if result is None:
+            fail("nets", f"{name} is over its bound by {ratio:.3f} and its wires cannot be traced: {problem}")
+            continue
+        tree, edge, amps = result
+        say(f"    {name} bound {ratio:.4f}, along its wires {tree:.4f}, {amps * 1e3:.4g} mA in {describe(edge)}")
+        if tree > worst_tree[0]:
+            worst_tree = (tree, name)
+        if tree > 1:
+            fail("nets", f"{name} over the limit by {tree:.3f} along its wires")
+    if traced:
+        say(f"  worst along the wires {worst_tree[0]:.4f} on {worst_tree[1]}")
+
+
+if "nets" in os.environ.get("CHECK_PARTS", "grid nets").split():
+    judge_nets()
+else:
+    say("signal nets left out of this run by CHECK_PARTS")
 
 if failures:
     say(f"FAIL {', '.join(sorted(set(failures)))}, see the lines above")
