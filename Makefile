@@ -62,10 +62,10 @@ RELEASE_DIR := $(BUILD)/signoff-release
 PENDING ?= signoff/pending
 
 # $(1) name of the run, then the command; its output and exit status go to the run's log. OWN_NAME tells an own
-# check the configuration whose keys it reports a failure under
+# check, and the current density check after a sign-off run, the configuration whose keys it reports a failure under
 define judged_run
 	@mkdir -p $(VERDICT_DIR)
-	-$(if $(filter %_own,$(1)),OWN_NAME=$(1:_own=)) $(2) > $(VERDICT_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VERDICT_DIR)/$(1).log
+	-$(if $(filter %_own %_current,$(1)),OWN_NAME=$(patsubst %_current,%,$(1:_own=))) $(2) > $(VERDICT_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VERDICT_DIR)/$(1).log
 	@tail -40 $(VERDICT_DIR)/$(1).log
 endef
 
@@ -81,8 +81,8 @@ define phase
 	  || echo "make -j $(1) $(strip $(2)) stopped with an error" >> $(VERDICT_DIR)/phases.txt
 endef
 
-SIGNOFF_RUNS := ifc ifc_own ifc_final ifc_final_own ifc_final_m1 ifc_final_m1_own ifc_final_m2 ifc_final_m2_own \
-  ifc_compact ifc_compact_own
+SIGNOFF_RUNS := ifc ifc_current ifc_own ifc_final ifc_final_current ifc_final_own ifc_final_m1 ifc_final_m1_current \
+  ifc_final_m1_own ifc_final_m2 ifc_final_m2_current ifc_final_m2_own ifc_compact ifc_compact_current ifc_compact_own
 RELEASE_RUNS := ifc_release ifc_final_release ifc_final_m1_release ifc_final_m2_release ifc_compact_release
 RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
@@ -123,6 +123,7 @@ base-layout:
 
 base-verdict:
 	$(call judged_run,ifc,signoff run signoff/ifc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_current,$(MAKE) --no-print-directory current-own CURRENT_BAD=1)
 	$(call judged_run,ifc_own,$(MAKE) --no-print-directory signoff-own)
 
 base-release:

@@ -64,10 +64,11 @@ final-layout: final-src
 final-signoff: final-layout
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory final-verdict
-	$(call print_verdicts,ifc_final ifc_final_own)
+	$(call print_verdicts,ifc_final ifc_final_current ifc_final_own)
 
 final-verdict:
 	$(call judged_run,ifc_final,signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_final_current,$(MAKE) --no-print-directory current-own BUILD=$(ECO_LAYOUT))
 	$(call judged_run,ifc_final_own,$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
 	  PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def)
 
@@ -116,13 +117,14 @@ m1-layout: final-layout
 # the change alone: its layout, its sign-off and the own checks on its layout
 m1-signoff: m1-layout m1-synth
 	$(MAKE) --no-print-directory m1-verdict
-	$(call print_verdicts,ifc_final_m1 ifc_final_m1_own)
+	$(call print_verdicts,ifc_final_m1 ifc_final_m1_current ifc_final_m1_own)
 
 m1-verdict:
 	$(MAKE) --no-print-directory -j 2 m1-verdict-signoff m1-verdict-own
 
 m1-verdict-signoff:
 	$(call judged_run,ifc_final_m1,signoff run $(M1_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_final_m1_current,$(MAKE) --no-print-directory current-own BUILD=$(M1_LAYOUT))
 
 m1-verdict-own:
 	$(call judged_run,ifc_final_m1_own,$(MAKE) --no-print-directory m1-own)
@@ -209,13 +211,14 @@ COMPACT_PIN_REFERENCE ?=
 
 compact-signoff: compact-layout
 	$(MAKE) --no-print-directory compact-verdict
-	$(call print_verdicts,ifc_compact ifc_compact_own)
+	$(call print_verdicts,ifc_compact ifc_compact_current ifc_compact_own)
 
 compact-verdict:
 	$(MAKE) --no-print-directory -j 2 compact-verdict-signoff compact-verdict-own
 
 compact-verdict-signoff:
 	$(call judged_run,ifc_compact,signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_compact_current,$(MAKE) --no-print-directory current-own BUILD=$(COMPACT_LAYOUT))
 
 compact-verdict-own:
 	$(call judged_run,ifc_compact_own,$(MAKE) --no-print-directory compact-own)
@@ -285,13 +288,14 @@ m2-layout: m1-layout
 # the change alone: its layout, its sign-off and the own checks on its layout
 m2-signoff: m2-layout m2-synth
 	$(MAKE) --no-print-directory m2-verdict
-	$(call print_verdicts,ifc_final_m2 ifc_final_m2_own)
+	$(call print_verdicts,ifc_final_m2 ifc_final_m2_current ifc_final_m2_own)
 
 m2-verdict:
 	$(MAKE) --no-print-directory -j 2 m2-verdict-signoff m2-verdict-own
 
 m2-verdict-signoff:
 	$(call judged_run,ifc_final_m2,signoff run $(M2_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_final_m2_current,$(MAKE) --no-print-directory current-own BUILD=$(M2_LAYOUT))
 
 m2-verdict-own:
 	$(call judged_run,ifc_final_m2_own,$(MAKE) --no-print-directory m2-own)

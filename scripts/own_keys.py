@@ -32,5 +32,9 @@ elif check == "layout-targets":
     items = failed_items(text("layout/targets.log") + text("layout/top_metal.log"))
 elif check == "spares":
     items = ["spare_" + item for item in failed_items(text("spares/spares.log"))]
+elif check == "current":
+    match = re.search(r"^current: FAIL ((?:grid|sram|nets)(?:, (?:grid|sram|nets))*), see", text("current.log"),
+                      re.MULTILINE)
+    items = ["current_" + item for item in match.group(1).split(", ")] if match else []
 
 print(" ".join(f"{name}_{item}" for item in items))

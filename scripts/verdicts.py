@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # the verdict line of every run of a build, and the judgment: it fails only on a failure that signoff/pending
 # does not list. A sign-off run counts as listed when sign-off itself gives SIGNOFF OPEN; an own check counts as
-# listed when every check that failed names its keys and each key has a row.
+# listed when every check that failed names its keys and each key has a row. The current density check after each
+# sign-off run, NAME_current, is judged as an own check.
 import argparse
 import re
 import sys
@@ -71,7 +72,7 @@ for name in arguments.runs:
         lines = log.read_text(errors="replace").splitlines()
         exits = [line for line in lines if re.fullmatch(r"exit \d+", line)]
         status = int(exits[-1].split()[1]) if exits else None
-        judge = judge_own if name.endswith("_own") else judge_signoff
+        judge = judge_own if name.endswith(("_own", "_current")) else judge_signoff
         judgment, verdict = judge(lines, status)
         if status is None:
             verdict += ", no exit status"
