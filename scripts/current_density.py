@@ -116,12 +116,13 @@ BUCKET = 10 * unit
 
 
 class Shapes:
-    def __init__(self):
+    def __init__(self, margin=unit):
         self.buckets = collections.defaultdict(list)
+        self.margin = margin
 
     def add(self, box, item):
-        for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
-            for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
+        for bx in range((box[0] - self.margin) // BUCKET, (box[2] + self.margin) // BUCKET + 1):
+            for by in range((box[1] - self.margin) // BUCKET, (box[3] + self.margin) // BUCKET + 1):
                 self.buckets[(bx, by)].append((box, item))
 
     def at(self, x, y, slack=0):
@@ -145,7 +146,9 @@ def via_cut_layer(via):
     return names[0] if names else None
 
 
-# supply grid
+# supply grid. The solver can put a via's node on the wire below up to a few um beyond the via, at the wire's
+# nearest node, so a via row takes the via of its cut layer nearest to either end within VIA_REACH
+VIA_REACH = 5 * unit
 say("supply grid")
 ir_folder = OUT / "ir"
 worst_layer = {}
@@ -162,7 +165,7 @@ for net in supply_nets:
         fail("grid", f"no {table}")
         continue
     shapes = collections.defaultdict(Shapes)
-    vias = collections.defaultdict(Shapes)
+    vias = collections.defaultdict(lambda: Shapes(VIA_REACH))
     via_list = []
     for wire in net.getSWires():
         for box in wire.getWires():
@@ -263,7 +266,7 @@ for net in supply_nets:
                     continue
                 near = {}
                 for x, y in ((x0, y0), (x1, y1)):
-                    for box, entry in vias[cut].at(x, y, unit):
+                    for box, entry in vias[cut].at(x, y, VIA_REACH):
                         center = via_list[entry][2:]
                         near[entry] = min(near.get(entry, math.inf),
                                           math.hypot(center[0] - x, center[1] - y))
@@ -665,7 +668,8 @@ def judge_nets():
         say(f"  worst along the wires {worst_tree[0]:.4f} on {worst_tree[1]}")
 
 
-if "nets" in os.environ.get("CHECK_PARTS", "grid nets").split():
+nets_judged = "nets" in os.environ.get("CHECK_PARTS", "grid nets").split()
+if nets_judged:
     judge_nets()
 else:
     say("signal nets left out of this run by CHECK_PARTS")
@@ -673,4 +677,7 @@ else:
 if failures:
     say(f"FAIL {', '.join(sorted(set(failures)))}, see the lines above")
     sys.exit(1)
+if not nets_judged:
+    say("PASS grid and SRAM supply pins, signal nets not judged")
+    sys.exit(0)
 say("PASS all, every supply row, SRAM supply pin and signal net within the kit's limits")
