@@ -22,6 +22,27 @@ The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide at a pitc
 
 The specification allows a static drop of 3% per rail for the whole path from the chip's supply to the cells. The block's share is measured from its TopMetal1 pins, and the chip's grid must stay within the remainder.
 
+Current density
+~~~~~~~~~~~~~~~
+
+``make current`` holds the block's own wires to the kit's average current limits, which the technology LEF gives per um of width on each metal and per cut on each via layer. The SG13G2 Process Specification (Maximum Current Densities) states them for 11 years of operation at 105 C. The supply currents are those of the sign-off IR check, which runs the func mode at the typical corner with the activity of the bench's workload run. Each segment is compared with its layer's limit times the width of the shape that carries it, and each via with its cut layer's limit times its cuts. The SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and the Via4 cuts onto them are reported on their own. A signal net is bounded by its whole switched charge at the fastest clock (122.88 MHz) and the highest supply (1.32 V), twice over for a clock net, with the capacitance of the slow corner's parasitics and of its load pins, through its narrowest wire or via. A net over that bound is traced along its wires from the driver, each segment carrying the capacitance beyond it. The check fails on any ratio above 1 and on any input that it cannot read or place.
+
+The figures below are the worst ratio of current to limit, from release 1.5's sign-off outputs. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
+
+=================================== ======= ============== ============== ============== ==================
+Layer or item                       Base    Final          Metal change 1 Metal change 2 Compact derivative
+=================================== ======= ============== ============== ============== ==================
+Metal1 (rails and cell supply pins) 0.204   0.198          0.198          0.198          0.207
+Via1 to Via4 (stacks to TopMetal1)  0.038   0.038          0.038          0.038          0.041
+TopVia1                             0.011   0.011          0.011          0.011          0.012
+Metal4 (SRAM supply pins)           0.004   0.004          0.004          0.004          0.004
+Metal5                              0.005   0.005          0.005          0.005          0.004
+TopMetal1                           0.003   0.003          0.003          0.003          0.002
+worst SRAM supply connection        0.004   0.004          0.004          0.004          0.004
+signal nets, worst bound            0.529   0.424          0.424          0.424          0.436
+signal nets over the bound          0       0              0              0              0
+=================================== ======= ============== ============== ============== ==================
+
 Fill and density
 ----------------
 

@@ -101,7 +101,7 @@ What is weak or left out:
 - The final revision's backpressure run failed its own stimulus check at seeds 24 and 26 under sign-off's simulator, because it ended without a steady frame of more than 257 beats. This is fixed in the bench of the parity patch, which now switches the signal to the chirp after the parity toggles, and seeds 21 to 30 pass on the final revision, metal change 1 and the compact derivative (run record [Backpressure run at other seeds](runs/backpressure_seeds.rst)). No seed beyond 30 was tried.
 - The spare clusters sit in fixed places chosen before the timed placement, and a few stand in the channels beside P where no free place was near. The reach is measured between cell centres, and the farthest cell of the final revision lies 141.7 um from a spare of one logic kind against 150 um. A spliced NAND2 on the packer's worst path (0.38 ns of slack in release 1.1) needs the cluster's buffer to fit.
 - The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
-- The grid's two cut columns at each crossing of a rail and a strap raised the static drop from 0.035% to 0.111%, far inside the 3% limit. Current density is not judged.
+- The grid's two cut columns at each crossing of a rail and a strap raised the static drop from 0.035% to 0.111%, far inside the 3% limit. Sign-off does not judge current density, and the project's own check holds the grid, the SRAM supply pins and the signal nets to the kit's average limits (Integration notes, Current density). The limits are the LEF's per-width values, which are below the Process Specification's limits for narrow Metal1 to Metal5 lines, and the signal nets are held by their one-way average charge, since the kit gives no RMS or peak limit.
 - Most of the remaining workload power is clocked or accessed whenever the FFT runs or in every cycle: the SRAM delay lines D0 to D2 (6.2 mW), the aggregation stages (2.7 mW), the clock tree's trunk, and the FFT's pipeline registers. The configuration registers (0.6 mW) get no clock gate, because their writes come across the ring crossing under a timing exception. The 1,017 clock gates that synthesis adds serve four or five registers each and draw 0.64 mW.
 - The clock gates add a gate and a buffer level to most branches of the tree, and the block's clock insertion at the slow corner is 1.82 to 2.47 ns, which the chip's tree must balance (Integration notes, Clock insertion).
 - Synthesis reads its own constraints, `constraints/synth.sdc`, which time `test_mode` and the reset pins as inputs where the functional constraints hold and bound them. With the functional constraints it gates no register (run record Power of release 1.1).
@@ -118,8 +118,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make synth` | synthesized netlist, `build/ifc/synth/ifc.v` |
 | `make place` | floorplan, grid, scan, placement |
 | `make final gds views` | clock tree, routing, final DEF and netlist, GDS, LEF, Liberty of both modes, SPEF and SDC |
-| `make signoff` | all five configurations from a clean build: the base revision's and the compact derivative's layouts, views and pictures, the final revision's layout from the patch in `eco/`, the two changes' stages, each on the routed database of the one before, the sign-off command, with the kit's extra DRC rules, and the project's own checks on each, in phases of at most three sign-off runs; it runs on after a failure, prints the ten verdict lines and the memory peak, and fails only on a failure that `signoff/pending` does not list |
-| `make release` | the same, then the sign-off command's release bars on all five, with fifteen verdict lines |
+| `make signoff` | all five configurations from a clean build: the base revision's and the compact derivative's layouts, views and pictures, the final revision's layout from the patch in `eco/`, the two changes' stages, each on the routed database of the one before, the sign-off command, with the kit's extra DRC rules, and the project's own checks on each, in phases of at most three sign-off runs; it runs on after a failure, prints the fifteen verdict lines and the memory peak, and fails only on a failure that `signoff/pending` does not list |
+| `make release` | the same, then the sign-off command's release bars on all five, with twenty verdict lines |
 | `make verdicts` | the judgment of a build's verdict logs against `signoff/pending`, as `make release` ends |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
 | `make m1-picture` | the change's wires over the final revision's, `build/m1/layout/ifc/final/change.png` |
@@ -133,6 +133,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make compact-floorplan-picture` | the small floorplan picture of the Specification, `runs/ifc_compact_floorplan.png` |
 | `signoff run signoff/NAME_density.toml --only drc --out DIR` | the kit's density rules on a configuration's GDS, with its own output folder |
 | `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
+| `make current` | current density of a configuration's supply grid, SRAM supply pins and signal nets, from its plain sign-off output `build/signoff/NAME` (`OWN_NAME=NAME`, or `SIGNOFF_OUT=DIR`); `make signoff` runs it after each plain sign-off run as `NAME_current`, and `make current-bad` must see it fail on a raised supply segment and an unknown layer |
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
 | `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than those in `GDS_ALLOWED` (by default the metal and via layers of a metal-only change) differs |
 | `make release-pins RELEASE_DEF=DEF RELEASE=N` | the committed pin list of a release, from its base revision's routed DEF |
