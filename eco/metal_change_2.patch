@@ -182,7 +182,7 @@
  
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -525,6 +525,11 @@
+@@ -588,6 +588,11 @@
    int hypotheses_peak = 1;
    int mismatches_reported = 0;
    int parity_frames = 0;
@@ -194,7 +194,7 @@
    int parity_after_drop_frames = 0;
    int plain_after_drop_frames = 0;
    int last_frame_beats = 0;
-@@ -574,6 +579,17 @@
+@@ -637,6 +642,17 @@
    int packets_cut = 0;
    int empty_beats = 0;
    longint beats_total = 0;
@@ -212,7 +212,7 @@
  
    function automatic void egress_core_reset();
      observed_packet marker = new();
-@@ -600,6 +616,7 @@
+@@ -663,6 +679,7 @@
            fail($sformatf("egress beat changed under backpressure: %h/%h/%b became %h/%h/%b",
                           stalled_data, stalled_keep, stalled_last, egress_tdata, egress_tkeep, egress_tlast));
        end
@@ -220,7 +220,7 @@
        stalled = (egress_tvalid === 1'b1 && egress_tready !== 1'b1);
        stalled_data = egress_tdata;
        stalled_keep = egress_tkeep;
-@@ -617,9 +634,12 @@
+@@ -680,9 +697,12 @@
          end else begin
            if (assembling == null) begin
              assembling = new();
@@ -233,7 +233,7 @@
            beats_in_packet++;
            if (egress_tkeep === 8'hff) begin
              assembling.words.push_back(egress_tdata[31:0]);
-@@ -641,6 +661,13 @@
+@@ -704,6 +724,13 @@
                               size, assembling.words.size(), assembling.words[0]));
              assembling.last_cycle = cyc;
              assembling.last_time = $realtime;
@@ -247,7 +247,7 @@
              observed.push_back(assembling);
              assembling = null;
              beats_in_packet = 0;
-@@ -902,6 +929,8 @@
+@@ -965,6 +992,8 @@
    int write_serial = 0;
    counter_read counter_reads[$];
    status_read status_reads[$];
@@ -256,7 +256,7 @@
  
    // checker state that the host reads too
    hypothesis hypotheses[$];
-@@ -916,6 +945,7 @@
+@@ -979,6 +1008,7 @@
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
        else if (kind == WRITE_PARITY) hypotheses[i].parity = value[1];
@@ -264,7 +264,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -946,11 +976,14 @@
+@@ -1009,12 +1039,15 @@
      bit shaping = 0;
      int entry_epoch = core_epoch;
      bit enabling = address == ADDRESS_CONTROL && data[0] && !control_value[0];
@@ -273,13 +273,14 @@
        enable_state = 2;
        if (data[0]) framer_restart();
      end
+     if (address == ADDRESS_CONTROL && !data[0] && control_value[0]) disable_begin();
 +    if (context_only_changing) context_only_write_start = $realtime;
      ring_access(1, address, data, status, read_data, t_lo, t_hi, crossed_reset, resumed, resumed_start);
 +    context_only_write_start = -1;
      if (crossed_reset || entry_epoch != core_epoch) begin
        crossed_reset = 1;
        return;
-@@ -963,10 +996,16 @@
+@@ -1027,10 +1060,16 @@
          w.t_hi = t_hi;
          // a write that leaves ENABLE as it was neither starts nor ends a run
          if (data[0] != control_value[0]) writes.push_back(w);
@@ -297,7 +298,7 @@
          // the restart clears OVERFLOW_SEEN two core cycles after the core takes the write
          if (enabling) begin
            counter_event e = new(core_epoch, EVENT_OVERFLOW_SEEN_CLEAR, t_lo, t_hi + 3 * core_period, 1);
-@@ -1015,7 +1054,7 @@
+@@ -1079,7 +1118,7 @@
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -306,7 +307,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1148,12 +1187,16 @@
+@@ -1212,12 +1251,16 @@
  
    // block enable
    task automatic set_enable(input bit on);
@@ -326,7 +327,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1334,6 +1377,15 @@
+@@ -1407,6 +1450,15 @@
        if (early > arrival) return 1;
        return 2;
      end
@@ -342,7 +343,7 @@
      early = frame.read_time - core_period;
      late = frame.read_time + core_period;
      if (late < w.t_lo) return 0;
-@@ -1350,6 +1402,7 @@
+@@ -1423,6 +1475,7 @@
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
      else if (w.kind == WRITE_PARITY) h.parity = w.value[1];
@@ -350,7 +351,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1430,11 +1483,15 @@
+@@ -1503,11 +1556,15 @@
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
        entry.info.parity = h.parity;
@@ -366,7 +367,7 @@
      end
    endtask
  
-@@ -1462,7 +1519,7 @@
+@@ -1536,7 +1593,7 @@
      if (context_words[0][31:28] != 4'h4 || context_words[0][27:20] != 8'h01)
        fail($sformatf("frame %0d: context header %h", frame.frame_number, context_words[0]));
      if (context_words[4] != 0) fail($sformatf("frame %0d: context word 4 is %h", frame.frame_number, context_words[4]));
@@ -375,7 +376,7 @@
        fail($sformatf("frame %0d: status word %h has reserved bits set", frame.frame_number, context_words[5]));
      if (parity) begin
        logic [31:0] syndromes = context_syndromes(context_words);
-@@ -1495,7 +1552,8 @@
+@@ -1569,7 +1626,8 @@
        for (int k = first; k < first + length && k < 512; k++) map[k] = 1;
        previous_last = first + length - 1;
      end
@@ -385,7 +386,7 @@
        for (int j = 0; j < 32; j++)
          if (context_words[6 + w][j] != map[32 * w + j])
            fail($sformatf("frame %0d: sent map bin %0d is %b, the spans say %b", frame.frame_number, 32 * w + j,
-@@ -1617,6 +1675,10 @@
+@@ -1696,6 +1754,10 @@
                           candidate.frame_number, int'(candidate.timestamp), number));
          run_frame(candidate, 0);
          note_overflow_seen(candidate, context_packet.last_time);
@@ -396,7 +397,7 @@
          drops_total++;
          frames_dropped_seen++;
          drop_flag_pending = 1;
-@@ -1631,7 +1693,7 @@
+@@ -1710,7 +1772,7 @@
      // the packets of the frame
      packets.push_back(context_packet);
      underrun = context_packet.words[5][0];
@@ -405,7 +406,7 @@
      for (int i = 0; i < span_count; i++) begin
        observed_packet packet;
        while (observed.size() == 0) @(posedge clk_core);
-@@ -1639,6 +1701,13 @@
+@@ -1718,6 +1780,13 @@
        next_observed(packet);
        packets.push_back(packet);
      end
@@ -419,7 +420,7 @@
  
      run_frame(frame, $realtime - (cyc - context_packet.first_cycle) * core_period);
      cut = packets.size() < span_count + 1;
-@@ -1670,10 +1739,29 @@
+@@ -1749,10 +1818,29 @@
            events[e].earliest <= frame.read_time + 512 * core_period && events[e].latest > context_packet.last_time)
          events[e].latest = context_packet.last_time;
  
@@ -449,7 +450,7 @@
      frames_checked++;
      if (frame.underrun) underrun_frames_seen++;
      begin
-@@ -1698,6 +1786,7 @@
+@@ -1777,6 +1865,7 @@
        if (frame.underrun) flags = {flags, ", underrun"};
        if (frame.skipped) flags = {flags, ", after a skip"};
        if (context_packet.words[5][1]) flags = {flags, ", overflow"};
@@ -457,7 +458,7 @@
        note($sformatf("frame %0d window %0d read %0d: %0d spans%s, latency %0d after a hop pace of %0d",
                       frame.frame_number, frame.window_index, frame.read_cycle, span_count, flags,
                       packets[packets.size() - 1].last_cycle - frame.hop_cycle, frame.hop_pace));
-@@ -2848,6 +2937,301 @@
+@@ -2927,6 +3016,301 @@
      finish_run();
    endtask
  
@@ -759,7 +760,7 @@
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -2929,6 +3313,7 @@
+@@ -3008,6 +3392,7 @@
        "overflow": run_overflow();
        "spans": run_spans();
        "overflow_seen": run_overflow_seen();
@@ -788,7 +789,7 @@
    } write_kind_t;
  
    typedef enum int {
-@@ -133,6 +134,7 @@
+@@ -136,6 +137,7 @@
      longint hop_pace;
      logic [31:0] stream_id;
      bit complete;
@@ -796,7 +797,7 @@
      word_t window[512];
  
      function new();
-@@ -152,6 +154,7 @@
+@@ -158,6 +160,7 @@
        hop_pace = 0;
        stream_id = 0;
        complete = 0;
@@ -804,7 +805,7 @@
        foreach (window[i]) window[i] = '0;
      endfunction
    endclass
-@@ -159,12 +162,14 @@
+@@ -165,12 +168,14 @@
    // a packet as the sink received it, or a core reset marker
    class observed_packet;
      word_t words[$];
@@ -819,7 +820,7 @@
        first_cycle = 0;
        last_cycle = 0;
        last_time = 0;
-@@ -206,6 +211,25 @@
+@@ -212,6 +217,25 @@
      endfunction
    endclass
  
@@ -845,7 +846,7 @@
    // one call on the model, kept so that a hypothesis can be rebuilt
    class journal_entry;
      int kind;
-@@ -238,15 +262,19 @@
+@@ -244,15 +268,19 @@
      logic [8:0] scale;
      logic [31:0] detect;
      bit parity;
@@ -865,7 +866,7 @@
      endfunction
  
      task run_entry(journal_entry entry);
-@@ -272,6 +300,7 @@
+@@ -278,6 +306,7 @@
        other.scale = scale;
        other.detect = detect;
        other.parity = parity;

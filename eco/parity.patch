@@ -279,7 +279,7 @@
  
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -524,6 +524,12 @@
+@@ -587,6 +587,12 @@
    int checker_run_epoch = 0;
    int hypotheses_peak = 1;
    int mismatches_reported = 0;
@@ -292,7 +292,7 @@
  
    // what the runs set out to produce
    int full_frames = 0;
-@@ -544,9 +550,15 @@
+@@ -607,9 +613,15 @@
    longint tready_low_until = 0;
    bit drops_allowed = 0;
    bit latency_checked = 1;
@@ -309,7 +309,7 @@
      else egress_tready <= ($urandom_range(0, 99) < tready_percent);
    end
  
-@@ -902,6 +914,7 @@
+@@ -965,6 +977,7 @@
      foreach (hypotheses[i]) begin
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
@@ -317,7 +317,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -931,9 +944,9 @@
+@@ -994,9 +1007,9 @@
      write_kind_t kind = WRITE_SCALE;
      bit shaping = 0;
      int entry_epoch = core_epoch;
@@ -327,9 +327,9 @@
 -      if (data[0] && !control_value[0]) framer_restart();
 +      if (data[0]) framer_restart();
      end
+     if (address == ADDRESS_CONTROL && !data[0] && control_value[0]) disable_begin();
      ring_access(1, address, data, status, read_data, t_lo, t_hi, crossed_reset, resumed, resumed_start);
-     if (crossed_reset || entry_epoch != core_epoch) begin
-@@ -944,11 +957,14 @@
+@@ -1008,11 +1021,14 @@
      case (address)
        ADDRESS_CONTROL: begin
          config_write w = new(write_serial++, WRITE_ENABLE, 0, data, core_epoch, run_epoch, t_lo);
@@ -346,7 +346,7 @@
        end
        ADDRESS_STREAM_ID: stream_id_value = data;
        ADDRESS_SCALE: begin
-@@ -984,7 +1000,7 @@
+@@ -1048,7 +1064,7 @@
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -355,7 +355,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1118,7 +1134,12 @@
+@@ -1182,7 +1198,12 @@
  
    // block enable
    task automatic set_enable(input bit on);
@@ -369,7 +369,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1314,6 +1335,7 @@
+@@ -1387,6 +1408,7 @@
      h.applied[w.id] = 1;
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
@@ -377,7 +377,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1393,6 +1415,7 @@
+@@ -1466,6 +1488,7 @@
        entry.info.smoothing = h.detect[3:0];
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
@@ -385,7 +385,7 @@
        h.journal.push_back(entry);
        h.model.stream_id = frame.stream_id;
        h.model.process(entry.info, frame.window, h.packets);
-@@ -1420,12 +1443,22 @@
+@@ -1494,12 +1517,22 @@
      int runs = context_words[5][24:16];
      bit map[512];
      int previous_last = -1;
@@ -410,7 +410,7 @@
      if (span_count > 16 || (runs <= 16 && span_count != runs) || (runs > 16 && span_count != 16))
        fail($sformatf("frame %0d: %0d spans for %0d runs", frame.frame_number, span_count, runs));
      if (context_words[23][31:16] != 0) fail($sformatf("frame %0d: context word 23 is %h", frame.frame_number, context_words[23]));
-@@ -1648,6 +1681,10 @@
+@@ -1727,6 +1760,10 @@
        if (length % 2 == 0) all_odd = 0;
        if (first <= 250 && first + length - 1 >= 262 && packets[i].words[5][7:0] >= 3) joined_peak_frames++;
      end
@@ -421,7 +421,7 @@
      if (spans == 1 && bin_total == 512) full_frames++;
      if (spans == 16 && all_odd && bin_total >= 480) sixteen_odd_frames++;
      if (!frame.underrun) begin
-@@ -1688,7 +1725,7 @@
+@@ -1767,7 +1804,7 @@
          reset_hypotheses();
          compact_writes();
          checker_run_epoch = run_epoch;
@@ -430,7 +430,7 @@
          handle_context(packet);
        end else begin
          fail($sformatf("packet with header %h and %0d words where a context packet belongs", packet.words[0], packet.words.size()));
-@@ -1727,8 +1764,8 @@
+@@ -1806,8 +1843,8 @@
    task automatic finish_run();
      wait_quiet(60us);
      check_counter_reads();
@@ -441,7 +441,7 @@
                     packets_cut, latency_max, hypotheses_peak, accesses_done, agg_checked));
      if (frames_checked == 0) fail("no frame was checked");
      if (error_count == 0) $display("BENCH PASS");
-@@ -1766,6 +1803,9 @@
+@@ -1845,6 +1882,9 @@
      hop_regime.push_back(chirp_table);
      noise_amplitude = 48;
      bring_up(0, detect_word(1, 0, 1), SCALE_RESET);
@@ -451,7 +451,7 @@
      start_traffic();
      wait_frames(14);
      write_register(ADDRESS_DETECT, detect_word(1, 5, 1));
-@@ -1777,6 +1817,7 @@
+@@ -1856,6 +1896,7 @@
      check_counters_now();
      if (full_frames < 10 || sixteen_odd_frames < 10)
        fail($sformatf("%0d full-occupancy frames and %0d frames of sixteen odd spans, ten of each expected", full_frames, sixteen_odd_frames));
@@ -459,7 +459,7 @@
      report_workload();
      finish_run();
    endtask
-@@ -1815,12 +1856,13 @@
+@@ -1894,12 +1935,13 @@
    // egress backpressure, short and sustained, whole-frame drops
    task automatic run_backpressure();
      chirp_table = make_chirp_table(20000.0);
@@ -474,7 +474,7 @@
      noise_amplitude = 16;
      drops_allowed = 1;
      latency_checked = 0;
-@@ -1830,24 +1872,103 @@
+@@ -1909,24 +1951,103 @@
      wait_frames(8);
      tready_percent = 100;
      tready_low_until = cyc + 4000;
@@ -581,7 +581,7 @@
    // DDC pauses, bursts, underrun frames, skipped windows, the late hop that catches up
    task automatic run_ddc();
      chirp_table = make_chirp_table(20000.0);
-@@ -1967,9 +2088,8 @@
+@@ -2046,9 +2167,8 @@
        read_check(address);
      end
  
@@ -592,7 +592,7 @@
      read_check(ADDRESS_CONTROL);
      wait_frames(2);
  
-@@ -2068,12 +2188,18 @@
+@@ -2147,12 +2267,18 @@
      wait_frames(3);
      for (int i = 0; i < 22; i++) begin
        wait_core_cycles($urandom_range(100, 1100));
@@ -613,7 +613,7 @@
      ddc_stop();
      wait_quiet(60us);
      check_counters_now();
-@@ -2534,6 +2660,21 @@
+@@ -2613,6 +2739,21 @@
      finish_run();
    endtask
  
@@ -635,7 +635,7 @@
    // progress trace on request
    initial begin
      if ($test$plusargs("trace")) begin
-@@ -2553,6 +2694,7 @@
+@@ -2632,6 +2773,7 @@
      void'($urandom(seed));
      noise_seed = seed;
      note($sformatf("run %s, seed %0d, core period %0.3f ns, ring phase %0.2f ns", test_name, seed, core_period, ring_phase));
@@ -692,7 +692,7 @@
    function automatic int bit_reverse9(int index);
      int result = 0;
      for (int i = 0; i < 9; i++) if (index[i]) result |= 1 << (8 - i);
-@@ -196,6 +218,7 @@
+@@ -202,6 +224,7 @@
      bit applied[int];
      logic [8:0] scale;
      logic [31:0] detect;
@@ -700,7 +700,7 @@
      packet_t packets[$];
      bit overflow;
  
-@@ -203,6 +226,7 @@
+@@ -209,6 +232,7 @@
        model = new();
        scale = SCALE_RESET;
        detect = DETECT_RESET;
@@ -708,7 +708,7 @@
        overflow = 0;
      endfunction
  
-@@ -228,6 +252,7 @@
+@@ -234,6 +258,7 @@
        other = new();
        other.scale = scale;
        other.detect = detect;

@@ -151,6 +151,18 @@ module ifc_tb;
   int enable_state = 0;
   realtime disable_certain_time = 0;
 
+  // ddc_ready is high in a cycle only if the block was enabled in the cycle before, which a read also needs to
+  // start in that cycle. While a disable is in flight, enabled_until is the last such cycle seen and
+  // disabled_from a cycle by which the disable has surely landed.
+  bit disable_in_flight = 0;
+  longint enabled_until = -1;
+  longint disabled_from = -1;
+
+  function automatic bit block_disabled();
+    return (enable_state == 0 && $realtime > disable_certain_time) ||
+           (disable_in_flight && disabled_from >= 0 && cyc >= disabled_from);
+  endfunction
+
   function automatic bit core_reset_active(realtime t_start, realtime t_end);
     // a core reset, its synchronizer, the core's adoption cycles and the ring's view of it
     realtime tail = 6 * core_period + 3 * ring_period;
@@ -375,6 +387,14 @@ module ifc_tb;
     return s0 + 256 * longint'(next_window);
   endfunction
 
+  function automatic void count_underrun(frame_record frame);
+    if (frame.underrun) begin
+      counter_event e = new(frame.core_epoch, EVENT_UNDERRUNS, frame.read_time, frame.read_time + 1.0s, 1);
+      underrun_frames_done++;
+      events.push_back(e);
+    end
+  endfunction
+
   function automatic void finish_read(frame_record frame);
     int skips_before = 0;
     for (int j = 0; j < 512; j++) begin
@@ -387,12 +407,45 @@ module ifc_tb;
       end
     end
     foreach (skip_serials[i]) if (skip_serials[i] < frame.window_serial) skips_before++;
-    if (frame.underrun) underrun_frames_done++;
-    frame.underrun_count = (skips_before + underrun_frames_done) & 16'hffff;
+    frame.underrun_count = (skips_before + underrun_frames_done + frame.underrun) & 16'hffff;
     frame.complete = 1;
-    if (frame.underrun) begin
-      counter_event e = new(frame.core_epoch, EVENT_UNDERRUNS, frame.read_time, frame.read_time + 1.0s, 1);
-      events.push_back(e);
+    // a read that a disable may have stopped is counted once its frame shows up
+    if (!frame.undecided) count_underrun(frame);
+  endfunction
+
+  // the history surely has room for the next sample, with a margin for the cycle in which ddc_ready was set.
+  // A read that may not have started still needs its whole window.
+  function automatic bit surely_room();
+    longint oldest;
+    if (!epoch_active) return 1;
+    oldest = oldest_needed();
+    foreach (reads[i]) if (reads[i].undecided && reads[i].timestamp < oldest) oldest = reads[i].timestamp;
+    return sample_count + 8 < oldest + 512;
+  endfunction
+
+  // reads that were due to start after a disable was written
+  function automatic void disable_begin();
+    disable_in_flight = 1;
+    enabled_until = -1;
+    disabled_from = -1;
+    foreach (reads[i]) if (reads[i].read_cycle > cyc) reads[i].undecided = 1;
+  endfunction
+
+  // a read is started once ddc_ready shows the block enabled in the cycle before it, and never once the disable
+  // has surely landed by its first cycle
+  function automatic void settle_reads();
+    for (int i = reads.size() - 1; i >= 0; i--) begin
+      frame_record frame = reads[i];
+      if (!frame.undecided) continue;
+      if (frame.read_cycle <= enabled_until) begin
+        frame.undecided = 0;
+        frame.started = 1;
+      end else if (disabled_from >= 0 && frame.read_cycle >= disabled_from) begin
+        frame.undecided = 0;
+        frame.cancelled = 1;
+        frame.complete = 1;
+        reads.delete(i);
+      end
     end
   endfunction
 
@@ -405,11 +458,13 @@ module ifc_tb;
     underrun_frames_done = 0;
     window_serial_base = 0;
     next_window = 0;
+    disable_in_flight = 0;
   endfunction
 
   function automatic void framer_restart();
     epoch_pending = 1;
     epoch_active = 0;
+    disable_in_flight = 0;
     reads.delete();
     run_epoch++;
     window_serial_base += next_window + 1;
@@ -421,14 +476,21 @@ module ifc_tb;
       ddc_backlog = (ddc_backlog > ddc_backlog_limit) ? ddc_backlog_limit : ddc_backlog;
     end else if (core_reset_seen) begin
       if ($isunknown(ddc_ready)) fail("ddc_ready is unknown after the core reset");
-      if (enable_state == 0 && $realtime > disable_certain_time && ddc_ready === 1'b1)
+
+      // where a disable in flight lands
+      if (disable_in_flight) begin
+        if (ddc_ready === 1'b1 && (disabled_from < 0 || cyc < disabled_from)) enabled_until = cyc;
+        else if (ddc_ready !== 1'b1 && disabled_from < 0 && (surely_room() || block_disabled())) disabled_from = cyc;
+        settle_reads();
+      end
+      if (block_disabled() && ddc_ready === 1'b1)
         fail("ddc_ready is high while the block is disabled");
 
       // transfer
       if (ddc_valid === 1'b1 && ddc_ready === 1'b1) begin
         longint count;
         count = sample_count;
-        if (enable_state == 0 && $realtime > disable_certain_time) fail("a sample was accepted while the block is disabled");
+        if (block_disabled()) fail("a sample was accepted while the block is disabled");
         if (epoch_pending) begin
           s0 = count;
           epoch_pending = 0;
@@ -453,7 +515,7 @@ module ifc_tb;
           arrival = cyc;
           start = (arrival + 1 > previous_read_end + 1) ? arrival + 1 : previous_read_end + 1;
           serial = window_serial_base + next_window;
-          if (enable_state == 0 && $realtime > disable_certain_time) begin
+          if (block_disabled()) begin
             // no read starts once the disable has landed
           end else if (start - arrival > 250) begin
             counter_event e;
@@ -473,6 +535,7 @@ module ifc_tb;
             frame.frame_number = epoch_frames & 16'hffff;
             frame.timestamp = s0 + 256 * longint'(next_window);
             frame.skipped = skipped_since_frame;
+            frame.undecided = disable_in_flight;
             frame.read_cycle = start;
             frame.read_time = $realtime + (start - cyc) * core_period;
             frame.hop_cycle = accept_cycle[(frame.timestamp + 256) % 4096];
@@ -935,6 +998,7 @@ module ifc_tb;
       enable_state = 2;
       if (data[0] && !control_value[0]) framer_restart();
     end
+    if (address == ADDRESS_CONTROL && !data[0] && control_value[0]) disable_begin();
     ring_access(1, address, data, status, read_data, t_lo, t_hi, crossed_reset, resumed, resumed_start);
     if (crossed_reset || entry_epoch != core_epoch) begin
       crossed_reset = 1;
@@ -1206,15 +1270,24 @@ module ifc_tb;
   task automatic wait_quiet(input realtime limit);
     realtime stop = $realtime + limit;
     int last_beats = -1;
+    longint quiet_from = cyc;
+    longint quiet_beats = beats_total;
     while ($realtime < stop) begin
-      if (reads.size() == 0 && observed.size() == 0 && checker_idle && egress_tvalid !== 1'b1 && last_beats == beats_total)
+      bit idle = reads.size() == 0 && observed.size() == 0 && checker_idle && egress_tvalid !== 1'b1;
+      if (!idle || quiet_beats != beats_total) begin
+        quiet_from = cyc;
+        quiet_beats = beats_total;
+      end
+      // a frame that a disable may have stopped is given up once the port has been quiet for 600 cycles, and no
+      // sooner than its context packet would have come
+      if (idle && cyc >= quiet_from + 600)
         while (frames.size() > 0) begin
           int verdict;
           disable_verdict(frames[0], verdict);
-          if (verdict == 0) break;
+          if (verdict == 0 || (verdict == 1 && cyc < frames[0].read_cycle + 1200)) break;
           void'(frames.pop_front());
         end
-      if (reads.size() == 0 && frames.size() == 0 && observed.size() == 0 && checker_idle && egress_tvalid !== 1'b1) begin
+      if (idle && frames.size() == 0) begin
         if (last_beats == beats_total) return;
         last_beats = beats_total;
         wait_core_cycles(600);
@@ -1403,10 +1476,11 @@ module ifc_tb;
 
   // the ENABLE write that ends this frame's run, if any
   task automatic disable_verdict(frame_record frame, output int verdict);
-    verdict = 0;
+    verdict = frame.cancelled ? 2 : 0;
+    // where the ports told whether the block started the read, no write is weighed
     foreach (writes[j]) begin
       if (writes[j].kind != WRITE_ENABLE || writes[j].value[0] || writes[j].core_epoch != frame.core_epoch ||
-          writes[j].run_epoch != frame.run_epoch) continue;
+          writes[j].run_epoch != frame.run_epoch || frame.started || frame.cancelled) continue;
       if (writes[j].t_lo > frame.read_time + core_period) continue;
       if (frame.read_time > writes[j].t_hi + core_period) verdict = 2;
       else if (verdict == 0) verdict = 1;
@@ -1539,6 +1613,11 @@ module ifc_tb;
       disable_verdict(candidate, verdict);
       if (candidate.frame_number == number && verdict != 2) begin
         frame = frames.pop_front();
+        if (frame.undecided) begin
+          frame.undecided = 0;
+          frame.started = 1;
+          if (frame.core_epoch == core_epoch) count_underrun(frame);
+        end
       end else begin
         void'(frames.pop_front());
         if (verdict != 0) continue;
