@@ -118,7 +118,7 @@ index 3b3ab83..072c92d 100644
        last_spans = spans;
        last_runs = runs;
 diff --git a/tb/ifc_tb.sv b/tb/ifc_tb.sv
-index 169e731..582e3a5 100644
+index 94c7a93..372c7aa 100644
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
 @@ -964,6 +964,7 @@ module ifc_tb;
@@ -308,7 +308,7 @@ index 169e731..582e3a5 100644
      note($sformatf("%0d frames checked, %0d with parity, %0d dropped, %0d underrun, %0d overflow, %0d skipped windows, %0d cut packets, largest latency %0d cycles, up to %0d readings of uncertain writes, %0d ring accesses, %0d bus cycles",
                     frames_checked, parity_frames, frames_dropped_seen, underrun_frames_seen, overflow_frames_seen, skipped_windows_total,
                     packets_cut, latency_max, hypotheses_peak, accesses_done, agg_checked));
-@@ -2650,7 +2744,8 @@ module ifc_tb;
+@@ -2686,7 +2780,8 @@ module ifc_tb;
        wait_quiet(40us);
        if (ddc_ready === 1'b1 || egress_tvalid === 1'b1) fail("stream ports not idle after the disable");
        reg_read(ADDRESS_STATUS, status_value, t_lo, t_hi);
@@ -318,7 +318,7 @@ index 169e731..582e3a5 100644
        read_check(ADDRESS_CONTROL);
        for (int i = 0; i < 12; i++) begin
          int bin = $urandom_range(0, 511);
-@@ -2707,6 +2802,131 @@ module ifc_tb;
+@@ -2743,6 +2838,131 @@ module ifc_tb;
      finish_run();
    endtask
  
@@ -450,7 +450,7 @@ index 169e731..582e3a5 100644
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -2787,6 +3007,7 @@ module ifc_tb;
+@@ -2823,6 +3043,7 @@ module ifc_tb;
        "enable": run_enable();
        "overflow": run_overflow();
        "spans": run_spans();

@@ -458,7 +458,7 @@
        note($sformatf("frame %0d window %0d read %0d: %0d spans%s, latency %0d after a hop pace of %0d",
                       frame.frame_number, frame.window_index, frame.read_cycle, span_count, flags,
                       packets[packets.size() - 1].last_cycle - frame.hop_cycle, frame.hop_pace));
-@@ -2927,6 +3016,301 @@
+@@ -2963,6 +3052,301 @@
      finish_run();
    endtask
  
@@ -760,7 +760,7 @@
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -3008,6 +3392,7 @@
+@@ -3044,6 +3428,7 @@
        "overflow": run_overflow();
        "spans": run_spans();
        "overflow_seen": run_overflow_seen();

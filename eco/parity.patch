@@ -613,7 +613,7 @@
      ddc_stop();
      wait_quiet(60us);
      check_counters_now();
-@@ -2613,6 +2739,21 @@
+@@ -2649,6 +2775,21 @@
      finish_run();
    endtask
  
@@ -635,7 +635,7 @@
    // progress trace on request
    initial begin
      if ($test$plusargs("trace")) begin
-@@ -2632,6 +2773,7 @@
+@@ -2668,6 +2809,7 @@
      void'($urandom(seed));
      noise_seed = seed;
      note($sformatf("run %s, seed %0d, core period %0.3f ns, ring phase %0.2f ns", test_name, seed, core_period, ring_phase));

@@ -2499,6 +2499,40 @@ module ifc_tb;
     end
   endtask
 
+  // A disable that lands between a window's trigger and the start of its read, which no read may start after.
+  // The DDC pauses for 264 cycles at the start of a hop and then catches up at one sample a cycle for about 200
+  // samples beyond the next trigger, so the trigger after that comes about 200 cycles before the read in
+  // progress ends. The disable is written at once and lands about 60 cycles later.
+  task automatic disable_in_read_gap();
+    frame_record gap_read = null;
+    longint trigger;
+    longint limit;
+    ddc_backlog_limit = 4096;
+    ddc_pause_at_hop_offset = 0;
+    ddc_pause_at_hop_cycles = 264;
+    ddc_pause_at_hop = 1;
+    limit = cyc + 4000;
+    while (gap_read == null && cyc < limit) begin
+      @(posedge clk_core);
+      if (reads.size() > 1 && reads[reads.size() - 1].read_cycle > cyc + 100) gap_read = reads[reads.size() - 1];
+    end
+    ddc_backlog_limit = 4;
+    if (gap_read == null) begin
+      fail("no window was triggered 100 cycles before its read could start");
+      set_enable(0);
+      return;
+    end
+    set_enable(0);
+    if (ddc_backlog > ddc_backlog_limit) ddc_backlog = ddc_backlog_limit;
+    trigger = gap_read.hop_cycle + gap_read.hop_pace;
+    if (!gap_read.cancelled)
+      fail($sformatf("the disable did not land between the trigger of window %0d in cycle %0d and its read in cycle %0d",
+                     gap_read.window_index, trigger, gap_read.read_cycle));
+    else
+      note($sformatf("the disable landed with ddc_ready high up to cycle %0d and low in cycle %0d, %0d cycles after window %0d was triggered and %0d before its read was due, and no read was placed",
+                     enabled_until, disabled_from, disabled_from - trigger, gap_read.window_index, gap_read.read_cycle - disabled_from));
+  endtask
+
   // disable in traffic, thresholds while disabled, enable again
   task automatic run_enable();
     for (int h = 0; h < 200; ) begin
@@ -2510,15 +2544,17 @@ module ifc_tb;
     bring_up(0, detect_word(0, 5, 1), SCALE_RESET);
     start_traffic();
     wait_frames(8);
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       logic [31:0] status_value;
       realtime t_lo;
       realtime t_hi;
       if (round < 2) begin
         wait_core_cycles($urandom_range(0, 511));
         set_enable(0);
-      end else begin
+      end else if (round == 2) begin
         disable_behind_lone_frame();
+      end else begin
+        disable_in_read_gap();
       end
       // frames in flight finish, then both stream ports go quiet
       wait_quiet(40us);
