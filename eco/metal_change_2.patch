@@ -458,7 +458,7 @@
        note($sformatf("frame %0d window %0d read %0d: %0d spans%s, latency %0d after a hop pace of %0d",
                       frame.frame_number, frame.window_index, frame.read_cycle, span_count, flags,
                       packets[packets.size() - 1].last_cycle - frame.hop_cycle, frame.hop_pace));
-@@ -2963,6 +3052,301 @@
+@@ -2963,6 +3052,300 @@
      finish_run();
    endtask
  
@@ -538,9 +538,8 @@
 +    fail($sformatf("no frame was dropped while the sink was stopped, %0d sent", sent));
 +  endfunction
 +
-+  // The host learns that a disable has landed only when the ring answers, about 35 cycles later, and until then
-+  // the bench still places window reads. The disable is therefore written just after a read starts, so that it
-+  // lands long before the next one.
++  // The disable is written just after a read starts, so that it lands long before the next one and the frames
++  // that drain after it are those whose reads had started.
 +  task automatic disable_after_read(input logic [31:0] data);
 +    int placed = frame_seq;
 +    while (frame_seq == placed) @(posedge clk_core);
@@ -760,7 +759,7 @@
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -3044,6 +3428,7 @@
+@@ -3044,6 +3427,7 @@
        "overflow": run_overflow();
        "spans": run_spans();
        "overflow_seen": run_overflow_seen();
