@@ -97,7 +97,7 @@ What is weak or left out:
 - Metal change 1's flag register is a spare flip-flop on no scan chain in that change, and metal change 2 puts it on chain 2 with its own two flip-flops on chains 1 and 3, which leaves those three chains one flip-flop longer than the others. The longest new wire of metal change 2, 820 um on Metal2 and Metal3, carries the `CONTROL` bit from the register block to the packer.
 - The changes' gates were worked out by hand from the netlist of the layout that each changes, and their connection lists name nets of that layout. Each stage checks each net's driver before it moves a pin, and sign-off's equivalence check proves the result against the re-synthesized patched RTL.
 - A bench holds twelve runs at most, so the changes' own runs (`+test=overflow_seen`, `+test=context_only`) are sign-off's extra benches, which count for coverage and mutants in a plain run but not at the release bars. The project runs them itself on the patched RTL in CI and on the change's netlist in the change's own checks. The bench cannot place a restart and an overflow count in one core cycle, so the rule that the count wins is not simulated. The context_only run checks the mode's drop check 7 beats (12 with parity) away from the exact boundary, and runs no overflow frame and no ring reset in the mode.
-- The locked bench goes on placing window reads until the ring answers a disable, and a read placed in the 35 cycles before the answer is counted as an underrun that the block never makes. Random disables of the enable run can meet this at seeds not run; it is listed in `signoff/pending`.
+- The bench tells where a disable landed from `ddc_ready`, which must fall in the cycle after it. Where `ddc_ready` is already low because the history is full, the cycle cannot be told, and a read due in that stretch is judged by whether its frame comes out. No run disables the block with a full history.
 - The final revision's backpressure run failed its own stimulus check at seeds 24 and 26 under sign-off's simulator, because it ended without a steady frame of more than 257 beats. This is fixed in the bench of the parity patch, which now switches the signal to the chirp after the parity toggles, and seeds 21 to 30 pass on the final revision, metal change 1 and the compact derivative (run record [Backpressure run at other seeds](runs/backpressure_seeds.rst)). No seed beyond 30 was tried.
 - The spare clusters sit in fixed places chosen before the timed placement, and a few stand in the channels beside P where no free place was near. The reach is measured between cell centres, and the farthest cell of the final revision lies 141.7 um from a spare of one logic kind against 150 um. A spliced NAND2 on the packer's worst path (0.38 ns of slack in release 1.1) needs the cluster's buffer to fit.
 - The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
