@@ -2499,10 +2499,10 @@ module ifc_tb;
     end
   endtask
 
-  // A disable that lands between a window's trigger and the start of its read, which no read may start after.
+  // A disable that lands between a window's trigger and the start of its read, so that the read never starts.
   // The DDC pauses for 264 cycles at the start of a hop and then catches up at one sample a cycle for about 200
   // samples beyond the next trigger, so the trigger after that comes about 200 cycles before the read in
-  // progress ends. The disable is written at once and lands about 60 cycles later.
+  // progress ends. The disable is written at once and lands about 70 cycles later.
   task automatic disable_in_read_gap();
     frame_record gap_read = null;
     longint trigger;
