@@ -4,7 +4,19 @@ source flow/settings.tcl
 foreach lef [concat $tech_lef $cell_lef $sram_lefs] {
   read_lef $lef
 }
-read_def $::env(FLOW_BUILD)/final/ifc.def
+read_def $::env(FLOW_BUILD)/final/ifc_filled.def
+
+# the extraction leaves fill out, so each fill shape becomes a wire of the ground net
+set block [ord::get_db_block]
+set ground [odb::dbSWire_create [$block findNet VSS] ROUTED]
+set count 0
+foreach fill [$block getFills] {
+  set box [$fill getRect]
+  odb::dbSBox_create $ground [$fill getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] FILLWIRE
+  odb::dbFill_destroy $fill
+  incr count
+}
+puts "flow: $count fill shapes extracted as ground wiring"
 
 # nominal extraction, scaled to each corner as the kit's other rule sets spread
 define_process_corner -ext_model_index 0 nominal

@@ -168,6 +168,7 @@ FINAL_DIR := $(FLOW_DIR)/final
 VIEWS_DIR := $(FLOW_DIR)/views
 CORNER_KIT = $(SLOW_LIBS) $(FAST_LIBS)
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FILLED_DEF := $(FINAL_DIR)/$(TOP)_filled.def
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_PICTURE := $(FINAL_DIR)/$(TOP).png
@@ -184,7 +185,7 @@ global-route: $(ROUTE_DIR)/9_global_route.odb
 
 route: $(ROUTE_DIR)/11_repaired.odb
 
-final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_DIR)/timing.rpt $(FINAL_DIR)/drop.rpt
+final: $(FINAL_DEF) $(FILLED_DEF) $(FINAL_NETLIST) $(FINAL_DIR)/timing.rpt $(FINAL_DIR)/drop.rpt
 
 gds: $(FINAL_GDS)
 
@@ -277,12 +278,25 @@ endif
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DIR)/12_final.odb
 
-# final wires extracted by OpenROAD from the DEF, as sign-off extracts them, because the router's own extraction
-# reads about 5 % more capacitance from the same rules and keeps the platform's via resistances of 2 ohms
+# metal fill on the final database, with keep-outs around the nets that it would slow. The GDS, the extraction
+# and the views are made from the filled layout, and a metal-only change starts from the unfilled one and is
+# filled again by the same stage
+$(FINAL_DIR)/13_filled.sha256: $(FINAL_DIR)/12_final.odb FORCE
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/fill.tcl)
+
+$(FINAL_DIR)/13_filled.odb: $(FINAL_DIR)/13_filled.sha256
+	$(call layout_run,flow/fill.tcl,$(FINAL_DIR)/13_filled.log)
+
+$(FILLED_DEF): $(FINAL_DIR)/13_filled.odb
+
+# final wires extracted by OpenROAD from the filled DEF, as sign-off extracts them, because the router's own
+# extraction reads about 5 % more capacitance from the same rules and keeps the platform's via resistances of
+# 2 ohms. The extraction leaves fill out, so the fill is turned into wiring of the ground net first, which
+# bounds the capacitance of floating fill from above
 FINAL_SPEFS := $(foreach corner,slow typical fast,$(FINAL_DIR)/$(TOP)_$(corner).spef)
 EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(FINAL_DIR)/parasitics.sha256: $(FINAL_DEF) FORCE
+$(FINAL_DIR)/parasitics.sha256: $(FILLED_DEF) FORCE
 	$(call content_stamp,openroad -version,$< $(VIEW_LEFS) $(EXTRACTION_RULES) flow/settings.tcl flow/extract_final.tcl)
 
 $(FINAL_SPEFS) &: $(FINAL_DIR)/parasitics.sha256
@@ -315,18 +329,18 @@ $(FINAL_DIR)/drop.rpt: $(FINAL_DIR)/drop.sha256
 	@rm -f $@
 	$(call layout_run,flow/report_drop.tcl,$(FINAL_DIR)/drop.log)
 
-# GDS: the final DEF with the kit's cells and the macros merged in
+# GDS: the filled DEF with the kit's cells and the macros merged in
 KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 $(FINAL_DIR)/lefs.txt: $(FINAL_DIR)/12_final.odb
 
-$(FINAL_DIR)/gds.sha256: $(FINAL_DEF) $(FINAL_DIR)/lefs.txt FORCE
+$(FINAL_DIR)/gds.sha256: $(FILLED_DEF) $(FINAL_DIR)/lefs.txt FORCE
 	$(call content_stamp,klayout -v,$< $$(cat $(FINAL_DIR)/lefs.txt) $(KIT_GDS) $(KIT_MAP) scripts/merge_gds.py)
 
 $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 	@rm -f $@
-	klayout -zz -rd design=$(FINAL_DEF) -rd out=$@ -rd top=$(TOP) -rd map=$(KIT_MAP) \
+	klayout -zz -rd design=$(FILLED_DEF) -rd out=$@ -rd top=$(TOP) -rd map=$(KIT_MAP) \
 	  -rd lefs="$$(cat $(FINAL_DIR)/lefs.txt)" -rd gds="$(KIT_GDS)" -r scripts/merge_gds.py \
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@grep -h "^merge:" $(FINAL_DIR)/gds.log
@@ -384,13 +398,13 @@ $(VIEWS_DIR)/constraints/func.sdc: $(SDC_FUNC) $(VIEWS_DIR)/constraints/ports.sd
 $(VIEWS_DIR)/constraints/shift.sdc: $(SDC_SHIFT) $(VIEWS_DIR)/constraints/ports.sdc
 	cp $< $@
 
-$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/func.sdc FORCE
-	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/12_final.odb $(FINAL_DIR)/parasitics.sha256 \
+$(VIEWS_DIR)/views.sha256: $(FINAL_DIR)/13_filled.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/func.sdc FORCE
+	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/13_filled.odb $(FINAL_DIR)/parasitics.sha256 \
 	  $(VIEWS_DIR)/constraints/func.sdc $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) \
 	  flow/views.tcl)
 
-$(VIEWS_DIR)/shift.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/shift.sdc FORCE
-	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/12_final.odb $(FINAL_DIR)/parasitics.sha256 \
+$(VIEWS_DIR)/shift.sha256: $(FINAL_DIR)/13_filled.odb $(FINAL_DIR)/timing.rpt $(VIEWS_DIR)/constraints/shift.sdc FORCE
+	$(call content_stamp,$(FLOW_VERSION),$(FINAL_DIR)/13_filled.odb $(FINAL_DIR)/parasitics.sha256 \
 	  $(VIEWS_DIR)/constraints/shift.sdc $(VIEWS_DIR)/constraints/ports.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) \
 	  flow/views.tcl)
 

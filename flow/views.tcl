@@ -6,7 +6,7 @@ set mode $::env(FLOW_VIEW_MODE)
 set library [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set views $build_dir/views
 read_corner $library
-read_db [stage_file final 12_final.odb]
+read_db [stage_file final 13_filled.odb]
 set ::clock_tree_built 1
 
 # wires ahead of the constraints, so that the port budgets count from the mean clock arrival on them, and
