@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/ifc/synth/ifc.v"
-def = "build/ifc/final/ifc.def"
+def = "build/ifc/final/ifc_filled.def"
 gds = "build/ifc/final/ifc.gds"
 
 [[mode]]

@@ -4,7 +4,7 @@ design = "eco/compact.json"
 
 [files]
 synth = "build/compact/layout/ifc/synth/ifc.v"
-def = "build/compact/layout/ifc/final/ifc.def"
+def = "build/compact/layout/ifc/final/ifc_filled.def"
 gds = "build/compact/layout/ifc/final/ifc.gds"
 
 # metal change 1's own run, beside the twelve, which are as many as a bench may have. Coverage and mutants count

@@ -1,5 +1,26 @@
-# the kit's density rules on the GDS of configuration ifc_compact, which carries no fill; run with --only drc
-include = ["signoff/ifc_compact.toml"]
+# the kit's density rules and its main rules on the filled GDS of configuration ifc_compact, run with --only drc;
+# its own sign-off run checks the extra rules
+include = ["signoff/ifc_compact.limits.toml", "signoff/ifc_compact_sources.toml"]
+name = "ifc_compact_density"
+design = "eco/compact.json"
+
+[files]
+synth = "build/compact/layout/ifc/synth/ifc.v"
+def = "build/compact/layout/ifc/final/ifc_filled.def"
+gds = "build/compact/layout/ifc/final/ifc.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [decks]
 density = true
+extra_rules = false

@@ -4,12 +4,12 @@ design = "eco/final.json"
 
 [files]
 synth = "build/final/layout/ifc/synth/ifc.v"
-def = "build/final/layout/ifc/final/ifc.def"
+def = "build/final/layout/ifc/final/ifc_filled.def"
 gds = "build/final/layout/ifc/final/ifc.gds"
 
 # the base revision's routed layout, whose outline and pins the final revision keeps
 [frozen]
-start = "build/ifc/final/ifc.def"
+start = "build/ifc/final/ifc_filled.def"
 keep = ["pins", "pin_order", "outline"]
 
 [[mode]]

@@ -1,5 +1,26 @@
-# the kit's density rules on the GDS of configuration ifc_final, which carries no fill; run with --only drc
-include = ["signoff/ifc_final.toml"]
+# the kit's density rules and its main rules on the filled GDS of configuration ifc_final, run with --only drc;
+# its own sign-off run checks the extra rules
+include = ["signoff/ifc.limits.toml", "signoff/ifc_sources.toml"]
+name = "ifc_final_density"
+design = "eco/final.json"
+
+[files]
+synth = "build/final/layout/ifc/synth/ifc.v"
+def = "build/final/layout/ifc/final/ifc_filled.def"
+gds = "build/final/layout/ifc/final/ifc.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [decks]
 density = true
+extra_rules = false

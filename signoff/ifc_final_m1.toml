@@ -4,13 +4,15 @@ design = "eco/m1.json"
 
 [files]
 synth = "build/m1/synth/ifc.v"
-def = "build/m1/layout/ifc/final/ifc.def"
+def = "build/m1/layout/ifc/final/ifc_filled.def"
 gds = "build/m1/layout/ifc/final/ifc.gds"
 
-# the final revision's routed layout, whose cells, fill, pins and outline the metal change keeps
+# the final revision's routed and filled layout, whose cells, pins and outline the metal change keeps, with
+# TopMetal1 and its fill
 [frozen]
-start = "build/final/layout/ifc/final/ifc.def"
+start = "build/final/layout/ifc/final/ifc_filled.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1"]
 
 # the change's own run, beside the final revision's twelve, which are as many as a bench may have. Coverage and
 # mutants count it; the bench check runs only the twelve, so make m1-seen runs it on the RTL and the netlist

@@ -4,12 +4,12 @@ design = "eco/m2.json"
 
 [files]
 synth = "build/m2/synth/ifc.v"
-def = "build/m2/layout/ifc/final/ifc.def"
+def = "build/m2/layout/ifc/final/ifc_filled.def"
 gds = "build/m2/layout/ifc/final/ifc.gds"
 
 # metal change 1's routed layout, whose cells, fill, pins and outline the change keeps, with every mask from Via3 up
 [frozen]
-start = "build/m1/layout/ifc/final/ifc.def"
+start = "build/m1/layout/ifc/final/ifc_filled.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
 
