@@ -61,11 +61,13 @@ SIGNOFF_OPTIONS ?=
 RELEASE_DIR := $(BUILD)/signoff-release
 PENDING ?= signoff/pending
 
-# $(1) name of the run, then the command; its output and exit status go to the run's log. OWN_NAME tells an own
-# check, and the current density check after a sign-off run, the configuration whose keys it reports a failure under
+# $(1) name of the run, then the command; its output and exit status go to the run's log, and the memory peak of
+# its processes to NAME.peak. OWN_NAME tells an own check, and the current density check after a sign-off run, the
+# configuration whose keys it reports a failure under
 define judged_run
 	@mkdir -p $(VERDICT_DIR)
-	-$(if $(filter %_own %_current,$(1)),OWN_NAME=$(patsubst %_current,%,$(1:_own=))) $(2) > $(VERDICT_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VERDICT_DIR)/$(1).log
+	-$(if $(filter %_own %_current,$(1)),OWN_NAME=$(patsubst %_current,%,$(1:_own=))) scripts/run_peak.sh $(VERDICT_DIR)/$(1).peak \
+	  $(2) > $(VERDICT_DIR)/$(1).log 2>&1; echo "exit $$?" >> $(VERDICT_DIR)/$(1).log
 	@tail -40 $(VERDICT_DIR)/$(1).log
 endef
 
@@ -125,6 +127,15 @@ base-verdict:
 	$(call judged_run,ifc,signoff run signoff/ifc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_current,$(MAKE) --no-print-directory current-own CURRENT_BAD=1)
 	$(call judged_run,ifc_own,$(MAKE) --no-print-directory signoff-own)
+
+# the kit's density rules with its main rules on each configuration's filled GDS
+DENSITY_DIR := $(BUILD)/signoff-density
+DENSITY_CONFIGS := ifc ifc_final ifc_final_m1 ifc_final_m2 ifc_compact
+DENSITY_RUNS := $(addsuffix _density,$(DENSITY_CONFIGS))
+.PHONY: $(addprefix density-,$(DENSITY_CONFIGS))
+
+$(addprefix density-,$(DENSITY_CONFIGS)): density-%:
+	$(call judged_run,$*_density,signoff run signoff/$*_density.toml --only drc -j $(SIGNOFF_THREADS) --out $(DENSITY_DIR)/$*)
 
 base-release:
 	$(call judged_run,ifc_release,signoff run signoff/ifc.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/ifc)

@@ -21,23 +21,24 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins \
-  gds-compare gds-compare-bad verdicts-bad current current-own current-bad
+  gds-compare gds-compare-bad verdicts-bad current current-own current-bad fill-timing fill-timing-bad
 
 # every check runs, and the target fails when one of them fails. A failed check names the keys of signoff/pending
 # that its failed items stand under, OWN_NAME_ITEM, which the release's judgment looks up. The logs are removed
 # first, so that a check that stops before judging names no key
-OWN_LOGS = scan/scan.log four_state/four_state.log layout/targets.log layout/top_metal.log spares/spares.log
+OWN_LOGS = scan/scan.log four_state/four_state.log layout/targets.log layout/top_metal.log spares/spares.log \
+  fill/fill.log
 
 signoff-own:
 	@rm -f $(addprefix $(OWN_DIR)/,$(OWN_LOGS))
-	@status=0; for target in scan-sim four-state layout-targets spares; do \
+	@status=0; for target in scan-sim four-state layout-targets spares fill-timing; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; \
 	    keys=$$($(PYTHON) scripts/own_keys.py $(OWN_NAME) $$target $(OWN_DIR)); \
 	    echo "signoff-own: $$target FAILED$${keys:+ under $$keys}"; }; done; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 signoff-own-bad:
-	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad current-bad; do \
+	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad current-bad fill-timing-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-own-bad: $$target FAILED"; status=1; }; done; \
 	  test $$status -eq 0 && echo "signoff-own-bad: every check failed on its bad input"
 
@@ -239,3 +240,23 @@ current-bad:
 	  grep -q "^current:   grid: .* unknown layer in Metal9," $(BAD_CURRENT_DIR)/renamed.log \
 	  && grep -q "^current: FAIL grid," $(BAD_CURRENT_DIR)/renamed.log
 	@echo "current-bad: the check failed on the raised segment and on the unknown layer, as it must"
+
+# setup and hold of every mode and corner with the fill counted as ground wiring, from the flow's final report
+FILL_TIMING_RUN = $(PYTHON) scripts/fill_timing.py $(1) $(FINAL_DIR)/parasitics.log > $(2) 2>&1
+
+fill-timing: $(FINAL_DIR)/timing.rpt
+	@mkdir -p $(OWN_DIR)/fill
+	@$(call FILL_TIMING_RUN,$(FINAL_DIR)/timing.rpt,$(OWN_DIR)/fill/fill.log); status=$$?; \
+	  cat $(OWN_DIR)/fill/fill.log; \
+	  test $$status -eq 0 && grep -q "^fill: PASS" $(OWN_DIR)/fill/fill.log
+
+# a copy of the report whose func_slow setup slack is made -0.010 ns must fail
+fill-timing-bad: $(FINAL_DIR)/timing.rpt
+	@mkdir -p $(OWN_DIR)/fill_bad
+	@sed -E '2s/^(func_slow +)-?[0-9]+\.[0-9]+/\1-0.010/' $(FINAL_DIR)/timing.rpt > $(OWN_DIR)/fill_bad/timing.rpt
+	@grep -q "^func_slow  *-0.010 " $(OWN_DIR)/fill_bad/timing.rpt || { echo "fill-timing-bad: the copy was not changed"; exit 1; }
+	@$(call FILL_TIMING_RUN,$(OWN_DIR)/fill_bad/timing.rpt,$(OWN_DIR)/fill_bad/fill.log) \
+	  && { echo "fill-timing-bad: the copy with negative setup slack passed"; exit 1; }; \
+	  grep -h "^fill: FAIL" $(OWN_DIR)/fill_bad/fill.log; \
+	  grep -q "^fill: FAIL setup in func_slow$$" $(OWN_DIR)/fill_bad/fill.log
+	@echo "fill-timing-bad: the check failed on negative setup slack, as it must"

@@ -32,6 +32,10 @@ elif check == "layout-targets":
     items = failed_items(text("layout/targets.log") + text("layout/top_metal.log"))
 elif check == "spares":
     items = ["spare_" + item for item in failed_items(text("spares/spares.log"))]
+elif check == "fill-timing":
+    match = re.search(r"^fill: FAIL ((?:(?:setup|hold) in \S+)(?:, (?:setup|hold) in \S+)*)$", text("fill/fill.log"),
+                      re.MULTILINE)
+    items = sorted({"fill_" + part.split()[0] for part in match.group(1).split(", ")}) if match else []
 elif check == "current":
     match = re.search(r"^current: FAIL ((?:grid|sram|nets)(?:, (?:grid|sram|nets))*), see", text("current.log"),
                       re.MULTILINE)

@@ -2,7 +2,9 @@
 # the verdict line of every run of a build, and the judgment: it fails only on a failure that signoff/pending
 # does not list. A sign-off run counts as listed when sign-off itself gives SIGNOFF OPEN; an own check counts as
 # listed when every check that failed names its keys and each key has a row. The current density check after each
-# sign-off run, NAME_current, is judged as an own check.
+# sign-off run, NAME_current, is judged as an own check, and a density run, NAME_density, which runs the drc check
+# alone, passes on SIGNOFF PARTIAL and counts as listed where that names an open check. Each run's memory peak
+# follows the verdicts.
 import argparse
 import re
 import sys
@@ -25,11 +27,13 @@ OWN_FAILED = re.compile(r"^signoff-own: (\S+) FAILED(?: under (.+))?$")
 KILLED = re.compile(r"^(Killed|Terminated)$|^make.*\*\*\* .*(Error (12[89]|1[3-5][0-9])|Killed|Terminated)$")
 
 
-def judge_signoff(lines, status):
+def judge_signoff(lines, status, partial=False):
     verdicts = [line for line in lines if line.startswith("SIGNOFF ")]
     verdict = verdicts[-1] if verdicts else "no verdict line"
     if status == 0 and verdict.startswith("SIGNOFF PASS"):
         return "pass", verdict
+    if status == 0 and partial and verdict.startswith("SIGNOFF PARTIAL"):
+        return ("listed" if "; open: " in verdict else "pass"), verdict
     if status == 0 and verdict.startswith("SIGNOFF OPEN"):
         return "listed", verdict
     return "FAIL", verdict
@@ -72,8 +76,10 @@ for name in arguments.runs:
         lines = log.read_text(errors="replace").splitlines()
         exits = [line for line in lines if re.fullmatch(r"exit \d+", line)]
         status = int(exits[-1].split()[1]) if exits else None
-        judge = judge_own if name.endswith(("_own", "_current")) else judge_signoff
-        judgment, verdict = judge(lines, status)
+        if name.endswith(("_own", "_current")):
+            judgment, verdict = judge_own(lines, status)
+        else:
+            judgment, verdict = judge_signoff(lines, status, partial=name.endswith("_density"))
         if status is None:
             verdict += ", no exit status"
         elif judgment == "FAIL" and status != 0:
@@ -87,6 +93,10 @@ if arguments.phases and arguments.phases.is_file():
             counts["FAIL"] += 1
             print(f"{'build':<22} {'FAIL':<7} {line}")
 
+peaks = [(name, arguments.dir / f"{name}.peak") for name in arguments.runs]
+peaks = [(name, path.read_text().strip()) for name, path in peaks if path.is_file()]
+for name, peak in peaks:
+    print(f"{name:<22} {'memory':<7} {peak}")
 if arguments.memory:
     peak = arguments.memory.read_text().strip() if arguments.memory.is_file() else "no sample"
     print(f"{'memory':<22} {'':<7} {peak}")
