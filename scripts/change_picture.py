@@ -121,20 +121,30 @@ for net, region in after_wires.items():
     target = rerouted_layer if net in before_wires else new_layer
     top.shapes(target).insert(region & db.Region(window))
 
-# legend under the window, as polygons so that it scales with the picture
+# legend in rows under the drawing, as polygons so that it scales with the picture. The letters are about 12
+# pixels high whatever the window, and a row wraps at the drawing's width, so that the canvas keeps the
+# window's aspect
+drawing = top.bbox()
+margin = int(0.01 * drawing.width())
+pixel = (drawing.width() + 2 * margin) / image_width
 generator = db.TextGenerator.default_generator()
 letter_height = generator.text("H", picture.dbu).bbox().height()
-legend_height = 0.025 * window.height()
+legend_height = int(12 * pixel)
+row_pitch = int(2.0 * legend_height)
 swatch = db.Box(0, -legend_height // 2, int(1.6 * legend_height), legend_height // 2)
-x = window.left
-y = top.bbox().bottom - int(1.5 * legend_height)
+x = drawing.left
+y = drawing.bottom - int(1.5 * legend_height)
 legend = (cell_layer, macro_layer, spare_layer, removed_layer) + ((kept_layer,) if keep_mode else ()) \
     + (rerouted_layer, new_layer)
 for index in legend:
+    text = generator.text(styles[index][0], picture.dbu, legend_height / letter_height)
+    box = text.bbox()
+    entry_width = swatch.width() + int(0.4 * legend_height) + box.width()
+    if x > drawing.left and x + entry_width > drawing.right:
+        x = drawing.left
+        y -= row_pitch
     top.shapes(index).insert(swatch.moved(x, y))
     x += swatch.width() + int(0.4 * legend_height)
-    text = generator.text(styles[index][0], picture.dbu, legend_height * picture.dbu / (letter_height * picture.dbu))
-    box = text.bbox()
     top.shapes(text_layer).insert(text.moved(x - box.left, y - box.center().y))
     x += box.width() + int(1.5 * legend_height)
 
@@ -154,8 +164,7 @@ for index, (name, colour, pattern, width) in styles.items():
     properties.dither_pattern = pattern
     properties.width = width
     view.insert_layer(view.end_layers(), properties)
-area = top.dbbox()
-area = area.enlarged(0.01 * area.width(), 0.01 * area.width())
+area = top.bbox().enlarged(margin, margin).to_dtype(picture.dbu)
 image_height = round(image_width * area.height() / area.width())
 view.save_image_with_options(out, image_width, image_height, 0, 1, 0, area, False)
 print(f"change picture: {len(after_wires)} nets and {spare_count} spares in a window of "
