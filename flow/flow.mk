@@ -174,10 +174,14 @@ FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_PICTURE := $(FINAL_DIR)/$(TOP).png
 SPARE_PICTURE := $(FINAL_DIR)/$(TOP)_spares.png
 SPARE_PICTURE_WIDTH := 700
+FILL_PICTURE := $(FINAL_DIR)/$(TOP)_fill.png
+FILL_PICTURE_WIDTH := 700
+FILL_PICTURE_LAYER := Metal2
 ROUTE_DEF := $(ROUTE_DIR)/$(TOP)_global_route.def
 CONGESTION_PICTURE := $(ROUTE_DIR)/$(TOP)_congestion.png
 
-.PHONY: cts global-route route final gds views final-picture congestion-picture spare-picture readme-pictures
+.PHONY: cts global-route route final gds views final-picture congestion-picture spare-picture \
+  fill-picture readme-pictures
 
 cts: $(CTS_DIR)/8_cts.odb
 
@@ -194,6 +198,8 @@ final-picture: $(FINAL_PICTURE)
 congestion-picture: $(CONGESTION_PICTURE)
 
 spare-picture: $(SPARE_PICTURE)
+
+fill-picture: $(FILL_PICTURE)
 
 # clock tree with its macro branches, then repair in both modes at both corners
 $(CTS_DIR)/7_tree.sha256: $(PLACE_DIR)/6_placed.odb FORCE
@@ -360,6 +366,21 @@ $(FINAL_DIR)/spare_picture.sha256: $(FINAL_DEF) FORCE
 
 $(SPARE_PICTURE): $(FINAL_DIR)/spare_picture.sha256
 	$(call draw_picture,$(FINAL_DEF),$(FINAL_DIR)/spare_picture.log,,1,$(SPARE_PICTURE_WIDTH))
+
+# one layer's wires and fill in a window of 60 x 40 um around a leaf clock buffer that the query picks
+FILL_PICTURE_SOURCES = scripts/fill_picture.tcl scripts/fill_picture.py flow/settings.tcl
+
+$(FINAL_DIR)/fill_picture.sha256: $(FILLED_DEF) FORCE
+	$(call content_stamp,echo $(FILL_PICTURE_WIDTH) $(FILL_PICTURE_LAYER),$< $(FILL_PICTURE_SOURCES))
+
+$(FILL_PICTURE): $(FINAL_DIR)/fill_picture.sha256
+	PICTURE_LEFS="$(VIEW_LEFS)" PICTURE_DEF=$(FILLED_DEF) PICTURE_LAYER=$(FILL_PICTURE_LAYER) \
+	  PICTURE_OBJECTS=$(basename $@)_objects.txt openroad -no_init -no_splash -exit -threads 1 scripts/fill_picture.tcl \
+	  > $(FINAL_DIR)/fill_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/fill_picture.log; exit 1; }
+	klayout -zz -rd design=$(FILLED_DEF) -rd lefs="$(VIEW_LEFS)" -rd objects=$(basename $@)_objects.txt \
+	  -rd layer=$(FILL_PICTURE_LAYER) -rd out=$@ -rd width=$(FILL_PICTURE_WIDTH) -r scripts/fill_picture.py \
+	  >> $(FINAL_DIR)/fill_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/fill_picture.log; exit 1; }
+	@grep -h "^fill picture:" $(FINAL_DIR)/fill_picture.log
 
 $(ROUTE_DEF): $(ROUTE_DIR)/route_def.sha256
 	$(call layout_run,flow/route_def.tcl,$(ROUTE_DIR)/route_def.log)
