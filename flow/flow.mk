@@ -393,10 +393,11 @@ $(CONGESTION_PICTURE): $(ROUTE_DIR)/picture.sha256
 	$(call draw_picture,$(ROUTE_DEF),$(ROUTE_DIR)/picture.log,$(ROUTE_DIR)/congestion_repaired.rpt)
 
 # the copies in runs/, taken when a run is recorded
-readme-pictures: $(FINAL_PICTURE) $(CONGESTION_PICTURE) $(SPARE_PICTURE)
+readme-pictures: $(FINAL_PICTURE) $(CONGESTION_PICTURE) $(SPARE_PICTURE) $(FILL_PICTURE)
 	cp $(FINAL_PICTURE) runs/$(TOP)_layout.png
 	cp $(CONGESTION_PICTURE) runs/$(TOP)_congestion.png
 	cp $(SPARE_PICTURE) runs/$(TOP)_spares.png
+	cp $(FILL_PICTURE) runs/$(TOP)_fill.png
 
 # hand-off views: GDS, LEF abstract, timing models of each mode and corner, netlist, parasitics and constraints
 VIEW_CORNERS := slow typical fast
