@@ -137,7 +137,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
 | `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than those in `GDS_ALLOWED` (by default the metal and via layers of a metal-only change) differs |
 | `make release-pins RELEASE_DEF=DEF RELEASE=N` | the committed pin list of a release, from its base revision's routed DEF |
-| `make readme-pictures` | the layout, congestion and spare-cell pictures in `runs/`, from the final DEF and the global route |
+| `make fill-picture` | Metal2 wires and fill in a 60 x 40 um window around a leaf clock buffer, from the filled DEF, `build/ifc/final/ifc_fill.png` |
+| `make readme-pictures` | the layout, congestion, spare-cell and fill pictures in `runs/`, from the final DEF, the global route and the filled DEF |
 
 `build/` is a link to a folder outside the checkout, made by hand (`ln -s /var/cache/ifc-build build`), or a plain folder.
 
