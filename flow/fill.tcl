@@ -1,7 +1,14 @@
 source flow/common.tcl
 
-set ::clock_tree_built 1
-load_scenes final 12_final.odb
+# a metal-only change keeps the fill of the layers that it leaves alone, from the filled layout of the revision
+# that it changes, and fills only its own layers again, with that revision's keep-out classes
+set change_start [expr {[info exists ::env(FLOW_FILL_START)] ? $::env(FLOW_FILL_START) : ""}]
+if {$change_start eq ""} {
+  set ::clock_tree_built 1
+  load_scenes final 12_final.odb
+} else {
+  read_db [stage_file final 12_final.odb]
+}
 set block [ord::get_db_block]
 
 # metal fill by the kit's filler rules. Each layer has its GDS layer number, its shapes as width and height
@@ -23,9 +30,13 @@ set fill_edge_margin 3.0
 set fill_rules [stage_file final fill_rules.json]
 set fill_spacing [dict create]
 set entries {}
+set refilled [expr {$change_start eq "" ? [dict keys $fill_layers] : $::env(FLOW_FILL_LAYERS)}]
 dict for {name layer} $fill_layers {
   lassign $layer number shapes fill_space wire_space
   dict set fill_spacing $name $wire_space
+  if {[lsearch -exact $refilled $name] < 0} {
+    continue
+  }
   set widths [join [lmap shape $shapes {format %.2f [lindex $shape 0]}] ", "]
   set heights [join [lmap shape $shapes {format %.2f [lindex $shape 1]}] ", "]
   lappend entries [format {    "%s": {"layer": %d, "datatype": 0, "name": "%s", "space_to_outline": 0,
@@ -36,19 +47,23 @@ set channel [open $fill_rules w]
 puts $channel "{\n  \"layers\": {\n[join $entries ",\n"]\n  }\n}"
 close $channel
 
-# keep-outs in um around the wires of each class of nets that fill would slow. Each is a fill obstruction
-# drawn the keep-out less the layer's own fill spacing out from the wire, since the fill keeps that spacing
-# from an obstruction too
+# keep-outs in um around the wires of each class of nets that fill would slow. Each is a fill obstruction drawn
+# that far out from the wire, since the fill reaches an obstruction's edge. Metal1 to Metal3 can give up little
+# density, so there the keep-outs but the setup-critical one are limited to 0.6 um
 set fill_keep_out {clock 1.0 port 1.0 bus 1.0 read 1.0 critical 2.0}
+set fill_keep_out_limit {Metal1 0.6 Metal2 0.6 Metal3 0.6}
 set fill_read_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 set keep_outs {}
 proc keep_out {layer box distance} {
-  global block fill_spacing keep_outs
+  global block fill_spacing fill_keep_out_limit keep_outs
   set name [$layer getName]
   if {![dict exists $fill_spacing $name]} {
     return
   }
-  set grow [dbu [expr {$distance - [dict get $fill_spacing $name]}]]
+  if {$distance <= 1.0 && [dict exists $fill_keep_out_limit $name]} {
+    set distance [expr {min($distance, [dict get $fill_keep_out_limit $name])}]
+  }
+  set grow [dbu $distance]
   lassign $box x_min y_min x_max y_max
   set obstruction [odb::dbObstruction_create $block $layer [expr {$x_min - $grow}] [expr {$y_min - $grow}] \
     [expr {$x_max + $grow}] [expr {$y_max + $grow}]]
@@ -168,18 +183,35 @@ foreach inst [$block getInsts] {
 # margin is about twice the most that fill without keep-outs took from a path, since the router's extraction
 # here reads a little more capacitance than the final one
 set fill_critical_margin 0.4
-read_corner_parasitics fill
-set critical_paths [find_timing_paths -scene func_slow -path_delay max -slack_max $fill_critical_margin \
-  -group_path_count 100000 -endpoint_path_count 1]
-foreach path $critical_paths {
-  foreach point [get_property $path points] {
-    set net [get_nets -quiet -of_objects [get_property $point pin]]
-    if {$net ne ""} {
-      dict lappend classes critical [sta::sta_to_db_net $net]
+set critical_list [stage_file final fill_critical_nets.txt]
+if {$change_start eq ""} {
+  read_corner_parasitics fill
+  set critical_paths [find_timing_paths -scene func_slow -path_delay max -slack_max $fill_critical_margin \
+    -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $critical_paths {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne ""} {
+        dict lappend classes critical [sta::sta_to_db_net $net]
+      }
     }
   }
+  puts "flow: [llength $critical_paths] paths below $fill_critical_margin ns of setup slack at the slow corner"
+} else {
+  set channel [open [file join [file dirname $change_start] fill_critical_nets.txt]]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict lappend classes critical $net
+    }
+  }
+  close $channel
 }
-puts "flow: [llength $critical_paths] paths below $fill_critical_margin ns of setup slack at the slow corner"
+set channel [open $critical_list w]
+foreach net [lsort -unique [dict get $classes critical]] {
+  puts $channel [$net getName]
+}
+close $channel
 
 foreach class [dict keys $classes] {
   set shapes 0
@@ -206,6 +238,30 @@ set margin [dbu $fill_edge_margin]
 set area [list [microns [expr {[$die xMin] + $margin}]] [microns [expr {[$die yMin] + $margin}]] \
   [microns [expr {[$die xMax] - $margin}]] [microns [expr {[$die yMax] - $margin}]]]
 density_fill -rules $fill_rules -area $area
+
+# the kept layers' fill, as the changed revision's filled DEF has it
+if {$change_start ne ""} {
+  set kept 0
+  set channel [open $change_start]
+  set in_fills 0
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^FILLS } $line]} {
+      set in_fills 1
+    } elseif {[regexp {^END FILLS} $line]} {
+      break
+    } elseif {$in_fills} {
+      if {![regexp {^\s*- LAYER (\S+) RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;$} $line -> name x1 y1 x2 y2]} {
+        error "flow: unread fill line in $change_start: $line"
+      }
+      if {[lsearch -exact $refilled $name] < 0} {
+        odb::dbFill_create $block 0 0 [[ord::get_db_tech] findLayer $name] $x1 $y1 $x2 $y2
+        incr kept
+      }
+    }
+  }
+  close $channel
+  puts "flow: $kept fill shapes kept from $change_start, layers [join $refilled {, }] filled again"
+}
 
 foreach obstruction $keep_outs {
   odb::dbObstruction_destroy $obstruction

@@ -287,8 +287,16 @@ $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_DIR)/12_final.odb
 # metal fill on the final database, with keep-outs around the nets that it would slow. The GDS, the extraction
 # and the views are made from the filled layout, and a metal-only change starts from the unfilled one and is
 # filled again by the same stage
+# a metal change keeps the fill of the changed revision on the layers that it leaves alone: TopMetal1 for a
+# change that routes its nets again whole, and Metal4 up for one that keeps every mask above Metal3
+FILL_START = $(if $(CHANGE),$(dir $(CHANGE_START))$(TOP)_filled.def)
+FILL_LAYERS = $(if $(CHANGE_KEEP),Metal1 Metal2 Metal3,Metal1 Metal2 Metal3 Metal4 Metal5)
+
 $(FINAL_DIR)/13_filled.sha256: $(FINAL_DIR)/12_final.odb FORCE
-	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/fill.tcl)
+	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/fill.tcl \
+	  $(if $(FILL_START),$(FILL_START) $(dir $(CHANGE_START))fill_critical_nets.txt))
+
+$(FINAL_DIR)/13_filled.odb: FLOW_ENV += $(if $(FILL_START),FLOW_FILL_START=$(FILL_START) FLOW_FILL_LAYERS="$(FILL_LAYERS)")
 
 $(FINAL_DIR)/13_filled.odb: $(FINAL_DIR)/13_filled.sha256
 	$(call layout_run,flow/fill.tcl,$(FINAL_DIR)/13_filled.log)
