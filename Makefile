@@ -53,9 +53,8 @@ ci-synth:
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 
 # sign-off of every configuration from one build, in phases planned from each kind of run's memory peak so that
-# the whole stays under 40 GB: at most two plain or release runs at once, and beside them one lighter lane of
-# layouts, density runs and own checks (run record Release 1.6). Every phase runs after a failure too, and the
-# judgment at the end fails only on a failure that the pending list does not hold.
+# the whole stays under 40 GB (run record Release 1.6). Every phase runs after a failure too, and the judgment at
+# the end fails only on a failure that the pending list does not hold.
 VERDICT_DIR := $(BUILD)/verdicts
 SIGNOFF_THREADS ?= 6
 SIGNOFF_OPTIONS ?=
@@ -91,42 +90,41 @@ RELEASE_RUNS := ifc_release ifc_final_release ifc_final_m1_release ifc_final_m2_
 RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
 .PHONY: base-layout change-chain base-verdict final-verdict verdicts release base-release final-release m1-release \
-  change-lane final-lane m2-lane release-lane
+  density-lane change-density-lane release-lane m1-m2-release
 
-# the base revision and the derivative are laid out first. Each later phase runs two heavy lanes of plain or
-# release runs and one light lane: the final revision's and the changes' layouts, then the density runs and the
-# changes' own checks. The sampler watches this make and stops with it
+# the base revision and the derivative are laid out first. Each later phase runs at most two heavy lanes of plain
+# or release runs, whose peaks were 15.3 GB each, and one light lane of layouts, own checks and density runs
+# (8.1 GB). The sampler watches this make and stops with it
 signoff release:
 	@rm -rf $(VERDICT_DIR)
 	@mkdir -p $(VERDICT_DIR)
 	@scripts/memory_peak.sh $(VERDICT_DIR)/memory.txt $$PPID > /dev/null 2>&1 & echo $$! > $(VERDICT_DIR)/memory.pid
 	$(call phase,2,base-layout compact-layout)
-	$(call phase,3,base-verdict compact-verdict-signoff change-lane SIGNOFF_THREADS=5)
-	$(call phase,3,final-verdict m1-verdict-signoff final-lane SIGNOFF_THREADS=5)
-	$(call phase,3,m2-verdict-signoff m2-lane $(if $(filter release,$@),release-lane) SIGNOFF_THREADS=5)
-	$(if $(filter release,$@),$(call phase,2,final-release m1-release SIGNOFF_THREADS=6))
-	$(if $(filter release,$@),$(call phase,1,m2-release SIGNOFF_THREADS=8))
+	$(call phase,3,base-verdict compact-verdict-signoff change-chain SIGNOFF_THREADS=4)
+	$(call phase,3,final-verdict m1-verdict-signoff m1-verdict-own SIGNOFF_THREADS=4)
+	$(call phase,3,m2-verdict-signoff density-lane $(if $(filter release,$@),release-lane) SIGNOFF_THREADS=4)
+	$(call phase,3,change-density-lane $(if $(filter release,$@),final-release m1-m2-release) SIGNOFF_THREADS=4)
 	@kill $$(cat $(VERDICT_DIR)/memory.pid) 2> /dev/null; rm -f $(VERDICT_DIR)/memory.pid
 	@$(MAKE) --no-print-directory verdicts RUNS="$(SIGNOFF_RUNS) $(if $(filter release,$@),$(RELEASE_RUNS))"
 
-# the light lanes, each one run after another
-change-lane:
-	-$(MAKE) --no-print-directory change-chain
+# the lanes, each one run after another
+density-lane:
+	-$(MAKE) --no-print-directory m2-verdict-own
 	-$(MAKE) --no-print-directory density-ifc
 	$(MAKE) --no-print-directory density-ifc_compact
 
-final-lane:
+change-density-lane:
 	-$(MAKE) --no-print-directory density-ifc_final
 	-$(MAKE) --no-print-directory density-ifc_final_m1
-	$(MAKE) --no-print-directory m1-verdict-own
-
-m2-lane:
-	-$(MAKE) --no-print-directory density-ifc_final_m2
-	$(MAKE) --no-print-directory m2-verdict-own
+	$(MAKE) --no-print-directory density-ifc_final_m2
 
 release-lane:
 	-$(MAKE) --no-print-directory base-release
 	$(MAKE) --no-print-directory compact-release
+
+m1-m2-release:
+	-$(MAKE) --no-print-directory m1-release
+	$(MAKE) --no-print-directory m2-release
 
 # the judgment of the runs in VERDICT_DIR against PENDING, with the failed phases and the memory peak
 verdicts:
