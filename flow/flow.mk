@@ -359,6 +359,16 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 	  > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	@grep -h "^merge:" $(FINAL_DIR)/gds.log
 
+# each metal layer's global density and least and most window coverage in the GDS, figures for the documents
+DENSITY_FIGURES := $(FINAL_DIR)/density.txt
+
+density-figures: $(DENSITY_FIGURES)
+
+$(DENSITY_FIGURES): $(FINAL_GDS) scripts/density_figures.py
+	klayout -zz -rd gds=$(FINAL_GDS) -rd out=$@ -r scripts/density_figures.py > $(FINAL_DIR)/density.log 2>&1 \
+	  || { tail -5 $(FINAL_DIR)/density.log; exit 1; }
+	@cat $@
+
 # pictures for the README: the final layout, and the congestion of the global route over its placement
 $(FINAL_DIR)/picture.sha256: $(FINAL_DEF) FORCE
 	$(call content_stamp,echo $(PICTURE_WIDTH),$< $(PICTURE_SOURCES))
