@@ -181,7 +181,7 @@ ROUTE_DEF := $(ROUTE_DIR)/$(TOP)_global_route.def
 CONGESTION_PICTURE := $(ROUTE_DIR)/$(TOP)_congestion.png
 
 .PHONY: cts global-route route final gds views final-picture congestion-picture spare-picture \
-  fill-picture readme-pictures
+  fill-picture readme-pictures density-figures
 
 cts: $(CTS_DIR)/8_cts.odb
 
