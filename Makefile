@@ -90,24 +90,33 @@ RELEASE_RUNS := ifc_release ifc_final_release ifc_final_m1_release ifc_final_m2_
 RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
 .PHONY: base-layout change-chain base-verdict final-verdict verdicts release base-release final-release m1-release \
-  density-lane change-density-lane release-lane m1-m2-release
+  change-lane own-lane density-lane change-density-lane release-lane m1-m2-release base-verdict-signoff \
+  base-verdict-own
 
 # the base revision and the derivative are laid out first. Each later phase runs at most two heavy lanes of plain
-# or release runs, whose peaks were 15.3 GB each, and one light lane of layouts, own checks and density runs
+# or release runs, whose peaks were up to 17.3 GB each, and one light lane of layouts, own checks and density runs
 # (8.1 GB). The sampler watches this make and stops with it
 signoff release:
 	@rm -rf $(VERDICT_DIR)
 	@mkdir -p $(VERDICT_DIR)
 	@scripts/memory_peak.sh $(VERDICT_DIR)/memory.txt $$PPID > /dev/null 2>&1 & echo $$! > $(VERDICT_DIR)/memory.pid
 	$(call phase,2,base-layout compact-layout)
-	$(call phase,3,base-verdict compact-verdict-signoff change-chain SIGNOFF_THREADS=4)
-	$(call phase,3,final-verdict m1-verdict-signoff m1-verdict-own SIGNOFF_THREADS=4)
+	$(call phase,3,base-verdict-signoff compact-verdict-signoff change-lane SIGNOFF_THREADS=4)
+	$(call phase,3,final-verdict-signoff m1-verdict-signoff own-lane SIGNOFF_THREADS=4)
 	$(call phase,3,m2-verdict-signoff density-lane $(if $(filter release,$@),release-lane) SIGNOFF_THREADS=4)
 	$(call phase,3,change-density-lane $(if $(filter release,$@),final-release m1-m2-release) SIGNOFF_THREADS=4)
 	@kill $$(cat $(VERDICT_DIR)/memory.pid) 2> /dev/null; rm -f $(VERDICT_DIR)/memory.pid
 	@$(MAKE) --no-print-directory verdicts RUNS="$(SIGNOFF_RUNS) $(if $(filter release,$@),$(RELEASE_RUNS))"
 
 # the lanes, each one run after another
+change-lane:
+	-$(MAKE) --no-print-directory change-chain
+	$(MAKE) --no-print-directory base-verdict-own
+
+own-lane:
+	-$(MAKE) --no-print-directory m1-verdict-own
+	$(MAKE) --no-print-directory final-verdict-own
+
 density-lane:
 	-$(MAKE) --no-print-directory m2-verdict-own
 	-$(MAKE) --no-print-directory density-ifc
@@ -144,9 +153,14 @@ change-chain:
 base-layout:
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture
 
-base-verdict:
+base-verdict: base-verdict-signoff
+	$(MAKE) --no-print-directory base-verdict-own
+
+base-verdict-signoff:
 	$(call judged_run,ifc,signoff run signoff/ifc.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_current,$(MAKE) --no-print-directory current-own CURRENT_BAD=1)
+
+base-verdict-own:
 	$(call judged_run,ifc_own,$(MAKE) --no-print-directory signoff-own)
 
 # the kit's density rules with its main rules on each configuration's filled GDS

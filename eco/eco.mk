@@ -55,7 +55,7 @@ final-synth: final-src
 
 # the final revision's layout, in the base revision's frozen outline and pins, under build/final/layout
 ECO_LAYOUT := $(ECO_BUILD)/layout
-.PHONY: final-layout final-signoff
+.PHONY: final-layout final-signoff final-verdict-signoff final-verdict-own
 
 final-layout: final-src
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)"
@@ -66,9 +66,14 @@ final-signoff: final-layout
 	$(MAKE) --no-print-directory final-verdict
 	$(call print_verdicts,ifc_final ifc_final_current ifc_final_own)
 
-final-verdict:
+final-verdict: final-verdict-signoff
+	$(MAKE) --no-print-directory final-verdict-own
+
+final-verdict-signoff:
 	$(call judged_run,ifc_final,signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
 	$(call judged_run,ifc_final_current,$(MAKE) --no-print-directory current-own BUILD=$(ECO_LAYOUT))
+
+final-verdict-own:
 	$(call judged_run,ifc_final_own,$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
 	  PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def)
 
