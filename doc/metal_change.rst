@@ -10,8 +10,9 @@ Layers
 Layers                                   In a metal-only change
 ======================================== ================================================================
 Activ, GatPoly, Cont and the implants    never change; they hold every cell, spares and fill included
-Metal1 to Metal5, Via1 to Via4           may change where the change routes or removes a wire
-TopVia1, TopMetal1                       never change; they hold the supply straps, which are the pins
+Metal1 to Metal5, Via1 to Via4           may change where the change routes or removes a wire, fill included
+TopVia1, TopMetal1                       never change; they hold the supply straps, which are the pins, and
+                                         TopMetal1's fill
 TopVia2, TopMetal2                       the block draws nothing on them
 ======================================== ================================================================
 
@@ -19,10 +20,15 @@ Each masking layer that differs costs a new mask. The change record names every 
 
 ``make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS`` makes that comparison. It takes the XOR of every layer and datatype under ``ifc``, compares the texts by place and string, and writes a table with the kit's layer name, the shape counts of both files and the XOR area of each layer. It fails when a layer other than Metal1 to Metal5 and Via1 to Via4 differs, when the bounding box of ``ifc`` changes, or when a file cannot be read. A layer is the same when its XOR is empty and its texts match. Its shape counts can still differ, because a mask is made from the merged area of its shapes.
 
+Fill
+----
+
+Each layout carries metal fill (Specification, Metal fill), which sits in the free space of the layers that a change routes on. A change therefore starts from the revision's unfilled routed database, and the fill stage runs again on the changed database. For each layer that the change keeps, the stage copies the revision's fill shapes from its filled DEF, so that those layers and their fill stay identical shape for shape. On each layer that the change may alter, it removes nothing by hand: the layer is filled anew by the same rules and keep-outs, with the revision's setup-critical nets, so that the fill clears the new wires by the same spacing as everywhere else and the free space that a removed wire leaves is filled too. A change that routes its nets again whole (metal change 1) fills Metal1 to Metal5 again and keeps TopMetal1's fill. A change that keeps every mask above Metal3 (metal change 2) fills Metal1 to Metal3 again and keeps the fill of Metal4, Metal5 and TopMetal1. The GDS comparison lets a layer's fill differ exactly where it lets the layer differ, so the masks that may change are the same as without fill, and sign-off's ``[frozen] layers`` holds the kept layers with their fill to the revision's.
+
 Procedure
 ---------
 
-A change starts from the routed database of the revision that it alters (``12_final.odb`` of that revision's build), never from an earlier stage, because only that database has the placed fill and routing of the masks that are out. The change is a scripted stage of its own, whose inputs are that database and the change's gate list. It runs the steps below.
+A change starts from the routed database of the revision that it alters (``12_final.odb`` of that revision's build), never from an earlier stage, because only that database has the filler cells and the routing of the masks that are out, and the metal fill of its filled layout is added again afterwards (Fill, above). The change is a scripted stage of its own, whose inputs are that database and the change's gate list. It runs the steps below.
 
 1. Work out the gates from the re-synthesized cone of the patched RTL, or by hand, as a list of spare cells and the pins that each must join.
 2. Pick for each gate the spare of its kind nearest its driver and its loads, and check the new wire lengths against the reach that the Specification derives.

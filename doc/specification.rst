@@ -492,6 +492,56 @@ A further cluster is placed, last, at the free place nearest any placed cell or 
 
 Placement, repair, the clock tree, hold repair, antenna repair and fill keep every spare where it is and at its size, since each is fixed and marked so that no repair touches it. The same marks make the database refuse to reconnect their pins, so a change clears them on the cells that it uses. The run record Release 1.2 gives the number of clusters in each revision and the cost of the spares in area, power and skew.
 
+Metal fill
+----------
+
+Every configuration is delivered with metal fill on Metal1 to Metal5 and TopMetal1, inside its outline, so that it meets the kit's minimum metal densities without the chip's fill (Integration notes, Fill and density). TopMetal2 belongs to the chip and carries nothing, and the front-end layers meet their density rules without fill. The fill stage (``flow/fill.tcl``) runs after the final database, adds the fill as fill shapes of the database with ``density_fill``, and writes ``ifc_filled.def``, from which the GDS, the final extraction and the views are made.
+
+Shapes and spacing
+~~~~~~~~~~~~~~~~~~
+
+The shapes follow the kit's filler rules (SG13G2 Layout Rules, Metal(n):filler and TopMetal1:filler). A Metal1 to Metal5 fill shape is 1 to 5 um wide (MFil.a1, MFil.a2) and keeps 0.42 um from other fill and from the layer's own shapes (MFil.b, MFil.c). A TopMetal1 fill shape is 5 to 10 um wide and keeps 3 um from both (TM1Fil.a, TM1Fil.a1, TM1Fil.b, TM1Fil.c). The block has no TRANS layer, so MFil.d and TM1Fil.d do not bind. The stage tries the shapes from the largest down in the free area that the previous ones leave:
+
+========================= ==================================================================== ======== ========
+Layers                    Shapes, width x height in um                                         To fill  To wires
+========================= ==================================================================== ======== ========
+Metal1, Metal3, Metal5    5 x 5, 5 x 3, 5 x 2, 5 x 1, 3 x 3, 3 x 2, 3 x 1, 2 x 2, 2 x 1, 1 x 1  0.42 um  0.42 um
+Metal2, Metal4            5 x 5, 3 x 5, 2 x 5, 1 x 5, 3 x 3, 2 x 3, 1 x 3, 2 x 2, 1 x 2, 1 x 1  0.42 um  0.42 um
+TopMetal1                 10 x 10, 5 x 5                                                       3.0 um   3.0 um
+========================= ==================================================================== ======== ========
+
+The narrow shapes are long along the layer's routing direction, so that they fit between parallel wires. The fill keeps 3 um from the die edge, so that nothing of the block lies within the spacing of the chip's own shapes beside it. The spacing to wires is the kit's minimum on Metal1 to Metal5, because Metal2 has little density to give up: with 0.5 um instead of 0.42 um the base revision's global Metal2 density was 0.9 points lower in a trial (run record Fill).
+
+Keep-outs
+~~~~~~~~~
+
+Fill beside a wire adds to its capacitance, and the nets below get keep-outs around every wire, via pad and pin on the same layer. Each class is found by query on the final database.
+
+======================= ========== =============================================================================
+Class                   Keep-out   Nets
+======================= ========== =============================================================================
+clock                   1.0 um     every net of the clock trees, so that the insertion and skew change little
+port                    1.0 um     every net with a block pin, so that the port budgets hold; the pins too
+bus                     1.0 um     the aggregation bus's long wires from the first stage to the second, through
+                                   their buffers
+512-word reads          1.0 um     the data outputs of the 512-word SRAMs up to the capture flip-flops, through
+                                   their buffers
+setup-critical          2.0 um     every net on a path whose setup slack at the slow corner is below 0.4 ns on
+                                   the unfilled wires, by the router's extraction
+======================= ========== =============================================================================
+
+A keep-out is a fill obstruction drawn the keep-out distance out from the shape and removed after the fill, because the fill reaches an obstruction's edge. On Metal1 to Metal3 the first four classes keep 0.6 um instead of 1 um, since those layers' global densities lie nearest the 35% minimum: keep-outs of about 1.5 um left the base revision's Metal2 at 34.0%, and the compact derivative's Metal2 stands at 35.07% with 0.6 um. The setup-critical class is small (24 paths and 262 nets in the compact derivative), so it takes 2 um on every layer. Its margin of 0.4 ns is about twice the most that fill took from a path in a trial without keep-outs (0.21 ns, run record Fill), because the router's extraction reads a little more capacitance than the final one.
+
+Timing with the fill
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's extraction leaves fill out, so sign-off times each configuration as if it had none. The flow's final extraction therefore counts every fill shape as a wire of the ground net, which bounds floating fill from above, and the flow's final timing report at both corners of both modes is the slack with the fill. The own check ``fill-timing`` fails on a negative setup or hold slack there. The SPEF and Liberty views are made from that extraction.
+
+Metal changes
+~~~~~~~~~~~~~
+
+A metal-only change starts from the revision's unfilled database and is filled by the same stage afterwards. The stage copies the revision's fill shape for shape on the layers that the change keeps, and fills the changed layers again by the plan above with the revision's setup-critical nets (Metal-only changes, Fill).
+
 Compact derivative
 ------------------
 
