@@ -86,3 +86,8 @@ Release 1.5
 -----------
 
 The two layouts that release 1.5 changed were run again, with ``signoff run signoff/ifc_final_m2_density.toml --only drc -j 4`` on metal change 2's GDS and ``signoff/ifc_compact_density.toml`` on the compact derivative's, both from GDS files that are identical to those of the release 1.5 build, side by side while that build's last release runs went. Both fall short of the same eleven minimums as before and meet the other rules. Metal change 2 fails as many windows as metal change 1 (Metal2 10, Metal3 5, Metal4 9, Metal5 18), and the derivative without rows in its route-only slots as many as in release 1.4 (Metal2 9, Metal3 2, Metal4 7, Metal5 15). The drc check took 1,888 and 1,715 s. No extra rule gave a marker.
+
+Release 1.6
+-----------
+
+From release 1.6 every configuration carries metal fill, and the figures above are those of the GDS without it (run record Fill). The density configurations now include the limits and the files of their configuration rather than its whole sign-off configuration, and set ``extra_rules = false``, so a density run checks the main rules and the density rules and leaves the extra rules to the plain run. ``make signoff`` and ``make release`` run each density run as a judged run, and TM2.c, the global TopMetal2 minimum, stands in ``signoff/pending`` because TopMetal2 belongs to the chip.

@@ -1,0 +1,72 @@
+Fill
+====
+
+Release 1.6 fills every configuration with metal on Metal1 to Metal5 and TopMetal1 (Specification, Metal fill). The runs below decided the plan. They were made on the release 1.5 build's final databases of the base revision, the final revision and the compact derivative, with the fill stage and the extraction run by hand outside the build, and the densities read from the merged GDS with a KLayout script that takes every layer's drawn and fill shapes over the block's boundary and every 800 x 800 um window at a step of 400 um. On one layout that script gave the density deck's global figures to within 0.03% (Metal2 36.14% in both).
+
+Does sign-off's extraction count fill?
+--------------------------------------
+
+The base revision's DEF was filled with the flow platform's stock fill rules (105,557 shapes) and run through sign-off's parasitics check alone (``signoff run signoff/ifc.toml --only parasitics``), with the DEF that sign-off reads replaced by the filled one. Sign-off's database held all 105,557 fill shapes, and its extraction gave every one of the 59,885 nets exactly the capacitance of release 1.5's run without fill (641.789 pF in all at the slow corner). Sign-off's extraction leaves fill out, so its timing is the timing without fill. That is listed in ``signoff/pending`` under ``fill_extraction`` with a reason that starts with 'tool:', and the flow's own extraction of the filled layout, with every fill shape as a wire of the ground net, stands in (own check ``fill-timing``). On the same layout that extraction read 706.4 pF in all, 10% more, and up to 62% more on single nets.
+
+Trials
+------
+
+Slack is the flow's final report at func, slow corner, with the fill as ground wiring. Without fill it was +0.175 ns (base), +0.212 ns (final) and +0.184 ns (compact derivative). Densities are global, in percent.
+
+===== ============================================ ========== ======= ======= ======= ======= ======= =========
+Trial Fill                                         Layout     Metal1  Metal2  Metal3  Metal4  Metal5  Setup ns
+===== ============================================ ========== ======= ======= ======= ======= ======= =========
+s     the platform's stock rules                   base       32.87   24.74   29.97   30.81   25.62
+1     1 to 5 um shapes, 0.5 um to wires, no        base                                               +0.052
+      keep-out
+2     as 1, keep-outs of 2 um (1.5 um drawn)       base       37.74   33.11   35.82   44.04   47.27   +0.065
+3     as 2, 0.42 um to wires                       base       37.89   33.99   36.24                   +0.061
+4     as 3, keep-outs of 1 um (0.58 um drawn)      base       37.96   36.14   37.31   47.03   50.06   +0.047
+4     same                                         final      37.99   35.88   37.35   46.89   49.51   +0.114
+4     same                                         compact    38.56   34.62   36.89   45.53   48.85   -0.030
+5     as 4, setup-critical nets kept 2 um clear    compact                                            +0.023
+6     as 5, ten shapes a layer                     compact    40.27   35.14   37.31   46.36   51.13   +0.014
+7     as 6, no keep-out for the clock              compact            35.52   37.37                   +0.009
+8     as 6, keep-outs drawn whole, 0.6 um on       compact    40.26   35.06   37.29   45.40   50.07   +0.030
+      Metal1 to Metal3, 1 um above
+8     same                                         base       40.86   36.62   37.88   47.04   51.34   +0.064
+===== ============================================ ========== ======= ======= ======= ======= ======= =========
+
+The stock rules (5 x 2 um shapes 1 um from wires) left Metal2 at 24.7% and nine windows below 25%. Outside the macros the base revision's Metal2 is only 9.7% wiring, but the 2 um shapes fit few of the gaps between wires.
+
+Fill without keep-outs (trial 1) took 0.123 ns from the base revision's worst path, in the FFT's stage 4, where an ``o21ai_1`` drives 83 fF of wire. Keep-outs on the clock, port, bus and read nets changed that path little, because it is none of those, and keep-outs of 2 um cost Metal2 the 35% minimum (trials 2 and 3).
+
+The compact derivative has the least room. With 1 um keep-outs its Metal2 fell to 34.6%, and its worst setup slack fell by 0.214 ns to -0.030 ns. Keeping the 24 paths below 0.4 ns of setup slack, 262 nets, 2 um clear of fill brought it back to +0.023 ns (trial 5), and a longer list of shapes, with 3 and 2 um steps between 5 and 1 um, raised Metal2 to 35.1% (trial 6). Without the clock's keep-out Metal2 rose only to 35.5% (trial 7), so the clock keeps its own.
+
+A check of trial 4's base DEF found fill 0.42 to 0.58 um from clock wires where the plan asked for 1 um. The fill reaches the edge of a fill obstruction and keeps no spacing from it, so a keep-out drawn the distance less the 0.42 um spacing held fill only 0.58 um off. Trial 8 draws each keep-out its whole distance, and limits it to 0.6 um on Metal1 to Metal3, the layers nearest their minimums. A second pass of the fill with its grid shifted by 0.71 and 1.42 um added only 0.27% to the compact derivative's Metal2 and was not adopted.
+
+Trial 8 is the plan of the release. Its fill broke none of the kit's filler rules in the kit's deck (tables metalnfiller and topmetal1filler) on either layout.
+
+Sign-off on the trials
+----------------------
+
+Before the release, sign-off ran on trial layouts in the build that the release started from, beside other work.
+
+================================================ ============================================= ========= ===========
+Run                                              Verdict                                       drc       Memory peak
+================================================ ============================================= ========= ===========
+base revision, trial 4, plain run, ``-j 4``      SIGNOFF PASS, 30 checks, the extra rules too  2,253 s   15.3 GB
+base revision, trial 4, density run              TM2.c alone fails, listed                     847 s     8.1 GB
+final revision, trial 6, density run             TM2.c alone fails, listed                     841 s     6.0 GB
+compact derivative, trial 6, density run         TM2.c alone fails, listed                     764 s     7.7 GB
+compact derivative, trial 8, density run         TM2.c alone fails, listed; Metal2 35.07%      780 s     6.0 GB
+================================================ ============================================= ========= ===========
+
+The plain run's LVS (725 s) and routing check, which traces fill for shorts, passed with the fill in the DEF and the GDS, and its timing equalled release 1.5's, since its extraction leaves fill out. Its peak came 19 minutes in, during the decks, and the run took 40 minutes. These peaks set the phases of the release (run record Release 1.6).
+
+Current density with the fill
+-----------------------------
+
+The current density check (``make current``) takes each signal net's capacitance from sign-off's slow-corner extraction, which leaves fill out. It was run once on the plain trial run of the base revision above with that extraction replaced by the flow's, which counts trial 4's fill as ground wiring at the same 1.12 scale. The worst bound rose from 0.529 to 0.568 of the limit, on the same net (``scan_enable_0_707``, 522 fF to 560 fF through a 0.16 um Metal1 segment), and no net came near its limit.
+
+What was not done
+-----------------
+
+- The keep-out does not reach the router's small patches on a wire (``RECT`` in the DEF), which the wire walk of the stage does not return, so fill can stand 0.42 um from a patch of a kept-out net.
+- Fill is timed as grounded wiring, which bounds floating fill from above. No extraction of floating fill was run, since neither extraction here can model it.
+- The compact derivative's global Metal2 density is 35.06%, 0.06 points above the minimum. A metal change of the derivative would have to keep it.
