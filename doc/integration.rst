@@ -27,7 +27,7 @@ Current density
 
 ``make current`` holds the block's own wires to the kit's average current limits, which the technology LEF gives per um of width on each metal and per cut on each via layer. The SG13G2 Process Specification (Maximum Current Densities) states them for 11 years of operation at 105 C. The supply currents are those of the sign-off IR check, which runs the func mode at the typical corner with the activity of the bench's workload run. Each segment is compared with its layer's limit times the width of the shape that carries it, and each via with its cut layer's limit times its cuts. The SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and the Via4 cuts onto them are reported on their own. A signal net is bounded by its whole switched charge at the fastest clock (122.88 MHz) and the highest supply (1.32 V), twice over for a clock net, with the capacitance of the slow corner's parasitics and of its load pins, through its narrowest wire or via. A net over that bound is traced along its wires from the driver, each segment carrying the capacitance beyond it. The check fails on any ratio above 1 and on any input that it cannot read or place.
 
-The figures below are the worst ratio of current to limit, from release 1.5's sign-off outputs. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
+The figures below are the worst ratio of current to limit, from the sign-off outputs of the release 1.6 build, which are those of release 1.5, since the fill changes neither the grid nor sign-off's extraction. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
 
 =================================== ======= ============== ============== ============== ==================
 Layer or item                       Base    Final          Metal change 1 Metal change 2 Compact derivative
@@ -46,25 +46,39 @@ signal nets over the bound          0       0              0              0     
 Fill and density
 ----------------
 
-The block carries no fill. Its GDS holds no shape on any fill layer, and the free places in its rows hold the kit's filler cells. The kit's density rules were run on the GDS of all five configurations (run record Density and extra rules). The block meets these rules alone: the global Activ and GatPoly densities, the Activ and Metal1 coverage of every 800 x 800 um window, every maximum density and coverage rule, and the slit density of wide plates.
+The block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1 (datatype 22, the kit's filler layers) inside its outline and at least 3 um from its edges, and the free places in its rows hold the kit's filler cells (Specification, Metal fill). With its fill the block meets every density rule of the kit alone but TM2.c, the global TopMetal2 minimum of 25%, in each of the five configurations (run record Release 1.6). TopMetal2 belongs to the chip, and the block draws nothing on it.
 
-The block falls short of the minimums below, which the chip's fill must make up over the block. Metal1 meets its window coverage alone. The block's figure is the lowest of the revisions, in percent. The compact derivative falls short of the same minimums by less on every metal layer, because the same wiring covers a smaller area.
+The chip owes the block TopMetal2 alone: straps and the chip's TopMetal2 fill over the block, enough for the chip to meet TM2.c and the TopMetal2 window rules. The chip must add no fill inside the block's outline on Metal1 to TopMetal1, and no shape there on the base layers, because the block's fill was placed with keep-outs around its clock, port, bus, read and setup-critical nets and its timing views count that fill. The abstract obstructs Metal1 to TopMetal1 over the whole block, its fill included.
 
-========= ============================ ======= ====================================== ===================
-Layer     Global density, minimum      Block   Coverage of every window, minimum      Block, worst window
-========= ============================ ======= ====================================== ===================
-Metal1    35 (M1.j)                    32.62   25 (M1Fil.h)                           met
-Metal2    35 (M2.j)                    22.22   25 (M2Fil.h)                           13.48
-Metal3    35 (M3.j)                    27.66   25 (M3Fil.h)                           18.71
-Metal4    35 (M4.j)                    23.75   25 (M4Fil.h)                           14.03
-Metal5    35 (M5.j)                    16.74   25 (M5Fil.h)                           12.41
-TopMetal1 25 (TM1.c)                   15.93
-TopMetal2 25 (TM2.c)                   0.00
-========= ============================ ======= ====================================== ===================
+The block's global density of each layer, in percent of its boundary (2,434.56 x 1,286.46 um for the revisions, 2,311.20 x 1,244.88 um for the compact derivative, the kit's cells and pins included), from the release 1.6 build's GDS:
 
-The global densities are taken over the whole chip, and the window coverage in every window of the chip, those over the block included. The worst window lies over the northern part of the centre strip (x 800 to 1,600 um and y 486 to 1,286 um from the block's origin), and on Metal5 every window over the block is below 25%. The chip's TopMetal2 straps over the block count toward TopMetal2.
+========= ============ ====== ====== ======== ======== =======
+Layer     Minimum      Base   Final  Change 1 Change 2 Compact
+========= ============ ====== ====== ======== ======== =======
+Metal1    35 (M1.j)    40.89  40.81  40.81    40.81    40.29
+Metal2    35 (M2.j)    36.62  36.39  36.39    36.39    35.07
+Metal3    35 (M3.j)    37.88  37.91  37.91    37.95    37.29
+Metal4    35 (M4.j)    47.04  46.80  46.78    46.78    45.40
+Metal5    35 (M5.j)    51.34  50.76  50.76    50.76    50.07
+TopMetal1 25 (TM1.c)   46.12  46.12  46.12    46.12    45.96
+TopMetal2 25 (TM2.c)   0.00   0.00   0.00     0.00     0.00
+========= ============ ====== ====== ======== ======== =======
 
-The chip's fill, the kit's fill script run over the whole chip, supplies these figures. Over the block it must add shapes on the metal layers alone, so that the block's base layers stay as delivered, because the block meets the Activ and GatPoly rules without fill. The block's parasitics and timing views were extracted without that fill.
+The least coverage of an 800 x 800 um window over the block, in percent:
+
+========= ============= ====== ====== ======== ======== =======
+Layer     Minimum       Base   Final  Change 1 Change 2 Compact
+========= ============= ====== ====== ======== ======== =======
+Metal1    25 (M1Fil.h)  39.22  39.52  39.52    39.52    39.49
+Metal2    25 (M2Fil.h)  31.95  31.79  31.78    31.74    30.47
+Metal3    25 (M3Fil.h)  32.33  31.59  31.58    31.59    30.84
+Metal4    25 (M4Fil.h)  41.97  42.46  42.40    42.40    41.35
+Metal5    25 (M5Fil.h)  46.15  42.63  42.61    42.61    42.52
+========= ============= ====== ====== ======== ======== =======
+
+The highest figures are 51.34% globally (against the 60% maximums of M1.k to M5.k) and 60.01% in a window (against the 75% of M1Fil.k to M5Fil.k). The compact derivative's Metal2 has the least margin, 0.07 points. The global figures are the density deck's, from the release's density runs. The window coverage was read by ``make density-figures`` from each GDS, whose global figures agree with the deck's to within 0.03 points.
+
+The global densities are the block's alone over its own boundary. The chip's rules take them over the whole chip and every 800 x 800 um window of it, so the chip's fill outside the block must meet them there.
 
 Clocks and resets
 -----------------
@@ -79,7 +93,7 @@ The port budgets count from the mean clock arrival at the block's registers. The
 Timing models
 -------------
 
-Each Liberty view models the whole block as one cell, ``ifc``, with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, and the clock insertion, minimum period and minimum pulse width at the clock pins. A view is written from the routed layout with the same cell Liberty and the same extracted parasitics as sign-off's timing, one corner in a session of its own, because with several corners loaded every view would take the slow corner's clock-to-output. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs characterized at -55 C). Scan shift has views at the slow and fast corners.
+Each Liberty view models the whole block as one cell, ``ifc``, with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, and the clock insertion, minimum period and minimum pulse width at the clock pins. A view is written from the filled layout with the same cell Liberty as sign-off's timing and with the flow's extraction, which counts each fill shape as a wire of the ground net because the extraction leaves fill out (Specification, Metal fill), one corner in a session of its own, because with several corners loaded every view would take the slow corner's clock-to-output. The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, with the SRAMs characterized at -55 C). Scan shift has views at the slow and fast corners.
 
 The constraints are read without their ``set_driving_cell`` lines, because the model would otherwise count the outside driver into every arc. The arcs are tables in input transition and output load, so the chip's own drivers and loads select the entry.
 
@@ -118,17 +132,17 @@ between ``clk_core`` and ``clk_ring``                   the two clocks, since ev
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make signoff`` in the release 1.2 build of both revisions (run record Release 1.2). The compact derivative's were written by ``make release`` in the release 1.5 build (run record Release 1.5), with its route-only slots without rows. The views of metal changes 1 and 2 give the final revision's figures to within 1 ps, since neither change touches the clock tree. The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches. The tree of release 1.2 is about 0.3 ns shorter at the slow corner than that of release 1.1 (2.099 to 2.880 ns for the base revision), with the new floorplan of the centre strip.
+The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make release`` in the release 1.6 build (run record Release 1.6), from the filled layouts with the fill counted as ground wiring. The fill raised the insertion by up to 0.13 ns at the slow corner against release 1.5's views of the same trees (base revision 1.816 to 2.470 ns, final revision 1.936 to 2.632 ns, compact derivative 2.065 to 2.716 ns). The views of metal changes 1 and 2 give the final revision's figures to the ps, since neither change touches the clock tree. The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches.
 
 ============ ======= ================= ================= =================
 Clock        Corner  Base revision     Final revision    Compact derivative
 ============ ======= ================= ================= =================
-``clk_core`` slow    1.816 to 2.470 ns 1.936 to 2.632 ns 2.065 to 2.716 ns
-``clk_core`` typical 1.138 to 1.590 ns 1.240 to 1.712 ns 1.301 to 1.734 ns
-``clk_core`` fast    0.773 to 1.093 ns 0.848 to 1.189 ns 0.882 to 1.183 ns
-``clk_ring`` slow    0.802 to 0.826 ns 0.879 to 0.956 ns 0.976 to 1.059 ns
-``clk_ring`` typical 0.516 to 0.533 ns 0.567 to 0.619 ns 0.627 to 0.684 ns
-``clk_ring`` fast    0.352 to 0.366 ns 0.385 to 0.422 ns 0.415 to 0.471 ns
+``clk_core`` slow    1.852 to 2.568 ns 1.999 to 2.758 ns 2.103 to 2.848 ns
+``clk_core`` typical 1.159 to 1.656 ns 1.257 to 1.797 ns 1.314 to 1.818 ns
+``clk_core`` fast    0.785 to 1.137 ns 0.858 to 1.245 ns 0.890 to 1.238 ns
+``clk_ring`` slow    0.823 to 0.849 ns 0.926 to 1.003 ns 1.005 to 1.086 ns
+``clk_ring`` typical 0.528 to 0.548 ns 0.594 to 0.649 ns 0.642 to 0.702 ns
+``clk_ring`` fast    0.359 to 0.374 ns 0.403 to 0.442 ns 0.422 to 0.484 ns
 ============ ======= ================= ================= =================
 
 Operation

@@ -69,4 +69,4 @@ What was not done
 
 - The keep-out does not reach the router's small patches on a wire (``RECT`` in the DEF), which the wire walk of the stage does not return, so fill can stand 0.42 um from a patch of a kept-out net.
 - Fill is timed as grounded wiring, which bounds floating fill from above. No extraction of floating fill was run, since neither extraction here can model it.
-- The compact derivative's global Metal2 density is 35.06%, 0.06 points above the minimum. A metal change of the derivative would have to keep it.
+- The compact derivative's global Metal2 density is 35.07% in the density deck, 0.07 points above the minimum. A metal change of the derivative would have to keep it.

@@ -518,3 +518,93 @@ without fill.
      - 0
      - 2310.72 x 1243.62 um, 1,072,655 um2
      - Release 1.5
+   * - Fill trial 1, base revision, no keep-out, on release 1.5's layout
+     - filled; flow's extraction with fill as ground wiring
+     - 0.052
+     - 0.000
+     - 0.108
+     - no new route
+     - not run
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Fill
+   * - Fill trial 4, base revision, 1 um keep-outs drawn 0.58 um
+     - filled; density run: TM2.c alone fails
+     - 0.047
+     - 0.000
+     - 0.109
+     - no new route
+     - 0 (filler rules)
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Fill
+   * - Fill trial 4, compact derivative
+     - filled; Metal2 global 34.62%, below 35%
+     - -0.030
+     - -0.047
+     - 0.129
+     - no new route
+     - 0 (filler rules)
+     - 2310.72 x 1243.62 um, 1,072,655 um2
+     - Fill
+   * - Fill trial 8, compact derivative, the plan of release 1.6
+     - filled; Metal2 global 35.06%
+     - 0.030
+     - 0.000
+     - 0.131
+     - no new route
+     - 0 (filler rules)
+     - 2310.72 x 1243.62 um, 1,072,655 um2
+     - Fill
+   * - Fill trial 8, base revision
+     - filled; Metal2 global 36.62%
+     - 0.064
+     - 0.000
+     - 0.110
+     - no new route
+     - 0 (filler rules)
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Fill
+   * - Release 1.6, base revision, clean checkout of ``b046752``
+     - sign-off: SIGNOFF PASS, also at the release bars; release 1.5's layout with fill; density run: TM2.c alone, listed; with fill +0.064 ns setup, +0.110 ns hold; power 31.69 mW
+     - 0.176
+     - 0.000
+     - 0.117
+     - no new route
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.6
+   * - Release 1.6, final revision, clean checkout of ``b046752``
+     - sign-off: SIGNOFF PASS, also at the release bars; release 1.5's layout with fill; density run: TM2.c alone, listed; with fill +0.143 ns setup, +0.128 ns hold; power 31.85 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new route
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.6
+   * - Release 1.6, metal change 1, clean checkout of ``b046752``
+     - sign-off: SIGNOFF PASS, also at the release bars; release 1.5's layout with fill, TopMetal1's fill kept; with fill +0.143 ns setup, +0.128 ns hold; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 19 nets routed again
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.6
+   * - Release 1.6, metal change 2, clean checkout of ``b046752``
+     - sign-off: SIGNOFF PASS, also at the release bars; release 1.5's layout with fill, the fill of Metal4 up kept; with fill +0.143 ns setup, +0.112 ns hold; power 31.86 mW
+     - 0.212
+     - 0.000
+     - 0.127
+     - no new global route; 45 connections on Metal1 to Metal3
+     - 0
+     - 2434.08 x 1285.20 um, 1,076,505 um2
+     - Release 1.6
+   * - Release 1.6, compact derivative, clean checkout of ``b046752``
+     - sign-off: SIGNOFF PASS, also at the release bars; own checks: spare control-unit rule missed; release 1.5's layout with fill; density run: TM2.c alone, listed; with fill +0.030 ns setup, +0.131 ns hold; power 31.90 mW
+     - 0.185
+     - 0.000
+     - 0.136
+     - 0 (616)
+     - 0
+     - 2310.72 x 1243.62 um, 1,072,655 um2
+     - Release 1.6

@@ -4,17 +4,30 @@ The block is the sending half of a satellite gateway's spectrum link. It transfo
 
 ![Final layout of the base revision](runs/ifc_layout.png)
 
-The base revision's final layout from the release 1.2 build, drawn by `make readme-pictures` with signal routing hidden except for the aggregation bus. The bus enters on the east edge over H, is registered at the centre and again by the west edge, and runs in the Metal5 corridor that the grid leaves free of straps. The global route's congestion over the same floorplan is in [runs/ifc_congestion.png](runs/ifc_congestion.png), and the map of the spare cells in [runs/ifc_spares.png](runs/ifc_spares.png).
+The base revision's final layout from the release 1.6 build, drawn by `make readme-pictures` with signal routing and fill hidden except for the aggregation bus. The bus enters on the east edge over H, is registered at the centre and again by the west edge, and runs in the Metal5 corridor that the grid leaves free of straps. The global route's congestion over the same floorplan is in [runs/ifc_congestion.png](runs/ifc_congestion.png), the map of the spare cells in [runs/ifc_spares.png](runs/ifc_spares.png), and a 60 x 40 um window of the Metal2 fill around a clock buffer in [runs/ifc_fill.png](runs/ifc_fill.png).
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.5, all five configurations built from one clean checkout by one `make release` (commit `2efb859`, run record [Release 1.5](runs/release_1_5.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, and the compact derivative. The first three are the layouts of releases 1.3 and 1.4, byte for byte.
+Figures are from the sign-off runs of release 1.6, all five configurations built from one clean checkout by one `make release` (commit `b046752`, run record [Release 1.6](runs/release_1_6.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, and the compact derivative. Their cells and wiring are those of release 1.5, now with metal fill.
 
 | Target | Limit | Base revision | Final revision | Metal change 1 | Metal change 2 | Compact derivative |
 |---|---|---|---|---|---|---|
-| Clock, `func` | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns | +0.212 ns | +0.212 ns | +0.185 ns |
-| Clock, `shift` | 50 ns | setup slack +1.450 ns | +1.341 ns | +1.343 ns | +1.342 ns | +1.517 ns |
-| Hold, both modes, fast corner | 0 ns | +0.117 ns | +0.127 ns | +0.127 ns | +0.127 ns | +0.136 ns |
+| Clock, `func`, without fill (sign-off) | 8.138 ns (122.88 MHz) | setup slack +0.176 ns | +0.212 ns | +0.212 ns | +0.212 ns | +0.185 ns |
+| Clock, `func`, with fill as ground wiring (flow's report, own check `fill-timing`) | 8.138 ns | setup slack +0.064 ns | +0.143 ns | +0.143 ns | +0.143 ns | +0.030 ns |
+| Clock, `shift`, without fill (sign-off) | 50 ns | setup slack +1.450 ns | +1.341 ns | +1.343 ns | +1.342 ns | +1.517 ns |
+| Clock, `shift`, with fill (flow's report) | 50 ns | setup slack +1.164 ns | +1.062 ns | +1.063 ns | +1.063 ns | +1.224 ns |
+| Hold, both modes, fast corner, without fill (sign-off) | 0 ns | +0.117 ns | +0.127 ns | +0.127 ns | +0.127 ns | +0.136 ns |
+| Hold, both modes, fast corner, with fill (flow's report) | 0 ns | +0.110 ns | +0.128 ns | +0.128 ns | +0.112 ns | +0.131 ns |
+| Kit's density rules, density run of the filled GDS | every rule but TM2.c, the global TopMetal2 minimum, which the chip owns | TM2.c alone fails (`signoff/pending`) | the same | the same | the same | the same |
+| Metal1 density, global and least 800 um window | at least 35%, 25% | 40.89%, 39.22% | 40.81%, 39.52% | 40.81%, 39.52% | 40.81%, 39.52% | 40.29%, 39.49% |
+| Metal2 density, global and least 800 um window | at least 35%, 25% | 36.62%, 31.95% | 36.39%, 31.79% | 36.39%, 31.78% | 36.39%, 31.74% | 35.07%, 30.47% |
+| Metal3 density, global and least 800 um window | at least 35%, 25% | 37.88%, 32.33% | 37.91%, 31.59% | 37.91%, 31.58% | 37.95%, 31.59% | 37.29%, 30.84% |
+| Metal4 density, global and least 800 um window | at least 35%, 25% | 47.04%, 41.97% | 46.80%, 42.46% | 46.78%, 42.40% | 46.78%, 42.40% | 45.40%, 41.35% |
+| Metal5 density, global and least 800 um window | at least 35%, 25% | 51.34%, 46.15% | 50.76%, 42.63% | 50.76%, 42.61% | 50.76%, 42.61% | 50.07%, 42.52% |
+| TopMetal1 density, global and least 800 um window | at least 25%, none | 46.12%, 45.74% | 46.12%, 45.74% | 46.12%, 45.74% | 46.12%, 45.74% | 45.96%, 45.59% |
+| Current density, supply grid, worst segment or via against the kit's DC limit (own check `current`, func, typical corner, workload activity) | 1 | 0.204 (Metal1 cell supply pin) | 0.198 | 0.198 | 0.198 | 0.207 |
+| Current density, worst SRAM supply connection | 1 | 0.004 | 0.004 | 0.004 | 0.004 | 0.004 |
+| Current density, signal nets, worst bound C V f (2 C V f on clock nets) through the narrowest wire | 1 | 0.529 | 0.424 | 0.424 | 0.424 | 0.436 |
 | Throughput | one transform per 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles |
 | Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles |
 | Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% | 0.112% | 0.112% | 0.120% |
@@ -35,7 +48,7 @@ Figures are from the sign-off runs of release 1.5, all five configurations built
 | Masks that differ from the GDS of the revision before | Metal and Via layers only; metal change 2 only Metal1 to Metal3, Via1 and Via2 | | | 9: Metal1 to Metal5, Via1 to Via4 | 5 against metal change 1's: Metal1 to Metal3, Via1, Via2 | |
 | Worst slack through a pin that the change moved, every mode and corner | 0 ns | | | setup +2.695 ns, hold +0.265 ns | setup +2.147 ns, hold +0.147 ns | |
 
-Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. The plain sign-off runs include the kit's extra DRC rules, which a release run leaves out above 10,000 cells.
+Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. Sign-off's extraction leaves fill out, so its slack is the slack without fill. The flow's final report extracts the filled layout with every fill shape as a wire of the ground net, which bounds floating fill from above, and gives the slack with fill (Specification, Metal fill). The plain sign-off runs include the kit's extra DRC rules, which a release run leaves out above 10,000 cells. Densities are the kit's density deck's global figures in the density runs, and the least coverage of an 800 x 800 um window from `make density-figures`, which takes the windows as the deck does.
 
 The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, mainly because the FFT's twiddle multipliers and the span extractor's gap ranking are larger than planned, and the specification corrects the planned size to that figure (Specification, Implementation figures). Release 1.1 synthesizes 45,072, since a bank behind a clock gate needs no multiplexer to hold its value. Layout then adds 16,779 cells to the base revision in release 1.2, 3,210 of them spare cells and their ties (run record Release 1.2). Sign-off's size check counts synthesized cells without buffers and ties (43,695) against 1.5 times the locked 62,000.
 
@@ -61,12 +74,19 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 | 1.5 | final after metal change 1, `ifc_final_m1` | `2efb859` | SIGNOFF PASS, also at the release bars | [Release 1.5](runs/release_1_5.rst) |
 | 1.5 | final after metal change 2, `ifc_final_m2` | `2efb859` | SIGNOFF PASS, also at the release bars | [Release 1.5](runs/release_1_5.rst) |
 | 1.5 | compact derivative, `ifc_compact` | `2efb859` | SIGNOFF PASS, also at the release bars; one own goal missed (`signoff/pending`) | [Release 1.5](runs/release_1_5.rst) |
+| 1.6 | base, `ifc` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
+| 1.6 | final, `ifc_final` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
+| 1.6 | final after metal change 1, `ifc_final_m1` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
+| 1.6 | final after metal change 2, `ifc_final_m2` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
+| 1.6 | compact derivative, `ifc_compact` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone; one own goal missed (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
 
 A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit.
 
 ## Status
 
-All five configurations of release 1.5 pass sign-off from one clean build: the base revision (`ifc`, `signoff/ifc.toml`), the final revision with the Reed-Solomon parity of the context packet (`ifc_final`), its metal changes 1 (`ifc_final_m1`) and 2 (`ifc_final_m2`), and the compact derivative (`ifc_compact`, `signoff/ifc_compact.toml`). The base revision, the final revision and metal change 1 are the layouts of release 1.4, byte for byte, and the project's own checks pass on the four revisions and changes. Every plain sign-off run includes the kit's extra DRC rules, which found nothing, and the kit's density rules were run on every configuration's GDS (run record [Density and extra rules](runs/density.rst)). `make release` ran once from start to end and judged all fifteen runs against `signoff/pending`.
+Release 1.6 delivers all five configurations filled (Specification, Metal fill; run record [Fill](runs/fill.rst)). A flow stage after the final database fills Metal1 to Metal5 and TopMetal1 by the kit's filler rules, with keep-outs around the clock, port, bus, 512-word read and setup-critical nets, and each configuration then meets every density rule of the kit but the global TopMetal2 minimum, which the chip owns and which stands in `signoff/pending`. Sign-off's extraction leaves fill out, which stands in `signoff/pending` as a limit of the command, so the flow's extraction with the fill as ground wiring gives the slack with fill, and the own check `fill-timing` fails on a negative slack there. The metal changes keep their revision's fill shape for shape on the layers that they leave alone and fill their own layers again. The cells and wiring of every configuration are those of release 1.5, byte for byte in the DEF once the fill is taken out. `make signoff` and `make release` now also run a density run and the own current density check of each configuration, and the bench finds where a disable lands from `ddc_ready`, which mends the race that release 1.5 listed.
+
+In release 1.5 all five configurations passed sign-off from one clean build: the base revision (`ifc`, `signoff/ifc.toml`), the final revision with the Reed-Solomon parity of the context packet (`ifc_final`), its metal changes 1 (`ifc_final_m1`) and 2 (`ifc_final_m2`), and the compact derivative (`ifc_compact`, `signoff/ifc_compact.toml`). The base revision, the final revision and metal change 1 are the layouts of release 1.4, byte for byte, and the project's own checks pass on the four revisions and changes. Every plain sign-off run includes the kit's extra DRC rules, which found nothing, and the kit's density rules were run on every configuration's GDS (run record [Density and extra rules](runs/density.rst)). `make release` ran once from start to end and judged all fifteen runs against `signoff/pending`.
 
 Metal change 2 is the final revision's second late change, made on top of metal change 1 in Metal1 to Metal3 alone. It adds a context-only mode: with `CONTROL` bit 2 set, each frame sends its context packet with frame status bit 5 set and no data packet, the bit being taken once a frame at the drop decision, and `ID` reads 0x49464305 (Parity, Metal change 2). A new stage starts from metal change 1's routed database of the same build, reconnects 15 spare cells in six clusters, cuts the touched nets on Metal3 and below, routes the 45 new connections on Metal1 to Metal3 in a scratch session that holds every other wire, and splices them in (Metal-only changes, Keeping the upper masks; run record [Metal change 2 stage](runs/metal_change_2.rst)). Five masks differ from metal change 1's, Metal1, Via1, Metal2, Via2 and Metal3, and sign-off judges Via3 to TopMetal1 unchanged. The change's two flip-flops and metal change 1's `OVERFLOW_SEEN` join three scan chains. Every path through the change has at least 2.147 ns of setup and 0.147 ns of hold slack. The change over metal change 1 is drawn in [runs/ifc_final_m2_change.png](runs/ifc_final_m2_change.png).
 
@@ -74,7 +94,7 @@ The compact derivative has the final revision's function with metal change 1 in 
 
 ![Final layout of the compact derivative](runs/ifc_compact_layout.png)
 
-The compact derivative's final layout from the release 1.5 build, drawn like the base revision's picture above. The two dark slots beside D1 hold no rows.
+The compact derivative's final layout from the release 1.6 build, with fill hidden, drawn like the base revision's picture above. The two dark slots beside D1 hold no rows.
 
 Metal change 1 is the final revision's first late change, made in the metal and via layers alone. It adds `STATUS` bit 2, `OVERFLOW_SEEN`, and raises `ID` to 0x49464303 (Parity, Metal change 1). A scripted stage starts from the final revision's routed database of the same build, reconnects six spare cells of one cluster beside the register block, and routes the 18 touched nets again. Sign-off finds no cell added, removed, moved or resized, the base layers, pins and outline of the final revision kept, the layout equal to the re-synthesized patched RTL, and every path through the change with at least 2.695 ns of setup and 0.265 ns of hold slack. Nine masks differ from the final revision's: Metal1 to Metal5 and Via1 to Via4, because the stage routes every touched net again whole (Metal-only changes, Metal change 1). The change over the final revision is drawn in [runs/ifc_final_m1_change.png](runs/ifc_final_m1_change.png).
 
@@ -89,9 +109,13 @@ What is weak or left out:
 - The compact derivative's global route has no gcell edge over the reserve by five tracks since its route-only slots lost their rows, but every gcell of the 110 um slot between S and D1 is still over the reserve on Metal2, by up to three tracks (run record Compact floorplan). Its setup slack fell from +0.252 to +0.185 ns with the change, on a path in the FFT's stage 2 rotator away from the slot.
 - The compact derivative's spare check fails its control-unit rule: the registers of the register block and the span extractor stand 64.6 and 62.3 um from a cluster on average, against 62.1 um for the other cells. Its counts and reach pass. The miss stands in `signoff/pending`.
 - In the compact derivative the 512-word reads keep positive slack but lose much of their margin, and no flow step places their capture registers at the macros' pin edge (Design review, Compact derivative, C7).
-- The kit's extra DRC rules add about 20 minutes to each plain sign-off run, mostly in one deck that runs on one core.
-- `make release` left 1.9 GB of the machine's 47.2 GB free at its peak, while three plain sign-off runs and the own checks of both metal changes ran together (run record Release 1.5). A larger design or a sixth configuration needs another phase.
-- The block carries no fill and misses the kit's minimum metal densities, globally on Metal1 to Metal5, TopMetal1 and TopMetal2 and in many 800 um windows on Metal2 to Metal5. The chip's fill must make them up over the block (Integration notes, Fill and density).
+- The kit's extra DRC rules add about 20 minutes to each plain sign-off run, mostly in one deck that runs on one core, and the density runs add 13 to 15 minutes each in the light lane.
+- `make release` peaked at 32.0 GB of the machine's 47.2 GB in release 1.6, with at most two plain or release runs at once beside one light lane (run record [Release 1.6](runs/release_1_6.rst)). The plain runs peaked at up to 17.8 GB each, above the 15.3 GB of the trial that the phases were planned from, so two of them and a density run would reach about 44 GB if their peaks met. The release took two attempts: the first was lost in phase 3 when the disk filled, and the second reused its layouts.
+- Sign-off's extraction leaves fill out, so its timing is the timing without fill. The flow's extraction with every fill shape as a wire of the ground net stands in at the slow and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). The typical corner is not timed with the fill. Grounded fill bounds floating fill from above.
+- The compact derivative's global Metal2 density is 35.07% against the kit's 35% minimum, the least margin of any density rule in any configuration. The fill fills about half of the free Metal2 between wires that a 1 um shape could reach, because its shapes lie on a grid (run record [Fill](runs/fill.rst)).
+- The fill keep-outs are 1 um on Metal4 to TopMetal1 but 0.6 um on Metal1 to Metal3, whose densities leave no more, and they miss the router's small patches on a wire, so fill can stand 0.42 um from a patch of a kept-out net.
+- The current density check bounds each signal net with sign-off's capacitance, which leaves fill out. With the flow's capacitance, which counts the fill as ground wiring, the base revision's worst bound rose from 0.529 to 0.568 on the same `scan_enable` net, on a trial fill with narrower keep-outs (run record [Fill](runs/fill.rst)); the other configurations were not run that way.
+- The block's clock insertion grew with the fill by up to 0.13 ns at the slow corner, which the chip's tree must balance (Integration notes, Clock insertion).
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
 - Metal change 1 changes nine masks, every Metal and Via layer below TopMetal1, because its stage routes each touched net again whole. Metal change 2 was made with the stage that keeps Via3 and every mask above, and changes five. That stage joins each new pin at the nearest kept pin of its net rather than at the nearest point of its wire, two joins name another pin by hand, and two nets keep a piece of Metal4 that no longer joins anything (Metal-only changes, Keeping the upper masks).
 - Metal change 1's flag register is a spare flip-flop on no scan chain in that change, and metal change 2 puts it on chain 2 with its own two flip-flops on chains 1 and 3, which leaves those three chains one flip-flop longer than the others. The longest new wire of metal change 2, 820 um on Metal2 and Metal3, carries the `CONTROL` bit from the register block to the packer.
@@ -103,7 +127,7 @@ What is weak or left out:
 - The setup slack of the base revision fell from +0.310 to +0.176 ns with the new floorplan and the spares, and its worst paths are in the FFT's stage 4 and stage 6 rotator.
 - The grid's two cut columns at each crossing of a rail and a strap raised the static drop from 0.035% to 0.111%, far inside the 3% limit. Sign-off does not judge current density, and the project's own check holds the grid, the SRAM supply pins and the signal nets to the kit's average limits (Integration notes, Current density). The limits are the LEF's per-width values, which are below the Process Specification's limits for narrow Metal1 to Metal5 lines, and the signal nets are held by their one-way average charge, since the kit gives no RMS or peak limit.
 - Most of the remaining workload power is clocked or accessed whenever the FFT runs or in every cycle: the SRAM delay lines D0 to D2 (6.2 mW), the aggregation stages (2.7 mW), the clock tree's trunk, and the FFT's pipeline registers. The configuration registers (0.6 mW) get no clock gate, because their writes come across the ring crossing under a timing exception. The 1,017 clock gates that synthesis adds serve four or five registers each and draw 0.64 mW.
-- The clock gates add a gate and a buffer level to most branches of the tree, and the block's clock insertion at the slow corner is 1.82 to 2.47 ns, which the chip's tree must balance (Integration notes, Clock insertion).
+- The clock gates add a gate and a buffer level to most branches of the tree, and the base revision's clock insertion at the slow corner is 1.85 to 2.57 ns with the fill, which the chip's tree must balance (Integration notes, Clock insertion).
 - Synthesis reads its own constraints, `constraints/synth.sdc`, which time `test_mode` and the reset pins as inputs where the functional constraints hold and bound them. With the functional constraints it gates no register (run record Power of release 1.1).
 - No mutant survived the sign-off runs of releases 1.1 and 1.2. The survivors of earlier runs were equivalent at the ports; the arguments are in the run record [Surviving mutants](runs/mutants.rst).
 - The final revision adds 1.8% to the synthesized cells and reaches 49.1% utilization, against the requirements' estimate of 8% more logic and about 52%.
@@ -117,9 +141,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 |---|---|
 | `make synth` | synthesized netlist, `build/ifc/synth/ifc.v` |
 | `make place` | floorplan, grid, scan, placement |
-| `make final gds views` | clock tree, routing, final DEF and netlist, GDS, LEF, Liberty of both modes, SPEF and SDC |
-| `make signoff` | all five configurations from a clean build: the base revision's and the compact derivative's layouts, views and pictures, the final revision's layout from the patch in `eco/`, the two changes' stages, each on the routed database of the one before, the sign-off command, with the kit's extra DRC rules, and the project's own checks on each, in phases of at most three sign-off runs; it runs on after a failure, prints the fifteen verdict lines and the memory peak, and fails only on a failure that `signoff/pending` does not list |
-| `make release` | the same, then the sign-off command's release bars on all five, with twenty verdict lines |
+| `make final gds views` | clock tree, routing, final DEF and netlist, metal fill and the filled DEF, GDS, LEF, Liberty of both modes, SPEF and SDC, the last three with the fill counted as ground wiring |
+| `make signoff` | all five configurations from a clean build: the base revision's and the compact derivative's layouts, views and pictures, the final revision's layout from the patch in `eco/`, the two changes' stages, each on the routed database of the one before, with fill after each; then each configuration's plain sign-off run with the kit's extra DRC rules, its current density check, its own checks and its density run, in phases of at most two plain runs beside one light lane; it runs on after a failure, prints every verdict line with each run's memory peak and the machine's, and fails only on a failure that `signoff/pending` does not list |
+| `make release` | the same, then the sign-off command's release bars on all five, with twenty-five verdict lines |
 | `make verdicts` | the judgment of a build's verdict logs against `signoff/pending`, as `make release` ends |
 | `make final-signoff` | the final revision alone: copy, layout, sign-off and own checks |
 | `make m1-picture` | the change's wires over the final revision's, `build/m1/layout/ifc/final/change.png` |
@@ -131,8 +155,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off comma
 | `make compact-outline` | the derivative's outline from its netlist (`flow/compact/outline.tcl`) and the feed points that follow it (`signoff/ifc_compact_sources.toml`) |
 | `make compact-bench` | the derivative's twelve bench runs as sign-off runs them, then its `overflow_seen` run and that run's bad input |
 | `make compact-floorplan-picture` | the small floorplan picture of the Specification, `runs/ifc_compact_floorplan.png` |
-| `signoff run signoff/NAME_density.toml --only drc --out DIR` | the kit's density rules on a configuration's GDS, with its own output folder |
-| `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, and the spare cells against their plan |
+| `make density-NAME` | the kit's density rules and main rules on configuration NAME's filled GDS (`signoff/NAME_density.toml`, `--only drc`), in `build/signoff-density/NAME` |
+| `make density-figures` | each metal layer's global density and least and most window coverage of a layout's GDS, `build/ifc/final/density.txt` |
+| `make signoff-own` | scan shift simulation, four-state simulation, bus stages, TopMetal2, pin sides and positions, the outline and pins against release 1.0's list, the spare cells against their plan, and setup and hold with the fill (`make fill-timing`, with its bad input `make fill-timing-bad`) |
 | `make current` | current density of a configuration's supply grid, SRAM supply pins and signal nets, from its plain sign-off output `build/signoff/NAME` (`OWN_NAME=NAME`, or `SIGNOFF_OUT=DIR`); `make signoff` runs it after each plain sign-off run as `NAME_current`, and `make current-bad` must see it fail on a raised supply segment and an unknown layer |
 | `make spares` | the spare cells of a layout against their plan: counts, places, ties, open outputs, clocks and reach |
 | `make gds-compare GDS_BEFORE=GDS GDS_AFTER=GDS` | every layer of two GDS files compared by XOR, with a table in `GDS_REPORT`; it fails if a layer other than those in `GDS_ALLOWED` (by default the metal and via layers of a metal-only change) differs |
