@@ -319,12 +319,12 @@ $(FINAL_SPEFS) &: $(FINAL_DIR)/parasitics.sha256
 	  > $(FINAL_DIR)/parasitics.log 2>&1 || { tail -20 $(FINAL_DIR)/parasitics.log; exit 1; }
 	@grep -h "^flow:" $(FINAL_DIR)/parasitics.log
 
-# extracted timing of each mode at each corner, one session each
-FINAL_SCENES := $(foreach mode,$(filter-out %.sdc,$(FLOW_MODES)),$(mode)_slow $(mode)_fast)
+# extracted timing of each mode at each of sign-off's three corners, one session each
+FINAL_SCENES := $(foreach mode,$(filter-out %.sdc,$(FLOW_MODES)),$(mode)_slow $(mode)_typical $(mode)_fast)
 
 $(FINAL_DIR)/timing.sha256: $(FINAL_DIR)/12_final.odb $(FINAL_SPEFS) FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(FINAL_DIR)/parasitics.sha256 $(FLOW_SDC_FILES) $(FLOW_SETTINGS) \
-	  $(CORNER_KIT) flow/report_final.tcl)
+	  $(CORNER_KIT) $(TYPICAL_LIBS) flow/report_final.tcl)
 
 $(FINAL_DIR)/timing_%.rpt: FLOW_ENV += FLOW_SCENE=$*
 $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/timing.sha256

@@ -4,7 +4,7 @@ source flow/common.tcl
 # its own mean clock arrival
 set scene $::env(FLOW_SCENE)
 lassign [split $scene _] mode corner
-set library [set ${corner}_corner]
+set library [dict get [list slow $slow_corner typical typ_1p20V_25C fast $fast_corner] $corner]
 
 read_corner $library
 read_db [stage_file final 12_final.odb]

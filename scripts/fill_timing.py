@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-SCENES = ("func_slow", "func_fast", "shift_slow", "shift_fast")
+SCENES = ("func_slow", "func_typical", "func_fast", "shift_slow", "shift_typical", "shift_fast")
 ROW = re.compile(r"^(\S+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)$")
 
 
