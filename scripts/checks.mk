@@ -195,11 +195,12 @@ verdicts-bad:
 # current density of the supply grid, the SRAM supply pins and the signal nets, from a plain sign-off run's
 # output folder, which is build/signoff/NAME for the configuration NAME. The check reads that folder while the
 # configuration's own checks may still run beside its sign-off, so it runs as a judged run of its own after the
-# sign-off run; $(1) output folder, $(2) log, then more variables
+# sign-off run. A net's capacitance is the larger of sign-off's, which leaves fill out, and the flow's slow-corner
+# extraction with the fill as ground wiring; $(1) output folder, $(2) log, then more variables
 SIGNOFF_OUT ?= build/signoff/$(OWN_NAME)
 CURRENT_LOG ?= $(OWN_DIR)/current/current.log
 CURRENT_RUN = CHECK_OUT=$(1) CHECK_LEF=$(TECH_LEF) CHECK_SDC=$(SDC_FUNC) \
-  CHECK_LIBS="$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)" $(3) \
+  CHECK_LIBS="$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)" CHECK_FILL_SPEF=$(FINAL_DIR)/$(TOP)_slow.spef $(3) \
   openroad -python -no_splash -exit -threads 1 scripts/current_density.py > $(2) 2>&1
 
 current:
@@ -220,7 +221,8 @@ current-own:
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # one copy of the output with a Metal5 segment of the first supply net at 0.5 A, and one with a segment on a layer
-# that the kit does not have; the grid part must fail on each
+# that the kit does not have, on which the grid part must fail; and a copy of the filled parasitics with the
+# first net's capacitance raised to 1000 units, on which the nets part must fail
 BAD_CURRENT_DIR = $(OWN_DIR)/current_bad
 
 current-bad:
@@ -239,7 +241,15 @@ current-bad:
 	  cat $(BAD_CURRENT_DIR)/renamed/changed.txt; grep -h "unknown layer\|^current: FAIL" $(BAD_CURRENT_DIR)/renamed.log; \
 	  grep -q "^current:   grid: .* unknown layer in Metal9," $(BAD_CURRENT_DIR)/renamed.log \
 	  && grep -q "^current: FAIL grid," $(BAD_CURRENT_DIR)/renamed.log
-	@echo "current-bad: the check failed on the raised segment and on the unknown layer, as it must"
+	@$(PYTHON) tests/cases/current_fill_bad.py $(FINAL_DIR)/$(TOP)_slow.spef $(BAD_CURRENT_DIR)/filled/$(TOP)_slow.spef 1000
+	@$(call CURRENT_RUN,$(SIGNOFF_OUT),$(BAD_CURRENT_DIR)/filled.log,CHECK_PARTS=nets \
+	  CHECK_FILL_SPEF=$(BAD_CURRENT_DIR)/filled/$(TOP)_slow.spef) \
+	  && { echo "current-bad: the net with 1000 units of filled capacitance passed"; exit 1; }; \
+	  net=$$(cat $(BAD_CURRENT_DIR)/filled/$(TOP)_slow.spef.net); \
+	  grep -hF "$$net" $(BAD_CURRENT_DIR)/filled.log; grep -h "^current: FAIL" $(BAD_CURRENT_DIR)/filled.log; \
+	  grep -F "$$net" $(BAD_CURRENT_DIR)/filled.log | grep -q "over" \
+	  && grep -q "^current: FAIL nets," $(BAD_CURRENT_DIR)/filled.log
+	@echo "current-bad: the check failed on the raised segment, on the unknown layer and on the net with raised filled capacitance, as it must"
 
 # setup and hold of every mode and corner with the fill counted as ground wiring, from the flow's final report
 FILL_TIMING_RUN = $(PYTHON) scripts/fill_timing.py $(1) $(FINAL_DIR)/parasitics.log > $(2) 2>&1

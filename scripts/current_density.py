@@ -455,9 +455,47 @@ def judge_nets():
                     current["pins"].append((words[words.index("*D") + 1], unescape.sub(r"\1", pin)))
     if spef_farads is None or not spef_nets:
         stop(f"{SPEF} has no C_UNIT or no net")
+
     say(f"  C from {SPEF.relative_to(OUT)} (the corner of the largest wire capacitance, C_UNIT "
         f"{spef_farads / 1e-12:g} pF) with pin capacitance of its Liberty files, V {supply:g} V ({supply_library}), "
         f"f {frequency / 1e6:.2f} MHz ({clock_name}, {SDC.name}); I = 2CVf on clock nets, CVf on others")
+
+    # the flow's extraction of the filled layout, with every fill shape as a wire of the ground net, which sign-off's
+    # extraction leaves out; each net takes the larger of the two totals
+    filled = {}
+    fill_path = os.environ.get("CHECK_FILL_SPEF", "")
+    if fill_path:
+        fill_spef = Path(fill_path)
+        if not fill_spef.is_file():
+            stop(f"CHECK_FILL_SPEF names no file ({fill_path})")
+        fill_farads = None
+        fill_names = {}
+        in_map = False
+        with fill_spef.open(errors="replace") as handle:
+            for line in handle:
+                if line.startswith("*C_UNIT"):
+                    words = line.split()
+                    fill_farads = float(words[1]) * {"PF": 1e-12, "FF": 1e-15}[words[2].upper()]
+                elif line.startswith("*NAME_MAP"):
+                    in_map = True
+                elif line.startswith("*D_NET"):
+                    in_map = False
+                    words = line.split()
+                    filled[unescape.sub(r"\1", fill_names.get(words[1], words[1]))] = float(words[2])
+                elif in_map and line.startswith("*"):
+                    words = line.split()
+                    if len(words) == 2:
+                        fill_names[words[0]] = words[1]
+        if fill_farads is None or not filled:
+            stop(f"{fill_spef} has no C_UNIT or no net")
+        filled = {name: value * fill_farads for name, value in filled.items()}
+        unfilled = [name for name in spef_nets if name not in filled]
+        if unfilled:
+            fail("nets", f"{len(unfilled)} nets of sign-off's parasitics are not in {fill_spef.name}, such as {unfilled[0]}")
+        say(f"  C of each net the larger of sign-off's and {fill_spef} (the flow's extraction with the fill as "
+            f"ground wiring, C_UNIT {fill_farads / 1e-12:g} pF)")
+    else:
+        say("  C of sign-off's extraction alone, which leaves fill out (CHECK_FILL_SPEF not set)")
 
 
     # wires of a net: segments and vias with their limits
@@ -601,6 +639,7 @@ def judge_nets():
         fail("nets", f"{len(missing)} nets of the parasitics are not in the layout, such as {missing[0]}")
 
     judged = 0
+    larger_filled = 0
     bounds = []
     worst_bound = (0.0, None)
     unknown_pins = set()
@@ -622,6 +661,9 @@ def judge_nets():
             else:
                 pin_total += value
         wire_farads = entry["farads"] * spef_farads
+        if name in filled and filled[name] > wire_farads:
+            wire_farads = filled[name]
+            larger_filled += 1
         clock = net.getSigType() == "CLOCK"
         factor = (2 if clock else 1) * supply * frequency
         amps = factor * (wire_farads + pin_total)
@@ -646,6 +688,8 @@ def judge_nets():
         fail("nets", f"{len(unknown_pins)} pins without a capacitance in the Liberty files, such as {sorted(unknown_pins)[0]}")
     if without_wire:
         fail("nets", f"{len(without_wire)} nets of several pins have no wire, such as {without_wire[0]}")
+    if filled:
+        say(f"  {larger_filled} nets took the filled layout's capacitance")
     say(f"  {judged} nets judged, worst bound {worst_bound[0]:.4f} on {worst_bound[1]}")
     # the nets over the bound, and always the highest ten so that the tracing is seen to work
     bounds.sort(key=lambda item: item[0], reverse=True)
