@@ -25,9 +25,9 @@ The specification allows a static drop of 3% per rail for the whole path from th
 Current density
 ~~~~~~~~~~~~~~~
 
-``make current`` holds the block's own wires to the kit's average current limits, which the technology LEF gives per um of width on each metal and per cut on each via layer. The SG13G2 Process Specification (Maximum Current Densities) states them for 11 years of operation at 105 C. The supply currents are those of the sign-off IR check, which runs the func mode at the typical corner with the activity of the bench's workload run. Each segment is compared with its layer's limit times the width of the shape that carries it, and each via with its cut layer's limit times its cuts. The SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and the Via4 cuts onto them are reported on their own. A signal net is bounded by its whole switched charge at the fastest clock (122.88 MHz) and the highest supply (1.32 V), twice over for a clock net, with the capacitance of the slow corner's parasitics and of its load pins, through its narrowest wire or via. A net over that bound is traced along its wires from the driver, each segment carrying the capacitance beyond it. The check fails on any ratio above 1 and on any input that it cannot read or place.
+``make current`` holds the block's own wires to the kit's average current limits, which the technology LEF gives per um of width on each metal and per cut on each via layer. The SG13G2 Process Specification (Maximum Current Densities) states them for 11 years of operation at 105 C. The supply currents are those of the sign-off IR check, which runs the func mode at the typical corner with the activity of the bench's workload run. Each segment is compared with its layer's limit times the width of the shape that carries it, and each via with its cut layer's limit times its cuts. The SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and the Via4 cuts onto them are reported on their own. A signal net is bounded by its whole switched charge at the fastest clock (122.88 MHz) and the highest supply (1.32 V), twice over for a clock net, with the capacitance of its load pins and of its wires, the larger of sign-off's slow-corner parasitics, which leave fill out, and the flow's slow-corner extraction with every fill shape as a wire of the ground net, through its narrowest wire or via. A net over that bound is traced along its wires from the driver, each segment carrying the capacitance beyond it. The check fails on any ratio above 1 and on any input that it cannot read or place.
 
-The figures below are the worst ratio of current to limit, from the sign-off outputs of the release 1.6 build, which are those of release 1.5, since the fill changes neither the grid nor sign-off's extraction. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
+The figures below are the worst ratio of current to limit, from the sign-off outputs of the release 1.6 build, which are those of release 1.5, since the fill changes neither the grid nor sign-off's extraction. The row with the filled extraction is from the check of commit ``e7105e2``, run on the same outputs and the release 1.6 build's final stages after the release (run record Fill, After release 1.6); the release's own check used sign-off's capacitance alone. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
 
 =================================== ======= ============== ============== ============== ==================
 Layer or item                       Base    Final          Metal change 1 Metal change 2 Compact derivative
@@ -40,6 +40,7 @@ Metal5                              0.005   0.005          0.005          0.005 
 TopMetal1                           0.003   0.003          0.003          0.003          0.002
 worst SRAM supply connection        0.004   0.004          0.004          0.004          0.004
 signal nets, worst bound            0.529   0.424          0.424          0.424          0.436
+the same with the filled extraction 0.568   0.488          0.488          0.487          0.469
 signal nets over the bound          0       0              0              0              0
 =================================== ======= ============== ============== ============== ==================
 

@@ -535,7 +535,7 @@ A keep-out is a fill obstruction drawn the keep-out distance out from the shape 
 Timing with the fill
 ~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's extraction leaves fill out, so sign-off times each configuration as if it had none. The flow's final extraction therefore counts every fill shape as a wire of the ground net, which bounds floating fill from above, and the flow's final timing report at both corners of both modes is the slack with the fill. The own check ``fill-timing`` fails on a negative setup or hold slack there. The SPEF and Liberty views are made from that extraction.
+Sign-off's extraction leaves fill out, so sign-off times each configuration as if it had none. The flow's final extraction therefore counts every fill shape as a wire of the ground net, which bounds floating fill from above, and the flow's final timing report at the slow, typical and fast corners of both modes is the slack with the fill. The own check ``fill-timing`` fails on a negative setup or hold slack there. The SPEF and Liberty views are made from that extraction.
 
 Metal changes
 ~~~~~~~~~~~~~

@@ -64,6 +64,42 @@ Current density with the fill
 
 The current density check (``make current``) takes each signal net's capacitance from sign-off's slow-corner extraction, which leaves fill out. It was run once on the plain trial run of the base revision above with that extraction replaced by the flow's, which counts trial 4's fill as ground wiring at the same 1.12 scale. The worst bound rose from 0.529 to 0.568 of the limit, on the same net (``scan_enable_0_707``, 522 fF to 560 fF through a 0.16 um Metal1 segment), and no net came near its limit.
 
+After release 1.6
+-----------------
+
+Three runs were made on the release 1.6 build after the release, with commit ``e7105e2``. None changes a layout, and the release's own results stay as its record gives them.
+
+Sign-off's extraction, tried again. The plain runs of release 1.6 read each configuration's filled DEF, and the DEF that sign-off writes back from its database holds the whole fill (``FILLS 321628`` in the base revision, 319,453, 319,417 and 319,437 in the final revision and the metal changes, 256,536 in the compact derivative). Their parasitics at the slow, typical and fast corners, 15 files, were compared with those of release 1.5's plain runs, which had no fill, both from sign-off 1.6d. All 15 are equal in every line after the five lines of the header, of which only the date differs. Sign-off's extraction therefore still leaves fill out, and the row ``fill_extraction`` stays.
+
+Typical corner with the fill. Release 1.6's final report timed each mode at the slow and fast corners, and sign-off also times the typical corner. The flow's final report now times all three (``flow/report_final.tcl``, one session a scene), and ``fill-timing`` requires all six scenes. It was run on copies of each configuration's routed database and filled extraction from the release build; the slow and fast rows came out equal to the release's, and ``fill-timing`` passed on all five and failed on its bad input on each.
+
+=================== ========================= ========================= =========================
+Configuration       ``func`` typical          ``shift`` typical         sign-off, typical, no fill
+                    setup / hold (ns)         setup / hold (ns)         ``func`` setup / hold (ns)
+=================== ========================= ========================= =========================
+``ifc``             +2.571 / +0.213           +3.893 / +0.212           +2.675 / +0.208
+``ifc_final``       +2.119 / +0.195           +3.810 / +0.195           +2.227 / +0.229
+``ifc_final_m1``    +2.119 / +0.195           +3.811 / +0.195           +2.227 / +0.229
+``ifc_final_m2``    +2.119 / +0.182           +3.811 / +0.182           +2.227 / +0.229
+``ifc_compact``     +2.360 / +0.229           +3.963 / +0.229           +2.499 / +0.233
+=================== ========================= ========================= =========================
+
+No scene has a slew, capacitance or fanout violation. The worst hold slack with the fill lies below sign-off's in the final revision and the metal changes, by up to 0.047 ns. Its endpoint in the final revision, ``u_regs.threshold_bin[8]`` (scan data from the detector), has 0.266 ns in sign-off's typical report and 0.195 ns with the fill. Both use the same constraints, derates and capacitance scale, but how much of the difference is the fill's and how much the two timers' own was not worked out.
+
+Signal nets with the filled capacitance. The current density check now takes each net's wire capacitance as the larger of sign-off's slow-corner extraction and the flow's slow-corner extraction with the fill as ground wiring. It was run on the release 1.6 sign-off outputs with the release build's filled extraction, and passed on all five:
+
+=================== ================ ================ =========================================================
+Configuration       release 1.6      with the fill    worst net
+=================== ================ ================ =========================================================
+``ifc``             0.529            0.568            ``scan_enable_0_707``, 560.0 fF through 0.16 um of Metal1
+``ifc_final``       0.424            0.488            a packer clock net, 240.5 fF through 0.16 um of Metal1
+``ifc_final_m1``    0.424            0.488            the same net
+``ifc_final_m2``    0.424            0.487            the same net
+``ifc_compact``     0.436            0.469            an FFT clock net, 231.3 fF through 0.16 um of Metal1
+=================== ================ ================ =========================================================
+
+About 58,600 to 59,000 nets of each configuration took the filled figure. No net came over its bound, so none needed its wire tree. The check's bad inputs gained a copy of the filled extraction with the first net's total raised to 1000 units, on which the nets part failed (``agg_in[0]``, 454 times its limit). The supply grid's figures do not depend on the capacitance and are unchanged.
+
 What was not done
 -----------------
 

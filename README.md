@@ -8,7 +8,7 @@ The base revision's final layout from the release 1.6 build, drawn by `make read
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.6, all five configurations built from one clean checkout by one `make release` (commit `b046752`, run record [Release 1.6](runs/release_1_6.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, and the compact derivative. Their cells and wiring are those of release 1.5, now with metal fill.
+Figures are from the sign-off runs of release 1.6, all five configurations built from one clean checkout by one `make release` (commit `b046752`, run record [Release 1.6](runs/release_1_6.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, and the compact derivative. Their cells and wiring are those of release 1.5, now with metal fill. The two rows of the typical corner with fill and the signal nets' current density with the filled capacitance come from the flow's typical-corner reports and the current density check of commit `e7105e2`, run after the release on copies of that build's final stages and sign-off outputs (run record [Fill](runs/fill.rst), After release 1.6).
 
 | Target | Limit | Base revision | Final revision | Metal change 1 | Metal change 2 | Compact derivative |
 |---|---|---|---|---|---|---|
@@ -18,6 +18,8 @@ Figures are from the sign-off runs of release 1.6, all five configurations built
 | Clock, `shift`, with fill (flow's report) | 50 ns | setup slack +1.164 ns | +1.062 ns | +1.063 ns | +1.063 ns | +1.224 ns |
 | Hold, both modes, fast corner, without fill (sign-off) | 0 ns | +0.117 ns | +0.127 ns | +0.127 ns | +0.127 ns | +0.136 ns |
 | Hold, both modes, fast corner, with fill (flow's report) | 0 ns | +0.110 ns | +0.128 ns | +0.128 ns | +0.112 ns | +0.131 ns |
+| Setup (`func`) and hold (both modes), typical corner, without fill (sign-off) | 0 ns | +2.675 ns, +0.207 ns | +2.227 ns, +0.229 ns | +2.227 ns, +0.229 ns | +2.227 ns, +0.229 ns | +2.499 ns, +0.233 ns |
+| Setup (`func`) and hold (both modes), typical corner, with fill (flow's report, own check `fill-timing`, after the release) | 0 ns | +2.571 ns, +0.212 ns | +2.119 ns, +0.195 ns | +2.119 ns, +0.195 ns | +2.119 ns, +0.182 ns | +2.360 ns, +0.229 ns |
 | Kit's density rules, density run of the filled GDS | every rule but TM2.c, the global TopMetal2 minimum, which the chip owns | TM2.c alone fails (`signoff/pending`) | the same | the same | the same | the same |
 | Metal1 density, global and least 800 um window | at least 35%, 25% | 40.89%, 39.22% | 40.81%, 39.52% | 40.81%, 39.52% | 40.81%, 39.52% | 40.29%, 39.49% |
 | Metal2 density, global and least 800 um window | at least 35%, 25% | 36.62%, 31.95% | 36.39%, 31.79% | 36.39%, 31.78% | 36.39%, 31.74% | 35.07%, 30.47% |
@@ -27,7 +29,8 @@ Figures are from the sign-off runs of release 1.6, all five configurations built
 | TopMetal1 density, global and least 800 um window | at least 25%, none | 46.12%, 45.74% | 46.12%, 45.74% | 46.12%, 45.74% | 46.12%, 45.74% | 45.96%, 45.59% |
 | Current density, supply grid, worst segment or via against the kit's DC limit (own check `current`, func, typical corner, workload activity) | 1 | 0.204 (Metal1 cell supply pin) | 0.198 | 0.198 | 0.198 | 0.207 |
 | Current density, worst SRAM supply connection | 1 | 0.004 | 0.004 | 0.004 | 0.004 | 0.004 |
-| Current density, signal nets, worst bound C V f (2 C V f on clock nets) through the narrowest wire | 1 | 0.529 | 0.424 | 0.424 | 0.424 | 0.436 |
+| Current density, signal nets, worst bound C V f (2 C V f on clock nets) through the narrowest wire, with sign-off's capacitance (release 1.6) | 1 | 0.529 | 0.424 | 0.424 | 0.424 | 0.436 |
+| The same with each net's capacitance the larger of sign-off's and the filled extraction's (after the release) | 1 | 0.568 | 0.488 | 0.488 | 0.487 | 0.469 |
 | Throughput | one transform per 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles | 512 cycles |
 | Latency | 1,800 cycles | 1,525 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles | 1,526 cycles |
 | Static IR drop, fed where the chip's TopMetal2 straps cross | 3% per rail | 0.111% | 0.112% | 0.112% | 0.112% | 0.120% |
@@ -48,7 +51,7 @@ Figures are from the sign-off runs of release 1.6, all five configurations built
 | Masks that differ from the GDS of the revision before | Metal and Via layers only; metal change 2 only Metal1 to Metal3, Via1 and Via2 | | | 9: Metal1 to Metal5, Via1 to Via4 | 5 against metal change 1's: Metal1 to Metal3, Via1, Via2 | |
 | Worst slack through a pin that the change moved, every mode and corner | 0 ns | | | setup +2.695 ns, hold +0.265 ns | setup +2.147 ns, hold +0.147 ns | |
 
-Setup and hold are at the slow and fast corners with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. Sign-off's extraction leaves fill out, so its slack is the slack without fill. The flow's final report extracts the filled layout with every fill shape as a wire of the ground net, which bounds floating fill from above, and gives the slack with fill (Specification, Metal fill). The plain sign-off runs include the kit's extra DRC rules, which a release run leaves out above 10,000 cells. Densities are the kit's density deck's global figures in the density runs, and the least coverage of an 800 x 800 um window from `make density-figures`, which takes the windows as the deck does.
+Setup is at the slow corner and hold at the fast corner, and the typical corner has rows of its own, with 5% OCV, 250 ps setup and 50 ps hold uncertainty, on extracted parasitics. Sign-off's extraction leaves fill out, so its slack is the slack without fill. The flow's final report extracts the filled layout with every fill shape as a wire of the ground net, which bounds floating fill from above, and gives the slack with fill (Specification, Metal fill). The plain sign-off runs include the kit's extra DRC rules, which a release run leaves out above 10,000 cells. Densities are the kit's density deck's global figures in the density runs, and the least coverage of an 800 x 800 um window from `make density-figures`, which takes the windows as the deck does.
 
 The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, mainly because the FFT's twiddle multipliers and the span extractor's gap ranking are larger than planned, and the specification corrects the planned size to that figure (Specification, Implementation figures). Release 1.1 synthesizes 45,072, since a bank behind a clock gate needs no multiplexer to hold its value. Layout then adds 16,779 cells to the base revision in release 1.2, 3,210 of them spare cells and their ties (run record Release 1.2). Sign-off's size check counts synthesized cells without buffers and ties (43,695) against 1.5 times the locked 62,000.
 
@@ -111,10 +114,10 @@ What is weak or left out:
 - In the compact derivative the 512-word reads keep positive slack but lose much of their margin, and no flow step places their capture registers at the macros' pin edge (Design review, Compact derivative, C7).
 - The kit's extra DRC rules add about 20 minutes to each plain sign-off run, mostly in one deck that runs on one core, and the density runs add 13 to 15 minutes each in the light lane.
 - `make release` peaked at 32.0 GB of the machine's 47.2 GB in release 1.6, with at most two plain or release runs at once beside one light lane (run record [Release 1.6](runs/release_1_6.rst)). The plain runs peaked at up to 17.8 GB each, above the 15.3 GB of the trial that the phases were planned from, so two of them and a density run would reach about 44 GB if their peaks met. The release took two attempts: the first was lost in phase 3 when the disk filled, and the second reused its layouts.
-- Sign-off's extraction leaves fill out, so its timing is the timing without fill. The flow's extraction with every fill shape as a wire of the ground net stands in at the slow and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). The typical corner is not timed with the fill. Grounded fill bounds floating fill from above.
+- Sign-off's extraction leaves fill out, so its timing is the timing without fill. A second try after release 1.6 found the same: sign-off's parasitics of all five configurations, read from databases with their whole fill, equal release 1.5's without fill in all but the date in their header. The flow's extraction with every fill shape as a wire of the ground net stands in at the slow, typical and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). Release 1.6's own make timed the fill at the slow and fast corners only; the typical corner was timed after the release, on copies of its final stages. Grounded fill bounds floating fill from above.
 - The compact derivative's global Metal2 density is 35.07% against the kit's 35% minimum, the least margin of any density rule in any configuration. The fill fills about half of the free Metal2 between wires that a 1 um shape could reach, because its shapes lie on a grid (run record [Fill](runs/fill.rst)).
 - The fill keep-outs are 1 um on Metal4 to TopMetal1 but 0.6 um on Metal1 to Metal3, whose densities leave no more, and they miss the router's small patches on a wire, so fill can stand 0.42 um from a patch of a kept-out net.
-- The current density check bounds each signal net with sign-off's capacitance, which leaves fill out. With the flow's capacitance, which counts the fill as ground wiring, the base revision's worst bound rose from 0.529 to 0.568 on the same `scan_enable` net, on a trial fill with narrower keep-outs (run record [Fill](runs/fill.rst)); the other configurations were not run that way.
+- Release 1.6's current density check bounded each signal net with sign-off's capacitance, which leaves fill out. The check now takes the larger of that and the flow's slow-corner extraction with the fill as ground wiring, and on release 1.6's layouts the worst bound rose from 0.529 to 0.568 in the base revision, on the same `scan_enable` net, and stays below 1 in every configuration (run record [Fill](runs/fill.rst), After release 1.6). Grounded fill is an upper bound, not the floating fill's own capacitance.
 - The block's clock insertion grew with the fill by up to 0.13 ns at the slow corner, which the chip's tree must balance (Integration notes, Clock insertion).
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
 - Metal change 1 changes nine masks, every Metal and Via layer below TopMetal1, because its stage routes each touched net again whole. Metal change 2 was made with the stage that keeps Via3 and every mask above, and changes five. That stage joins each new pin at the nearest kept pin of its net rather than at the nearest point of its wire, two joins name another pin by hand, and two nets keep a piece of Metal4 that no longer joins anything (Metal-only changes, Keeping the upper masks).
