@@ -385,3 +385,49 @@ $(M2_PICTURE): $(M2_FINAL)/$(TOP).def $(M1_FINAL)/$(TOP).def scripts/change_pict
 	  -rd out=$@ -rd width=1000 -rd mode=keep -r scripts/change_picture.py > $(M2_FINAL)/change_picture.log 2>&1 \
 	  || { tail -20 $(M2_FINAL)/change_picture.log; exit 1; }
 	@grep -h "^change picture:" $(M2_FINAL)/change_picture.log
+
+# speed grade: metal change 2's function at 138.24 MHz under its own ID, in the revisions' outline and pins, from
+# a fourth patch in a copy under build/fast, laid out by the whole flow with the grade's constraints and settings
+FAST_BUILD := $(BUILD)/fast
+FAST_SRC := $(FAST_BUILD)/src
+FAST_PATCH := eco/fast.patch
+FAST_ADDED := $(sort $(wildcard eco/fast/*.sv))
+FAST_RTL = $(patsubst $(M2_SRC)/%,$(FAST_SRC)/%,$(M2_RTL)) $(patsubst eco/fast/%,$(FAST_SRC)/rtl/%,$(FAST_ADDED))
+FAST_LAYOUT := $(FAST_BUILD)/layout
+FAST_CONFIG := signoff/ifc_fast.toml
+FAST_FINAL := $(FAST_LAYOUT)/$(TOP)/final
+
+.PHONY: fast-src fast-bench fast-synth fast-inputs fast-layout fast-place fast-signoff fast-verdict \
+  fast-verdict-signoff fast-verdict-own fast-own fast-release fast-ci
+
+fast-src: $(FAST_SRC)/patched
+
+$(FAST_SRC)/inputs.sha256: fast-inputs
+	$(call source_stamp,$(ECO_INPUTS) $(M1_PATCH) $(M2_PATCH) $(FAST_PATCH) $(FAST_ADDED))
+
+$(FAST_SRC)/patched: $(FAST_SRC)/inputs.sha256 $(M2_SRC)/patched
+	$(call patched_copy,$(M2_SRC),$(FAST_PATCH))
+	$(if $(FAST_ADDED),cp $(FAST_ADDED) $(FAST_SRC)/rtl/)
+
+# every make below the grade's layout names its constraints, settings, the revisions' outline and feed points
+FAST_LAYOUT_VARIABLES = BUILD=$(FAST_LAYOUT) RTL="$(FAST_RTL)" DERIVATIVE=fast OUTLINE_FILE=flow/outline.tcl \
+  FEED_POINTS=signoff/ifc_sources.toml SDC_FUNC=constraints/fast/func.sdc SDC_SYNTH=constraints/fast/synth.sdc \
+  SDC_SHIFT=constraints/fast/shift.sdc SDC_PORTS=constraints/fast/ports.sdc
+
+# the twelve runs as sign-off runs them, at the grade's clock
+fast-bench: fast-src
+	$(call bench_run,$(FAST_CONFIG),$(FAST_BUILD))
+
+fast-synth: fast-src
+	$(MAKE) --no-print-directory synth $(FAST_LAYOUT_VARIABLES)
+
+fast-place: fast-src
+	$(MAKE) --no-print-directory place $(FAST_LAYOUT_VARIABLES)
+
+fast-layout: fast-src
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture $(FAST_LAYOUT_VARIABLES)
+
+# a stage of the grade's layout while it is being closed, such as FAST_STAGE=cts or global-route
+FAST_STAGE ?= place
+fast-stage: fast-src
+	$(MAKE) --no-print-directory $(FAST_STAGE) $(FAST_LAYOUT_VARIABLES)
