@@ -53,17 +53,23 @@ close $channel
 set fill_keep_out {clock 1.0 port 1.0 bus 1.0 read 1.0 critical 2.0}
 set fill_keep_out_limit {Metal1 0.6 Metal2 0.6 Metal3 0.6}
 set fill_read_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+
+proc layer_keep_out {name distance} {
+  global fill_keep_out_limit
+  if {$distance <= 1.0 && [dict exists $fill_keep_out_limit $name]} {
+    return [expr {min($distance, [dict get $fill_keep_out_limit $name])}]
+  }
+  return $distance
+}
+
 set keep_outs {}
 proc keep_out {layer box distance} {
-  global block fill_spacing fill_keep_out_limit keep_outs
+  global block fill_spacing keep_outs
   set name [$layer getName]
   if {![dict exists $fill_spacing $name]} {
     return
   }
-  if {$distance <= 1.0 && [dict exists $fill_keep_out_limit $name]} {
-    set distance [expr {min($distance, [dict get $fill_keep_out_limit $name])}]
-  }
-  set grow [dbu $distance]
+  set grow [dbu [layer_keep_out $name $distance]]
   lassign $box x_min y_min x_max y_max
   set obstruction [odb::dbObstruction_create $block $layer [expr {$x_min - $grow}] [expr {$y_min - $grow}] \
     [expr {$x_max + $grow}] [expr {$y_max + $grow}]]
@@ -74,7 +80,7 @@ proc keep_out {layer box distance} {
 proc keep_out_net {net distance} {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
-    return 0
+    return {0 0}
   }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -98,7 +104,24 @@ proc keep_out_net {net distance} {
       incr count
     }
   }
-  return $count
+
+  # the path walk skips the router's patches, whose corners are offsets from the point before them
+  set decoder [odb::dbWireDecoder]
+  set patches 0
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint_ext] x y
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      lassign [$decoder getRect] x1 y1 x2 y2
+      keep_out [$decoder getLayer] [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] \
+        $distance
+      incr patches
+    }
+  }
+  return [list $count $patches]
 }
 
 # the nets that each keep-out class covers, by query
@@ -183,7 +206,6 @@ foreach inst [$block getInsts] {
 # margin is about twice the most that fill without keep-outs took from a path, since the router's extraction
 # here reads a little more capacitance than the final one
 set fill_critical_margin 0.4
-set critical_list [stage_file final fill_critical_nets.txt]
 if {$change_start eq ""} {
   read_corner_parasitics fill
   set critical_paths [find_timing_paths -scene func_slow -path_delay max -slack_max $fill_critical_margin \
@@ -198,28 +220,43 @@ if {$change_start eq ""} {
   }
   puts "flow: [llength $critical_paths] paths below $fill_critical_margin ns of setup slack at the slow corner"
 } else {
-  set channel [open [file join [file dirname $change_start] fill_critical_nets.txt]]
-  foreach name [split [string trim [read $channel]] \n] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict lappend classes critical $net
+  # a metal change keeps the critical nets of the revision that it changes, and its bus nets too, since the
+  # change's database may lack the masters' sequential flags that the bus query reads
+  foreach class {critical bus} {
+    set channel [open [file join [file dirname $change_start] fill_${class}_nets.txt]]
+    foreach name [split [string trim [read $channel]] \n] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict lappend classes $class $net
+      }
     }
+    close $channel
   }
-  close $channel
 }
-set channel [open $critical_list w]
-foreach net [lsort -unique [dict get $classes critical]] {
-  puts $channel [$net getName]
+
+# each class's nets and its keep-out on every filled layer, for the distance check of the filled DEF
+set channel [open [stage_file final fill_keep_outs.txt] w]
+foreach class [dict keys $classes] {
+  foreach name [dict keys $fill_layers] {
+    puts $channel "$class $name [layer_keep_out $name [dict get $fill_keep_out $class]]"
+  }
 }
 close $channel
 
 foreach class [dict keys $classes] {
   set shapes 0
+  set patches 0
   set nets [lsort -unique [dict get $classes $class]]
+  set channel [open [stage_file final fill_${class}_nets.txt] w]
   foreach net $nets {
-    incr shapes [keep_out_net $net [dict get $fill_keep_out $class]]
+    puts $channel [$net getName]
+    lassign [keep_out_net $net [dict get $fill_keep_out $class]] net_shapes net_patches
+    incr shapes $net_shapes
+    incr patches $net_patches
   }
-  puts "flow: fill keep-out $class, [llength $nets] nets, $shapes wire shapes, [dict get $fill_keep_out $class] um"
+  close $channel
+  puts "flow: fill keep-out $class, [llength $nets] nets, $shapes wire shapes, $patches patches,\
+    [dict get $fill_keep_out $class] um"
 }
 
 # the pins, whose outside wires the chip draws later

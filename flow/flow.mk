@@ -294,7 +294,7 @@ FILL_LAYERS = $(if $(CHANGE_KEEP),Metal1 Metal2 Metal3,Metal1 Metal2 Metal3 Meta
 
 $(FINAL_DIR)/13_filled.sha256: $(FINAL_DIR)/12_final.odb FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(FLOW_SETTINGS) flow/fill.tcl \
-	  $(if $(FILL_START),$(FILL_START) $(dir $(CHANGE_START))fill_critical_nets.txt))
+	  $(if $(FILL_START),$(FILL_START) $(addprefix $(dir $(CHANGE_START)),fill_critical_nets.txt fill_bus_nets.txt)))
 
 $(FINAL_DIR)/13_filled.odb: FLOW_ENV += $(if $(FILL_START),FLOW_FILL_START=$(FILL_START) FLOW_FILL_LAYERS="$(FILL_LAYERS)")
 

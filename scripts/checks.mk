@@ -21,7 +21,8 @@ KIT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/ve
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: signoff-own signoff-own-bad layout-targets layout-targets-bad spares spares-bad release-pins \
-  gds-compare gds-compare-bad verdicts-bad current current-own current-bad fill-timing fill-timing-bad
+  gds-compare gds-compare-bad verdicts-bad current current-own current-bad fill-timing fill-timing-bad \
+  fill-distance fill-distance-bad
 
 # every check runs, and the target fails when one of them fails. A failed check names the keys of signoff/pending
 # that its failed items stand under, OWN_NAME_ITEM, which the release's judgment looks up. The logs are removed
@@ -31,14 +32,14 @@ OWN_LOGS = scan/scan.log four_state/four_state.log layout/targets.log layout/top
 
 signoff-own:
 	@rm -f $(addprefix $(OWN_DIR)/,$(OWN_LOGS))
-	@status=0; for target in scan-sim four-state layout-targets spares fill-timing; do \
+	@status=0; for target in scan-sim four-state layout-targets spares fill-timing fill-distance; do \
 	  $(MAKE) --no-print-directory $$target || { status=1; \
 	    keys=$$($(PYTHON) scripts/own_keys.py $(OWN_NAME) $$target $(OWN_DIR)); \
 	    echo "signoff-own: $$target FAILED$${keys:+ under $$keys}"; }; done; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 signoff-own-bad:
-	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad current-bad fill-timing-bad; do \
+	@status=0; for target in scan-sim-bad four-state-bad layout-targets-bad spares-bad current-bad fill-timing-bad fill-distance-bad; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff-own-bad: $$target FAILED"; status=1; }; done; \
 	  test $$status -eq 0 && echo "signoff-own-bad: every check failed on its bad input"
 
@@ -270,3 +271,27 @@ fill-timing-bad: $(FINAL_DIR)/timing.rpt
 	  grep -h "^fill: FAIL" $(OWN_DIR)/fill_bad/fill.log; \
 	  grep -q "^fill: FAIL setup in func_slow$$" $(OWN_DIR)/fill_bad/fill.log
 	@echo "fill-timing-bad: the check failed on negative setup slack, as it must"
+
+# the least distance from the fill to the wires, vias, router patches and pins of each keep-out class's nets,
+# from the filled DEF and the class lists that the fill stage writes
+FILL_DISTANCE_RUN = $(PYTHON) scripts/fill_distance.py --lef $(KIT_LEFS) --def $(1) --lists $(FINAL_DIR) > $(2) 2>&1
+
+fill-distance: $(FILLED_DEF)
+	@mkdir -p $(OWN_DIR)/fill
+	@$(call FILL_DISTANCE_RUN,$(FILLED_DEF),$(OWN_DIR)/fill/distance.log); status=$$?; \
+	  grep -h "^fill distance:" $(OWN_DIR)/fill/distance.log; \
+	  test $$status -eq 0 && grep -q "^fill distance: PASS" $(OWN_DIR)/fill/distance.log
+
+# a copy of the filled DEF with one fill shape moved onto a clock wire must fail
+BAD_DISTANCE_DIR = $(OWN_DIR)/fill_distance_bad
+
+fill-distance-bad: $(FILLED_DEF)
+	@mkdir -p $(BAD_DISTANCE_DIR)
+	@$(PYTHON) tests/cases/fill_distance_bad.py $(FILLED_DEF) $(FINAL_DIR)/fill_clock_nets.txt \
+	  $(BAD_DISTANCE_DIR)/$(TOP)_filled.def
+	@$(call FILL_DISTANCE_RUN,$(BAD_DISTANCE_DIR)/$(TOP)_filled.def,$(BAD_DISTANCE_DIR)/distance.log) \
+	  && { echo "fill-distance-bad: the copy with a fill shape on a clock wire passed"; exit 1; }; \
+	  grep -h "^fill distance: FAIL\|^fill distance:   " $(BAD_DISTANCE_DIR)/distance.log; \
+	  grep -q "^fill distance:   .* lies 0.000 um from the clock nets$$" $(BAD_DISTANCE_DIR)/distance.log \
+	  && grep -q "^fill distance: FAIL fill nearer than the keep-out: .*to clock on " $(BAD_DISTANCE_DIR)/distance.log
+	@echo "fill-distance-bad: the check failed on the fill shape moved onto a clock wire, as it must"
