@@ -131,3 +131,23 @@ m2-context-netlist: m2-src
 
 m2-context-bad: m2-src m1-src
 	$(call seen_fail,$(M1_RTL),$(M2_SEEN_DIR)/context_bad,$(M2_SRC),metal change 1's RTL,49464303,49464305)
+
+# the speed grade runs both changes' own runs at its clock, on its RTL and on its final netlist
+FAST_SEEN_DIR = $(FAST_BUILD)/seen
+
+.PHONY: fast-seen fast-seen-netlist fast-context fast-context-netlist
+
+fast-seen fast-seen-netlist: SEEN_PLUSARGS := +test=overflow_seen +seed=13 +period_ns=7.233
+fast-context fast-context-netlist: SEEN_PLUSARGS := +test=context_only +seed=13 +period_ns=7.233
+
+fast-seen: fast-src
+	$(call seen_pass,$(FAST_RTL),$(FAST_SEEN_DIR)/rtl,$(FAST_SRC),the grade's RTL)
+
+fast-seen-netlist: fast-src
+	$(call seen_pass,$(FAST_FINAL)/$(TOP).v,$(FAST_SEEN_DIR)/netlist,$(FAST_SRC),the grade's final netlist)
+
+fast-context: fast-src
+	$(call seen_pass,$(FAST_RTL),$(FAST_SEEN_DIR)/context_rtl,$(FAST_SRC),the grade's RTL)
+
+fast-context-netlist: fast-src
+	$(call seen_pass,$(FAST_FINAL)/$(TOP).v,$(FAST_SEEN_DIR)/context_netlist,$(FAST_SRC),the grade's final netlist)
