@@ -52,9 +52,10 @@ ci-synth:
 	$(MAKE) synth
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST)
 
-# sign-off of every configuration from one build, in phases planned from each kind of run's memory peak so that
-# the whole stays under 40 GB (run record Release 1.6). Every phase runs after a failure too, and the judgment at
-# the end fails only on a failure that the pending list does not hold.
+# sign-off of every configuration from one build, in phases planned from each kind of run's memory peak in
+# release 1.6 (plain run 17.8 GB, release run 15.1 GB, density run 8.3 GB, a layout 2.9 GB, own checks 1.2 GB), so
+# that the peaks of the runs in one phase add up to at most 40 GB (run record Release 1.7). Every phase runs after
+# a failure too, and the judgment at the end fails only on a failure that the pending list does not hold.
 VERDICT_DIR := $(BUILD)/verdicts
 SIGNOFF_THREADS ?= 6
 SIGNOFF_OPTIONS ?=
@@ -83,28 +84,31 @@ define phase
 	  || echo "make -j $(1) $(strip $(2)) stopped with an error" >> $(VERDICT_DIR)/phases.txt
 endef
 
-SIGNOFF_RUNS := ifc ifc_current ifc_own ifc_final ifc_final_current ifc_final_own ifc_final_m1 ifc_final_m1_current \
-  ifc_final_m1_own ifc_final_m2 ifc_final_m2_current ifc_final_m2_own ifc_compact ifc_compact_current ifc_compact_own \
-  ifc_density ifc_final_density ifc_final_m1_density ifc_final_m2_density ifc_compact_density
-RELEASE_RUNS := ifc_release ifc_final_release ifc_final_m1_release ifc_final_m2_release ifc_compact_release
+CONFIGS := ifc ifc_final ifc_final_m1 ifc_final_m2 ifc_compact ifc_fast
+SIGNOFF_RUNS := $(foreach config,$(CONFIGS),$(config) $(config)_current $(config)_own) $(addsuffix _density,$(CONFIGS))
+RELEASE_RUNS := $(addsuffix _release,$(CONFIGS))
 RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
 .PHONY: base-layout change-chain base-verdict final-verdict verdicts release base-release final-release m1-release \
-  change-lane own-lane density-lane change-density-lane release-lane m1-m2-release base-verdict-signoff \
+  change-lane own-lane fast-lane density-lane change-density-lane base-verdict-signoff \
   base-verdict-own
 
-# the base revision and the derivative are laid out first. Each later phase runs at most two heavy lanes of plain
-# or release runs, whose peaks were up to 17.3 GB each, and one light lane of layouts, own checks and density runs
-# (8.1 GB). The sampler watches this make and stops with it
+# the base revision, the derivative and the speed grade are laid out first. Each later phase runs at most two heavy
+# lanes of plain or release runs and one light lane of layouts, own checks or density runs; a density run goes
+# beside two release runs (38.5 GB) but never beside two plain runs (43.9 GB). The sampler watches this make and
+# stops with it
 signoff release:
 	@rm -rf $(VERDICT_DIR)
 	@mkdir -p $(VERDICT_DIR)
 	@scripts/memory_peak.sh $(VERDICT_DIR)/memory.txt $$PPID > /dev/null 2>&1 & echo $$! > $(VERDICT_DIR)/memory.pid
-	$(call phase,2,base-layout compact-layout)
+	$(call phase,3,base-layout compact-layout fast-layout)
 	$(call phase,3,base-verdict-signoff compact-verdict-signoff change-lane SIGNOFF_THREADS=4)
 	$(call phase,3,final-verdict-signoff m1-verdict-signoff own-lane SIGNOFF_THREADS=4)
-	$(call phase,3,m2-verdict-signoff density-lane $(if $(filter release,$@),release-lane) SIGNOFF_THREADS=4)
-	$(call phase,3,change-density-lane $(if $(filter release,$@),final-release m1-m2-release) SIGNOFF_THREADS=4)
+	$(call phase,3,m2-verdict-signoff fast-verdict-signoff fast-lane SIGNOFF_THREADS=4)
+	$(if $(filter release,$@),$(call phase,3,base-release compact-release density-lane SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),$(call phase,3,final-release m1-release change-density-lane SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),$(call phase,2,m2-release fast-release SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),,$(call phase,2,density-lane change-density-lane SIGNOFF_THREADS=4))
 	@kill $$(cat $(VERDICT_DIR)/memory.pid) 2> /dev/null; rm -f $(VERDICT_DIR)/memory.pid
 	@$(MAKE) --no-print-directory verdicts RUNS="$(SIGNOFF_RUNS) $(if $(filter release,$@),$(RELEASE_RUNS))"
 
@@ -117,23 +121,19 @@ own-lane:
 	-$(MAKE) --no-print-directory m1-verdict-own
 	$(MAKE) --no-print-directory final-verdict-own
 
-density-lane:
+fast-lane:
 	-$(MAKE) --no-print-directory m2-verdict-own
+	$(MAKE) --no-print-directory fast-verdict-own
+
+density-lane:
 	-$(MAKE) --no-print-directory density-ifc
-	$(MAKE) --no-print-directory density-ifc_compact
+	-$(MAKE) --no-print-directory density-ifc_compact
+	$(MAKE) --no-print-directory density-ifc_final
 
 change-density-lane:
-	-$(MAKE) --no-print-directory density-ifc_final
 	-$(MAKE) --no-print-directory density-ifc_final_m1
-	$(MAKE) --no-print-directory density-ifc_final_m2
-
-release-lane:
-	-$(MAKE) --no-print-directory base-release
-	$(MAKE) --no-print-directory compact-release
-
-m1-m2-release:
-	-$(MAKE) --no-print-directory m1-release
-	$(MAKE) --no-print-directory m2-release
+	-$(MAKE) --no-print-directory density-ifc_final_m2
+	$(MAKE) --no-print-directory density-ifc_fast
 
 # the judgment of the runs in VERDICT_DIR against PENDING, with the failed phases and the memory peak
 verdicts:
@@ -165,7 +165,7 @@ base-verdict-own:
 
 # the kit's density rules with its main rules on each configuration's filled GDS
 DENSITY_DIR := $(BUILD)/signoff-density
-DENSITY_CONFIGS := ifc ifc_final ifc_final_m1 ifc_final_m2 ifc_compact
+DENSITY_CONFIGS := $(CONFIGS)
 DENSITY_RUNS := $(addsuffix _density,$(DENSITY_CONFIGS))
 .PHONY: $(addprefix density-,$(DENSITY_CONFIGS))
 

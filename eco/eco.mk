@@ -424,8 +424,46 @@ fast-synth: fast-src
 fast-place: fast-src
 	$(MAKE) --no-print-directory place $(FAST_LAYOUT_VARIABLES)
 
+# the grade through placement with the flow's own checks and the floorplan check, in every landing's checks
+fast-ci: fast-src
+	$(MAKE) --no-print-directory ci-place check-floorplan $(FAST_LAYOUT_VARIABLES)
+
 fast-layout: fast-src
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture $(FAST_LAYOUT_VARIABLES)
+
+# the grade alone: its layout, its sign-off and the own checks on its layout. Its pins are compared with the
+# final revision's routed DEF, whose outline and pins it keeps
+fast-signoff: fast-layout
+	$(MAKE) --no-print-directory fast-verdict
+	$(call print_verdicts,ifc_fast ifc_fast_current ifc_fast_own)
+
+fast-verdict:
+	$(MAKE) --no-print-directory -j 2 fast-verdict-signoff fast-verdict-own
+
+fast-verdict-signoff:
+	$(call judged_run,ifc_fast,signoff run $(FAST_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_OPTIONS))
+	$(call judged_run,ifc_fast_current,$(MAKE) --no-print-directory current-own $(FAST_LAYOUT_VARIABLES))
+
+fast-verdict-own:
+	$(call judged_run,ifc_fast_own,$(MAKE) --no-print-directory fast-own)
+
+fast-own:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-own $(FAST_LAYOUT_VARIABLES) \
+	    PIN_REFERENCE_DEF=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def || status=1; \
+	  $(MAKE) --no-print-directory fast-runs || { status=1; \
+	    keys=$$($(PYTHON) scripts/own_keys.py $(OWN_NAME) fast-runs $(FAST_SEEN_DIR)); \
+	    echo "signoff-own: fast-runs FAILED$${keys:+ under $$keys}"; }; \
+	  test $$status -eq 0 && echo "signoff-own: PASS"
+
+# both changes' own runs at the grade's clock, on the RTL and on the final netlist, each run whatever the others give
+fast-runs:
+	@rm -rf $(FAST_SEEN_DIR)
+	$(MAKE) --no-print-directory -k fast-seen fast-seen-netlist fast-context fast-context-netlist
+
+fast-release:
+	$(call judged_run,ifc_fast_release,signoff run $(FAST_CONFIG) --release -j $(SIGNOFF_THREADS) \
+	  --out $(RELEASE_DIR)/ifc_fast)
 
 # a stage of the grade's layout while it is being closed, such as FAST_STAGE=cts or global-route
 FAST_STAGE ?= place

@@ -57,6 +57,10 @@ step equivalence make equiv
 # the compact derivative through placement, with the flow's own checks
 step compact-place make compact-ci
 
+# the speed grade's twelve bench runs at its clock, and its synthesis and placement with the flow's own checks
+step fast-bench make fast-bench
+step fast-place make fast-ci
+
 # the release's judgment of the runs against the pending list, on a failure whose row is left out
 step verdicts-bad make verdicts-bad
 

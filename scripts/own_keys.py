@@ -36,6 +36,22 @@ elif check == "fill-timing":
     match = re.search(r"^fill: FAIL ((?:(?:setup|hold) in \S+)(?:, (?:setup|hold) in \S+)*)$", text("fill/fill.log"),
                       re.MULTILINE)
     items = sorted({"fill_" + part.split()[0] for part in match.group(1).split(", ")}) if match else []
+elif check == "fast-runs":
+    # a run fails under a key only where every failure of the bench is one that a row explains
+    causes = {"ddc_ready is not low during the core reset": "bench_clock",
+              "aimed writes landed just after a decision": "context_aim"}
+    found = []
+    for log in sorted(folder.glob("*/run.log")):
+        body = log.read_text(errors="replace")
+        if body.rstrip().endswith("BENCH PASS"):
+            continue
+        failures = re.findall(r"^BENCH FAIL at \d+ ns: (.*)$", body, re.MULTILINE)
+        keys = {key for failure in failures for cause, key in causes.items() if cause in failure}
+        if not failures or any(not any(cause in failure for cause in causes) for failure in failures):
+            found = None
+            break
+        found.extend(keys)
+    items = sorted(set(found)) if found else []
 elif check == "current":
     match = re.search(r"^current: FAIL ((?:grid|sram|nets)(?:, (?:grid|sram|nets))*), see", text("current.log"),
                       re.MULTILINE)
