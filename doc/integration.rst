@@ -146,6 +146,28 @@ Clock        Corner  Base revision     Final revision    Compact derivative
 ``clk_ring`` fast    0.359 to 0.374 ns 0.403 to 0.442 ns 0.422 to 0.484 ns
 ============ ======= ================= ================= =================
 
+Speed grade
+-----------
+
+The speed grade ``ifc_fast`` (Specification, Speed grade) takes the same place, outline, pins and supply as the revisions, and its core clock runs at 138.24 MHz (7.233 ns). The ring clock stays at 25 MHz. Its port budgets are the chip's at 122.88 MHz scaled by 7.233 / 8.138: ``ddc_*`` 2.667 ns, ``egress_*`` 3.2 ns, ``agg_*`` 3.645 ns and ``ring_*`` 18 ns, counted from the mean clock arrival at the block's registers as in the revisions. The grade's constraints are ``constraints/fast/func.sdc`` and ``constraints/fast/shift.sdc``, and its views are written to ``build/fast/layout/ifc/views`` in the same set as the revisions' (Timing models), one corner a session, with ``ifc_func.sdc`` and ``ifc_shift.sdc`` at the grade's budgets. The chip must time the grade with these views and not with a revision's.
+
+Every macro is clocked ahead of the registers that take its read data, by about 0.8 to 1.5 ns at the slow corner against 0.4 ns in the revisions, so the block's own tree spreads wider. The insertion below is read from the grade's views as for the revisions (Clock insertion), and its least figure is a macro's clock pin:
+
+============ ======= ==================
+Clock        Corner  Speed grade
+============ ======= ==================
+``clk_core`` slow    1.397 to 3.238 ns
+``clk_core`` typical 0.884 to 2.078 ns
+``clk_core`` fast    0.605 to 1.417 ns
+``clk_ring`` slow    0.903 to 0.968 ns
+``clk_ring`` typical 0.573 to 0.616 ns
+``clk_ring`` fast    0.382 to 0.411 ns
+============ ======= ==================
+
+The macros stand ahead of the mean late arrival at their capture registers by 0.78 ns (H) to 1.46 ns (D0 to D2) at the slow corner and 0.29 to 0.63 ns at the fast corner (Specification, Speed grade, Macro clocking). The ungated port registers of the bus stages and the reset synchronizer stand 0.25 to 0.28 ns early of the block's mean at the slow corner, within the 0.5 ns that sign-off allows with macros. The current density check takes its clock from the grade's constraints, so the signal nets' bounds are those of 138.24 MHz.
+
+The figures of this section come from the grade's layout of trial 2 (run record Speed grade).
+
 Operation
 ---------
 
