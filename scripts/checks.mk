@@ -192,6 +192,17 @@ verdicts-bad:
 	  cat $(BAD_VERDICT_DIR)/judgment.log; \
 	  grep -q "^case_own  *FAIL  *signoff-own: case FAILED under $$key, no row for $$key, exit 2$$" $(BAD_VERDICT_DIR)/judgment.log
 	@echo "verdicts-bad: the judgment failed on the own check whose row was left out, as it must"
+	@printf 'SIGNOFF OPEN case (not signed off): 20 passed; open: bench\nexit 0\n' > $(BAD_VERDICT_DIR)/case.log
+	@printf 'SIGNOFF FAIL case (not signed off): 20 passed; failed: bench\nexit 1\n' > $(BAD_VERDICT_DIR)/case_release.log
+	@$(MAKE) --no-print-directory verdicts VERDICT_DIR=$(BAD_VERDICT_DIR) RUNS="case case_release" \
+	  || { echo "verdicts-bad: the release run that failed only where the plain run is open failed"; exit 1; }
+	@printf 'SIGNOFF FAIL case (not signed off): 19 passed; failed: bench, slack\nexit 1\n' > $(BAD_VERDICT_DIR)/case_release.log
+	@$(MAKE) --no-print-directory verdicts VERDICT_DIR=$(BAD_VERDICT_DIR) RUNS="case case_release" \
+	  > $(BAD_VERDICT_DIR)/release_judgment.log 2>&1 \
+	  && { cat $(BAD_VERDICT_DIR)/release_judgment.log; echo "verdicts-bad: the release run that failed slack passed"; exit 1; }; \
+	  cat $(BAD_VERDICT_DIR)/release_judgment.log; \
+	  grep -q "^case_release  *FAIL  .*, not open in the plain run: slack, exit 1$$" $(BAD_VERDICT_DIR)/release_judgment.log
+	@echo "verdicts-bad: the judgment failed on the release run that failed a check not open in the plain run, as it must"
 
 # current density of the supply grid, the SRAM supply pins and the signal nets, from a plain sign-off run's
 # output folder, which is build/signoff/NAME for the configuration NAME. The check reads that folder while the

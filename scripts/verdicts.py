@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # the verdict line of every run of a build, and the judgment: it fails only on a failure that signoff/pending
 # does not list. A sign-off run counts as listed when sign-off itself gives SIGNOFF OPEN; an own check counts as
-# listed when every check that failed names its keys and each key has a row. The current density check after each
+# listed when every check that failed names its keys and each key has a row. A release run, NAME_release, whose
+# bars leave nothing open, counts as listed when every check that failed there stands open in NAME's plain run. The current density check after each
 # sign-off run, NAME_current, is judged as an own check, and a density run, NAME_density, which runs the drc check
 # alone, passes on SIGNOFF PARTIAL and counts as listed where that names an open check. Each run's memory peak
 # follows the verdicts.
@@ -67,6 +68,23 @@ def judge_own(lines, status):
     return ("listed" if listed else "FAIL"), verdict
 
 
+def checks_after(verdict, word):
+    match = re.search(rf"; {word}: ([a-z_]+(?:, [a-z_]+)*)", verdict)
+    return set(match.group(1).split(", ")) if match else set()
+
+
+def judge_release(verdict, plain_log):
+    failed = checks_after(verdict, "failed")
+    plain = [line for line in plain_log.read_text(errors="replace").splitlines()
+             if line.startswith("SIGNOFF ")] if plain_log.is_file() else []
+    if not failed or not plain or not plain[-1].startswith("SIGNOFF OPEN"):
+        return "FAIL", verdict
+    extra = sorted(failed - checks_after(plain[-1], "open"))
+    if extra:
+        return "FAIL", f"{verdict}, not open in the plain run: {', '.join(extra)}"
+    return "listed", f"{verdict}, each open in the plain run"
+
+
 counts = {"pass": 0, "listed": 0, "FAIL": 0}
 for name in arguments.runs:
     log = arguments.dir / f"{name}.log"
@@ -80,6 +98,8 @@ for name in arguments.runs:
             judgment, verdict = judge_own(lines, status)
         else:
             judgment, verdict = judge_signoff(lines, status, partial=name.endswith("_density"))
+        if judgment == "FAIL" and name.endswith("_release") and status == 1:
+            judgment, verdict = judge_release(verdict, arguments.dir / f"{name[:-len('_release')]}.log")
         if status is None:
             verdict += ", no exit status"
         elif judgment == "FAIL" and status != 0:
