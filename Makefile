@@ -54,7 +54,7 @@ ci-synth:
 
 # sign-off of every configuration from one build, in phases planned from each kind of run's memory peak in
 # release 1.6 (plain run 17.8 GB, release run 15.1 GB, density run 8.3 GB, a layout 2.9 GB, own checks 1.2 GB), so
-# that the peaks of the runs in one phase add up to at most 40 GB (run record Release 1.7). Every phase runs after
+# that the peaks of the runs in one phase add up to at most 40 GB (run record Release 1.6, Phases and memory). Every phase runs after
 # a failure too, and the judgment at the end fails only on a failure that the pending list does not hold.
 VERDICT_DIR := $(BUILD)/verdicts
 SIGNOFF_THREADS ?= 6
@@ -90,10 +90,11 @@ RELEASE_RUNS := $(addsuffix _release,$(CONFIGS))
 RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
 .PHONY: base-layout change-chain base-verdict final-verdict verdicts release base-release final-release m1-release \
-  change-lane own-lane fast-lane density-lane change-density-lane base-verdict-signoff \
+  change-lane own-lane m2-own-lane fast-own-lane density-lane change-density-lane base-verdict-signoff \
   base-verdict-own
 
-# the base revision, the derivative and the speed grade are laid out first. Each later phase runs at most two heavy
+# the patched copies are made first, one make at a time, since two makes that refresh one copy at once can clash.
+# The base revision, the derivative and the speed grade are laid out first. Each later phase runs at most two heavy
 # lanes of plain or release runs and one light lane of layouts, own checks or density runs; a density run goes
 # beside two release runs (38.5 GB) but never beside two plain runs (43.9 GB). The sampler watches this make and
 # stops with it
@@ -101,14 +102,15 @@ signoff release:
 	@rm -rf $(VERDICT_DIR)
 	@mkdir -p $(VERDICT_DIR)
 	@scripts/memory_peak.sh $(VERDICT_DIR)/memory.txt $$PPID > /dev/null 2>&1 & echo $$! > $(VERDICT_DIR)/memory.pid
+	$(call phase,1,compact-src fast-src)
 	$(call phase,3,base-layout compact-layout fast-layout)
 	$(call phase,3,base-verdict-signoff compact-verdict-signoff change-lane SIGNOFF_THREADS=4)
 	$(call phase,3,final-verdict-signoff m1-verdict-signoff own-lane SIGNOFF_THREADS=4)
-	$(call phase,3,m2-verdict-signoff fast-verdict-signoff fast-lane SIGNOFF_THREADS=4)
-	$(if $(filter release,$@),$(call phase,3,base-release compact-release density-lane SIGNOFF_THREADS=4))
-	$(if $(filter release,$@),$(call phase,3,final-release m1-release change-density-lane SIGNOFF_THREADS=4))
-	$(if $(filter release,$@),$(call phase,2,m2-release fast-release SIGNOFF_THREADS=4))
-	$(if $(filter release,$@),,$(call phase,2,density-lane change-density-lane SIGNOFF_THREADS=4))
+	$(call phase,3,m2-verdict-signoff fast-verdict-signoff m2-own-lane SIGNOFF_THREADS=4)
+	$(if $(filter release,$@),$(call phase,3,base-release compact-release fast-own-lane SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),$(call phase,3,final-release m1-release density-lane SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),$(call phase,3,m2-release fast-release change-density-lane SIGNOFF_THREADS=4))
+	$(if $(filter release,$@),,$(call phase,3,fast-own-lane density-lane change-density-lane SIGNOFF_THREADS=4))
 	@kill $$(cat $(VERDICT_DIR)/memory.pid) 2> /dev/null; rm -f $(VERDICT_DIR)/memory.pid
 	@$(MAKE) --no-print-directory verdicts RUNS="$(SIGNOFF_RUNS) $(if $(filter release,$@),$(RELEASE_RUNS))"
 
@@ -121,17 +123,19 @@ own-lane:
 	-$(MAKE) --no-print-directory m1-verdict-own
 	$(MAKE) --no-print-directory final-verdict-own
 
-fast-lane:
-	-$(MAKE) --no-print-directory m2-verdict-own
-	$(MAKE) --no-print-directory fast-verdict-own
+m2-own-lane:
+	$(MAKE) --no-print-directory m2-verdict-own
+
+fast-own-lane:
+	-$(MAKE) --no-print-directory fast-verdict-own
+	$(MAKE) --no-print-directory density-ifc
 
 density-lane:
-	-$(MAKE) --no-print-directory density-ifc
 	-$(MAKE) --no-print-directory density-ifc_compact
-	$(MAKE) --no-print-directory density-ifc_final
+	-$(MAKE) --no-print-directory density-ifc_final
+	$(MAKE) --no-print-directory density-ifc_final_m1
 
 change-density-lane:
-	-$(MAKE) --no-print-directory density-ifc_final_m1
 	-$(MAKE) --no-print-directory density-ifc_final_m2
 	$(MAKE) --no-print-directory density-ifc_fast
 
