@@ -169,3 +169,72 @@ The floorplan of the compact derivative (Specification, Compact derivative) was 
      - The Specification cited a run record that did not exist and gave no overflow for the chosen arrangement.
      - The run record Compact floorplan gives every trial's per-layer overflow and timing.
      - run record Compact floorplan
+
+Speed grade
+-----------
+
+The plan of the speed grade (Specification, Speed grade) was reviewed before its RTL changes were written by a reviewer who had no part in it. The review read the requirements, the plan, the grade's constraints, flow settings, sign-off configuration and patch, the bench and the SRAM and cell Liberty files, and timed concrete paths on the first two layouts of the grade (trials 1 and 2 of the run record Speed grade) at the slow and fast corners with the fill. It found every class of the table met in both trials: the least setup slack at a macro input was 1.79 ns, the least hold into a macro 0.16 ns, the least hold from a macro to its capture registers 1.16 ns, the capture registers' next stage 1.56 ns of setup and 0.15 ns of hold, the port paths 0.729 ns of setup and 0.148 ns of hold, the clock gates 0.663 ns of setup, and the least pulse-width slack 2.89 ns. The port budgets follow from the scaling, and the grade's limits equal the locked ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Metal change 2's 31.86 mW scales to 35.84 mW at 7.233 ns, 0.66 mW under the grade's 36.5 mW goal. The planned RTL changes add about 720 flip-flops on the FFT's clock, which runs in every workload cycle, and their clock alone takes about 2.5 mW.
+     - The RTL changes were made in trial 3 and not taken, since they also lowered the slack (Specification, Speed grade, RTL changes). The plan states the power budget.
+     - sign-off's power goal on the grade's final layout
+   * - G2
+     - serious
+     - The Interface document gives only 8.138 ns for ``clk_core`` and no ``ID`` of the grade, and the Integration notes give no clock insertion, macro skew or timing views of the grade, whose mean register insertion at the slow corner is 3.00 ns against 2.0 to 2.76 ns for the final revision.
+     - The Interface document gives the grade's clock, port budgets, ``ID`` and latency, and the Integration notes have a section Speed grade.
+     - Interface, Clocks; Integration notes, Speed grade
+   * - G3
+     - serious
+     - The plan's RTL changes rested on trial 1 alone. Its only placed figure, -0.411 ns at rotator 8's operand, comes from two gates driving 54 fF each with 1.1 ns of slew, which no RTL change touches, and trial 2 with the synthesis margin alone closed with +0.038 ns with the fill.
+     - The plan gives trial 2's placed figure and what sets it, and the RTL changes were judged by a layout of their own (trial 3).
+     - run record Speed grade, trials 2 and 3
+   * - G4
+     - minor
+     - The plan said that hold from a macro to its capture registers gains the advance, which it loses, gave the clock tree stage's advances instead of the routed ones, and said that the gates of E0, E1 and H stand near their macros, which they do not.
+     - The text is corrected, and the routed advance of each macro at the slow and fast corners is tabled.
+     - Specification, Speed grade, Macro clocking
+   * - G5
+     - minor
+     - The budget's sum was off (5.66 to 6.29 ns, not 5.9 to 6.3), the 256-word reads leave 0.76 to 1.22 ns without clocking ahead, and the derate on the unshared clock branches, 0.1 to 0.2 ns at 2.7 to 3.0 ns of insertion, was left out.
+     - The figures are corrected and the clock derate added.
+     - Specification, Speed grade, Path budgets
+   * - G6
+     - minor
+     - The fill took 0.137 ns from trial 1's worst path (stage 4, -0.182 ns without and -0.319 ns with it, on a net that rose from 43.3 to 51.7 fF), and the plan budgeted nothing for it.
+     - The budget names up to about 0.15 ns for the fill, and the run record gives each trial's slack with and without it.
+     - own check ``fill-timing``
+   * - G7
+     - minor
+     - The four delay buffers of the unit gates leave the ungated port registers of the bus stages and the reset synchronizer 0.25 to 0.28 ns early of the mean at the slow corner, against 168 ps in release 1.6, which the bus budget did not subtract.
+     - The offset is stated and taken from the bus budget. It passes sign-off's 0.5 ns limit with macros.
+     - sign-off's clocks check (port skew) at every corner
+   * - G8
+     - minor
+     - The plan's latency figures disagreed with the Specification's latency table, and its threshold-access figure was counted from the wrong start.
+     - No RTL change is taken, so the grade keeps the final revision's cycles, and the plan now says so.
+     - the workload run's latency figure
+   * - G9
+     - minor
+     - With ``+period_ns=7.233`` both simulators run the bench's clock at 7.234 ns, and the bench's guard against reset edges near a clock edge drifts by 1 ps a cycle, so it holds only about 300 cycles. The plan said the drift needed 83,000 cycles, and that the workload's clock is the constraints' clock.
+     - The text is corrected. The bench is locked, so its failures stand in ``signoff/pending`` and the grade is not signed off while they stand.
+     - ``signoff/pending`` rows of the grade's bench runs
+   * - G10
+     - minor
+     - With the sums registered, a frame's last flag and the next frame's first difference clip could fall in one cycle of the stage's overflow flag, which stays right only because setting wins over clearing.
+     - The change was not taken.
+     - none needed
+   * - G11
+     - minor
+     - The spare plan assumes a spliced gate costs about 0.4 ns, but the detector's and the span extractor's least setup slack is 0.17 to 0.19 ns at 7.233 ns, and fill, density and current density were not discussed.
+     - The plan states that a change there needs the cluster's buffer, and gives the fill's densities and the expected current density.
+     - ``make spares``, the density run and the own current density check of the grade

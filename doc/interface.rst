@@ -206,3 +206,20 @@ Address    Name             Access Reset            Fields
 ========== ================ ====== ================ ==================================================================
 
 Every other address answers error. ``SCALE`` and ``DETECT`` shape frames: a write takes effect from the next window read, as the Specification describes under Frame information.
+
+Speed grade
+-----------
+
+The speed grade ``ifc_fast`` has the same ports, packets, ring protocol and registers as the final revision after metal change 2 (Parity, Metal change 2), with these differences:
+
+========================= ========================================================================================
+Item                      Speed grade
+========================= ========================================================================================
+``clk_core``              138.24 MHz, 7.233 ns
+``ID``                    0x49464306
+DDC samples               up to 69.12 MSPS, one sample in two core cycles on average, as in the revisions
+port budgets              ``ddc_*`` 2.667 ns, ``egress_*`` 3.2 ns, ``agg_*`` 3.645 ns, ``ring_*`` 18 ns, from the mean clock arrival at the block's registers
+latency                   1,526 core cycles, as in the final revision, which is 11.04 us
+========================= ========================================================================================
+
+The ring runs at 25 MHz as in the revisions, and every figure given in core cycles holds at the grade's clock.

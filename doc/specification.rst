@@ -515,7 +515,7 @@ The narrow shapes are long along the layer's routing direction, so that they fit
 Keep-outs
 ~~~~~~~~~
 
-Fill beside a wire adds to its capacitance, and the nets below get keep-outs around every wire, via pad and pin on the same layer. Each class is found by query on the final database.
+Fill beside a wire adds to its capacitance, and the nets below get keep-outs around every wire, via pad, router patch and pin on the same layer. Each class is found by query on the final database, and a metal change keeps the critical and bus nets of the revision that it changes. The own check ``fill-distance`` measures the least distance from the fill to each class in the filled DEF.
 
 ======================= ========== =============================================================================
 Class                   Keep-out   Nets
@@ -613,3 +613,115 @@ Spares
 ~~~~~~
 
 The spare plan is the revisions': the same kinds in each kind of cluster, the diamond lattice of 220 by 110 um, a control cluster for about 300 registers of each control unit, and further clusters wherever a cell is out of reach. The reach stays at 150 um to each logic kind and 400 um to a flip-flop and clock gate. The lattice covers the new outline, and lattice points that fall on a macro, a halo or a slot move or are dropped as in the revisions. The further clusters also reach a line 5 um outside each macro's pin edge, because in a trial the tie cells that repair later adds along F0's pin edge stood up to 160 um from a cluster.
+
+Speed grade
+-----------
+
+The speed grade ``ifc_fast`` runs the core at 138.24 MHz (7.233 ns) for a digitizer that delivers 69.12 MSPS into ``ddc_*``, 12.5% above the revisions, and takes the same place on the chip. Its function is the final revision's with metal changes 1 and 2 in the RTL (parity, ``STATUS.OVERFLOW_SEEN``, ``CONTROL.CONTEXT_ONLY``), and ``ID`` reads 0x49464306. The RTL and the bench are built in a copy from metal change 2's copy by a fourth patch (``eco/fast.patch``), which changes only the ``ID`` and the bench's expected ``ID``, so the frozen RTL and the five released configurations stay as they are. The outline, the pins and the macro arrangement are the revisions'. The whole flow runs again with ``DERIVATIVE=fast``, which reads ``flow/fast/settings.tcl`` over the revisions' settings, and with the grade's constraints in ``constraints/fast``.
+
+Clock and ports
+~~~~~~~~~~~~~~~
+
+=================================== =============================================================================
+Item                                Speed grade
+=================================== =============================================================================
+``clk_core`` in ``func``            7.233 ns, 250 ps setup and 50 ps hold uncertainty, 5% OCV
+``clk_ring``                        40 ns, unchanged
+``shift``                           50 ns, unchanged
+``ddc_*``                           2.667 ns in and out (3.0 ns at 8.138 ns)
+``egress_*``                        3.2 ns (3.6 ns)
+``agg_*``                           3.645 ns (4.1 ns)
+``ring_*``                          18 ns, unchanged
+``scan_*`` in ``func``              2.667 ns, as the other pins of the south edge
+crossings and reset pins            bounded by 7.233 ns in both modes
+=================================== =============================================================================
+
+The port budgets are the chip's at 122.88 MHz scaled by 7.233 / 8.138 and rounded up. The shift constraints are the revisions' but for the reset pins' bound, which the grade's limits hold to 7.233 ns, and for the port budgets, which come from the same file as the functional ones. Synthesis reads the functional constraints with 0.4 ns more setup uncertainty (Synthesis margin below). The throughput and latency are those of the final revision in cycles: one transform per 512 cycles, and 1,526 cycles of latency, which is 11.04 us at 7.233 ns against 12.42 us at 8.138 ns.
+
+Path budgets
+~~~~~~~~~~~~
+
+At the slow corner a register-to-register path has 7.233 ns less 0.25 ns of uncertainty, the capture flip-flop's setup of 0.35 to 0.55 ns (the scan flip-flop at the slews of the layout) and the launch's clock-to-output of 0.33 to 0.74 ns with the 5% late derate. That leaves 5.66 to 6.29 ns of logic and wire after the derate, against 6.56 to 7.19 ns at 8.138 ns. The derate on the clock tree's unshared branches costs another 0.1 to 0.2 ns of every class, since the insertion is 2.7 to 3.0 ns. The fill costs up to about 0.15 ns more on the worst paths (run record Speed grade).
+
+Each class below was timed at 7.233 ns on metal change 2's routed layout of release 1.6, which was made for 8.138 ns, and on the grade's first layout (trial 1, with the macro clocking below and no other change), both with the fill as ground wiring. The first column shows where the logic is deep, the second what synthesis and repair reach at the new clock.
+
+================================= ======================================================== ============ ============ ======================================
+Path class                        Budget at 7.233 ns, slow corner                          Metal change Trial 1      Plan
+                                                                                           2 (ns)       (ns)
+================================= ======================================================== ============ ============ ======================================
+512-word reads (H, F0, F1, S,     clock-to-output 6.56 to 6.70 ns, 6.89 to 7.03 with the   -0.435       +0.206       macros clocked ahead of their capture
+E0, E1)                           derate, plus wire, setup and uncertainty: 7.5 to 7.9 ns  (F1)         (E0)         registers (Macro clocking)
+T (512 x 16)                      6.25 to 6.39 ns, 6.56 to 6.71 with the derate            above 0      above 0.6    as the 512-word reads
+256-word reads (D0 to D2), P      5.15 to 5.40 ns, 5.41 to 5.67 with the derate, which     above 0      above 0.6    clocked ahead as well
+                                  leaves 0.76 to 1.22 ns without clocking ahead
+SRAM address, data and enables    setup up to 0.70 ns at the macro; 6.28 ns less the       +2.76        +1.79        checked with the advance (Macro
+                                  macro's advance for the launch and the wire              (F1 data)                 clocking)
+FFT butterflies, stages 4 to 6    word line read, -j select, 17-bit sum, scaling and       -0.76        -0.319       synthesis margin; sum registers tried
+                                  output select in one cycle                               (stage 4)    (stage 4)    in trial 3 and not taken
+FFT rotators 2, 4 and 6           two 16 x 16 products, their sum and the rounding in      -0.534       -0.154       synthesis margin; product registers
+                                  one cycle                                                (rotator 4)  (rotator 6)  tried in trial 3 and not taken
+FFT butterflies 1 to 3, 7 to 9,   one sum and its scaling, or a sum of the parts           -0.458       +0.012       none
+rotator 8                                                                                  (stage 2)    (rotator 8)
+detector                          one multiply or add of the power, smoothing and          -0.195       +0.068       none
+                                  threshold pipeline a stage
+span extractor                    gap ranking, map reads and record words                  -0.599       +0.426       none
+                                                                                           (record)     (map read)
+packer, RS encoder                block scaling and one parity symbol step a cycle         above 0      above 0.6    none
+ring crossing                     7.233 ns, without clock latency                          above 0      +2.133       none
+bus stages                        3.645 ns at each pin, so 2.8 to 3.0 ns for half the      above 0      above 0.6    none
+                                  block's wire after the setup at the pin's slew, less
+                                  the port registers' offset from the mean (below)
+reset recovery                    the synchronizer's output to every register              -0.447       +0.250       none; buffered by repair
+================================= ======================================================== ============ ============ ======================================
+
+Synthesis counted 45,980 cells (8,277 registers) at the grade's first synthesis, against 45,975 for metal change 2 at 8.138 ns, and estimated the clock missed by 0.04 ns. The registers behind the six unit clock gates, about 7,900 of 8,130 in the tree, wait four buffers longer than the ungated port registers of the bus stages and the reset synchronizer, which therefore stand 0.25 to 0.28 ns early of the mean at the slow corner. Sign-off allows 0.5 ns with macros, and the bus input's slack to its first stage was 1.65 ns in trial 1.
+
+Macro clocking
+~~~~~~~~~~~~~~
+
+The flow clocks every macro ahead of the registers that take its read data, by a chain of buffers from the root of its clock net that the clock tree does not touch, while the registers of a gate that clocks macros get four buffers of their own ahead of their tree. The revisions aim at 0.4 ns. The grade aims at 1.2 ns, with the same 0.05 ns tolerance, because a 512-word read needs 0.35 to 0.8 ns more than the period.
+
+* The macro's own inputs then have the advance less. The worst of them needs 0.70 ns of setup at the slow corner, and the least setup slack at a macro input was 1.79 ns in trial 1 and 2.40 ns in trial 2.
+* Hold into the macro gains the advance, since the macro samples earlier than the registers that launch its address and data. Hold from the macro's output to its capture registers loses it, which the macro's own clock-to-output of at least 1.85 ns at the fast corner covers: the least was 1.16 ns in trial 1.
+* The capture registers stay on the register tree, so the paths from them to the next stage see no skew from the macro clocking. The least setup slack of those paths was 1.56 ns in trial 1.
+* A chain cannot be faster than its buffers. The gates of E0, E1 and H stand far from their macros, so those chains of five or six ``sg13g2_buf_16`` arrive late of the target.
+
+Routed, in trial 2, the macros stood ahead of the mean of their capture registers by these amounts, taken from the late arrivals of the flow's final extraction:
+
+=========== ============ ============
+Macro       Slow (ns)    Fast (ns)
+=========== ============ ============
+H           0.78         0.29
+E0, E1      0.80, 1.01   0.30, 0.39
+F0, F1      1.17, 1.20   0.46, 0.49
+S, T        1.28, 1.44   0.53, 0.63
+D0 to D2    1.45 to 1.46 0.59 to 0.61
+P           1.28         0.53
+=========== ============ ============
+
+Synthesis margin
+~~~~~~~~~~~~~~~~
+
+The routed layout of trial 1 lost up to 0.42 ns against synthesis's own estimate, in the FFT behind its clock gate and the gate's delay buffers. Synthesis therefore reads the functional constraints with a setup uncertainty of 0.65 ns instead of 0.25 ns, so that it builds the adders and multipliers for the clock tree and the wires. Layout, sign-off and the views keep 0.25 ns. In trial 2 this raised the slack from -0.319 to +0.038 ns with the fill, for 352 more cells (46,332). Placement with ideal clocks then read -0.092 ns in the FFT (1.3% of the period) and -0.255 ns at the macro reads, which the macro clocking recovers after the clock tree. Its worst figure, -0.776 ns at the packer's drop counter, comes from one gate driving 144 fF of unbuffered wire at placement, which the clock tree stage's repair buffers.
+
+RTL changes
+~~~~~~~~~~~
+
+Trial 1 called for two changes, each one register level and one cycle in its unit, and trial 3 made both on top of trial 2's margin: the rotators 2, 4 and 6 registered their four products ahead of the sum (163 flip-flops each), and the butterflies of stages 4 to 6 registered their unscaled sums ahead of the scaling and output select (69 each). The FFT then grew by exactly 6 cycles and the latency to 1,532 cycles, and every bench run gave the same result as before. The routed slack with the fill fell to -0.020 ns, at stage 4's new sum register and rotator 4's product registers, because synthesis, which now estimated the shorter paths as met, built the 17-bit sum as a ripple adder behind the input's fanout to the 32-word line and the products as slow trees. The changes added 1,088 cells and 696 flip-flops, which the clock alone would take about 2.4 mW for at the workload, against the power goal's margin of about 0.7 mW (below). No RTL change is therefore made, and the grade keeps the final revision's latency.
+
+Power
+~~~~~
+
+The power goal is release 1.1's 32.5 mW for the final revision scaled by the clock, 36.5 mW, so that a transform takes the same energy. Metal change 2 drew 31.86 mW at 8.138 ns, which scales to 35.84 mW at 7.233 ns, and the synthesis margin adds some drive strength on top.
+
+Spares, fill and current density
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare plan, the fill and its keep-outs are the revisions'. The reach rule of the spare plan assumed that a spliced gate costs about 0.4 ns and fits every control unit but the packer. At 7.233 ns the detector's and the span extractor's least setup slack is about 0.17 to 0.19 ns, so a change there needs the cluster's buffer as well. The fill kept Metal2, the layer nearest its minimum, at 36.08% globally and 30.69% in the least 800 um window in trial 1. The current of each net grows with the clock, and the own current density check takes the clock from the grade's constraints: the signal nets' worst bound is 0.672 of the limit at 138.26 MHz with the filled capacitance (``scan_enable_0_804``), against 0.568 in the base revision at 122.88 MHz, and the supply grid's worst is 0.252 (run record Speed grade).
+
+Bench
+~~~~~
+
+The grade runs the locked bench with ``+period_ns=7.233``. The bench makes the clock by waiting half the period, 3.6165 ns, which its 1 ps time precision rounds up to 3.617 ns, so its clock runs at 7.234 ns in both simulators, while it keeps asynchronous reset edges off the clock edges by the exact 7.233 ns. The two drift apart by 1 ps a cycle, so the 0.3 ns guard around the clock edge holds only for about 300 cycles after time zero, and every later reset edge lands at an unguarded phase. In the ``core_reset`` run at seed 7, and in the ``overflow_seen`` run that the grade's own checks add, a reset edge falls on a clock edge and the bench sees ``ddc_ready`` high under the reset. The same RTL passes both runs at 7.234 ns, whose half period the precision holds exactly. The bench is locked, so both failures stand in ``signoff/pending`` as faults of the bench, and every other run of the bench may meet the same drift at another seed.
+
+Metal change 2's ``context_only`` run, which the grade's own checks also run, sends each aimed ``CONTROL`` write 104 ring periods after the last. At 8.138 ns that lands 0.82 core cycles earlier against each frame, so the writes sweep across a decision, but at 7.233 ns it lands 63 cycles later, and the run fails its own count of writes on each side of a decision. Every aimed write that it judged was taken as expected, and the run passes on the grade's RTL at 8.138 ns. This stands in ``signoff/pending`` as well.

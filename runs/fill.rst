@@ -100,9 +100,43 @@ Configuration       release 1.6      with the fill    worst net
 
 About 58,600 to 59,000 nets of each configuration took the filled figure. No net came over its bound, so none needed its wire tree. The check's bad inputs gained a copy of the filled extraction with the first net's total raised to 1000 units, on which the nets part failed (``agg_in[0]``, 454 times its limit). The supply grid's figures do not depend on the capacitance and are unchanged.
 
+Keep-outs over the router's patches
+-----------------------------------
+
+The fill stage now walks each kept-out net's wire a second time with the wire decoder and draws a keep-out around every patch, at the patch's layer and the class's distance, as around the wires. It writes each class's nets and its distance on each layer beside the filled DEF (``fill_CLASS_nets.txt``, ``fill_keep_outs.txt``), and a metal change takes the bus nets of the revision that it changes as it takes the critical ones, because metal change 2's database lacks the masters' sequential flags that the bus query reads and found no bus net. The own check ``fill-distance`` (``scripts/fill_distance.py``) reads the filled DEF with the LEFs and the class lists and gives, for each class and layer, the least distance from a fill shape to the class's wires, vias, patches and pins, and fails on any shape nearer than the keep-out. On a copy of the base revision's filled DEF with one Metal2 fill shape moved onto a clock wire (``make fill-distance-bad``) it failed with "1 to clock on Metal2".
+
+The old and the new stage were run on copies of the release 1.6 build's final databases of all five configurations, at 4 threads, each metal change from the filled layout of the revision before. The old stage reproduced release 1.6's filled DEFs byte for byte. Least distance in um, release 1.6 then the new stage, with the count of fill shapes nearer than the keep-out in brackets:
+
+========= ========= ======== =============== =============== =============== =============== ===============
+Class     Layer     Keep-out Base            Final           Metal change 1  Metal change 2  Compact
+========= ========= ======== =============== =============== =============== =============== ===============
+clock     Metal2    0.6      0.420 (2661),   0.420 (2781),   0.420 (2780),   0.420 (2780),   0.420 (2575),
+                             0.600           0.600           0.600           0.600           0.600
+clock     Metal3    0.6      0.420 (525),    0.420 (522),    0.420 (521),    0.420 (520),    0.420 (418),
+                             0.600           0.600           0.600           0.600           0.600
+clock     Metal4    1.0      0.580 (560),    0.580 (634),    0.580 (634),    0.580 (634),    0.580 (565),
+                             1.000           1.000           1.000           1.000           1.000
+port      Metal2    0.6      0.425 (52),     0.430 (33),     0.430 (33),     0.425 (35),     0.420 (57),
+                             0.600           0.600           0.600           0.600           0.600
+port      Metal4    1.0      0.590 (51),     0.585 (88),     0.585 (88),     0.585 (88),     0.585 (79),
+                             1.000           1.000           1.000           1.000           1.000
+bus       Metal2    0.6      0.420 (47),     0.430 (49),     0.430 (49),     no bus nets,    0.420 (42),
+                             0.600           0.600           0.600           0.600           0.600
+bus       Metal4    1.0      0.580 (60),     0.580 (43),     0.580 (43),     no bus nets,    0.585 (45),
+                             1.000           1.000           1.000           1.000           1.000
+read      Metal2    0.6      0.420 (31),     0.420 (35),     0.420 (35),     0.420 (35),     0.425 (36),
+                             0.600           0.600           0.600           0.600           0.600
+critical  Metal2    2.0      1.590 (74),     1.580 (44),     1.580 (44),     1.580 (44),     1.580 (29),
+                             2.000           2.000           2.000           2.000           2.000
+========= ========= ======== =============== =============== =============== =============== ===============
+
+Every other class and layer was at its keep-out or beyond before and after, but for a few shapes of Metal3 (port, bus, read and critical, 1 to 16 shapes in a configuration) and Metal4 (read, critical, up to 9), which the new stage also clears. Metal1 and Metal5 were already clear, no kept-out net has a shape on TopMetal1, and every configuration passes the check. Metal change 2's bus class was measured after the stage took metal change 1's 312 bus nets: its refilled Metal1 to Metal3 had stood 0.42 to 0.43 um from bus wires before (28, 337 and 1,115 shapes nearer than 0.6 um), and now stands 0.600 um or more from them, with 198 fill shapes fewer.
+
+The fill lost 76 to 205 shapes a configuration, on Metal2 (37 to 113), Metal3 (5 to 29) and Metal4 (11 to 87), and metal change 2 198 more for its bus. The global densities of Metal2 fell by 0.02 to 0.03 points and those of Metal3 and Metal4 by at most 0.03, by the KLayout script of ``make density-figures``, and the least 800 um window by at most 0.02 points. The compact derivative's Metal2 went from 35.064% to 35.046% by that script, against 35.07% in the density deck for release 1.6, and the density deck (``signoff run signoff/ifc_compact_density.toml --only drc`` in a scratch checkout, on the new filled GDS) read 35.05%, with TM2.c alone failing. Every filled DEF without its ``FILLS`` section is byte-identical to release 1.6's unfilled DEF (``ifc.def``), compared as in release 1.6, so only the fill changed. The fill stage took 2 to 9 s, and the check 29 to 45 s a layout. Timing with the new fill, the density deck and the current density were not run on these copies, and come with release 1.7.
+
 What was not done
 -----------------
 
-- The keep-out does not reach the router's small patches on a wire (``RECT`` in the DEF), which the wire walk of the stage does not return, so fill can stand 0.42 um from a patch of a kept-out net.
+- Until the section below, the keep-out did not reach the router's small patches on a wire (``RECT`` in the DEF), which the wire walk of the stage does not return, so fill could stand 0.42 um from a patch of a kept-out net.
 - Fill is timed as grounded wiring, which bounds floating fill from above. No extraction of floating fill was run, since neither extraction here can model it.
 - The compact derivative's global Metal2 density is 35.07% in the density deck, 0.07 points above the minimum. A metal change of the derivative would have to keep it.

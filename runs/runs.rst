@@ -608,3 +608,30 @@ without fill.
      - 0
      - 2310.72 x 1243.62 um, 1,072,655 um2
      - Release 1.6
+   * - Speed grade, trial 1, at 7.233 ns with the grade's ID alone
+     - routed and filled; the flow's final report with the fill: -0.319 ns setup, +0.110 ns hold
+     - -0.182
+     - not read
+     - 0.114
+     - 0 (23, none by more than two)
+     - 0
+     - 2434.08 x 1285.20 um, 45,980 synthesized
+     - Speed grade
+   * - Speed grade, trial 2, synthesis margin of 0.4 ns
+     - routed and filled; with the fill +0.038 ns setup, +0.106 ns hold; sign-off: every timing check passed (+0.163 ns, +0.122 ns), not signed off for the bench's clock drift
+     - 0.100
+     - 0.000
+     - 0.127
+     - 0 (37, none by more than three)
+     - 0
+     - 2434.08 x 1285.20 um, 46,332 synthesized, 62,648 placed
+     - Speed grade
+   * - Speed grade, trial 3, trial 2 with product and sum registers in the FFT
+     - routed and filled; with the fill -0.020 ns setup, +0.116 ns hold; not taken
+     - 0.104
+     - 0.000
+     - 0.130
+     - 0 (75, none by more than two)
+     - 0
+     - 2434.08 x 1285.20 um, 47,420 synthesized
+     - Speed grade
