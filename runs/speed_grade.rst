@@ -88,7 +88,7 @@ cells                             46,332 synthesized, 62,648 placed
 throughput, latency               512 and 1,526 cycles
 ================================= ===========================================
 
-The flow's final extraction with the fill, read at the ports and the 512-word reads of ``func`` (``make fast-stage`` databases, one corner a session): the least setup slack at a port was +0.746 ns (``scan_in[3]``) and +0.786 ns (``egress_tready`` to a clock gate), the bus +1.617 ns in and +1.434 ns out, and the least hold +0.127 ns (``ring_in_data[4]``). The worst 512-word read had +0.323 ns of setup (H, ``B_DOUT[0]`` to its capture register) and the least hold from a 512-word macro +1.704 ns (S).
+A timing session on the final database with the flow's filled extraction, one corner at a time in ``func``, read the ports and the 512-word reads: the least setup slack at a port was +0.746 ns (``scan_in[3]``) and +0.786 ns (``egress_tready`` to a clock gate), the bus +1.617 ns in and +1.434 ns out, and the least hold +0.127 ns (``ring_in_data[4]``). The worst 512-word read had +0.323 ns of setup (H, ``B_DOUT[0]`` to its capture register) and the least hold from a 512-word macro +1.704 ns (S).
 
 ``make fast-signoff`` at commit ``5fed595`` then ran the same layout again through sign-off with ``--record``, which wrote the grade's row of ``runs/signoff.csv``, and gave the same figures and SIGNOFF OPEN (26 passed; open: bench, coverage, mutants and gate-level, each under its row), 43 minutes and 16.4 GB at its peak. Its current density check passed: the supply grid's worst is 0.252 of the kit's limit (Metal1, a cell's supply pin), the SRAM supply pins' 0.004, and the signal nets' worst bound 0.672 at 138.26 MHz with the larger of sign-off's and the filled capacitance, on ``scan_enable_0_804`` (0.107 mA through Metal1 0.16 um wide), against 0.568 in the base revision at 122.88 MHz.
 
