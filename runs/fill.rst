@@ -132,7 +132,19 @@ critical  Metal2    2.0      1.590 (74),     1.580 (44),     1.580 (44),     1.5
 
 Every other class and layer was at its keep-out or beyond before and after, but for a few shapes of Metal3 (port, bus, read and critical, 1 to 16 shapes in a configuration) and Metal4 (read, critical, up to 9), which the new stage also clears. Metal1 and Metal5 were already clear, no kept-out net has a shape on TopMetal1, and every configuration passes the check. Metal change 2's bus class was measured after the stage took metal change 1's 312 bus nets: its refilled Metal1 to Metal3 had stood 0.42 to 0.43 um from bus wires before (28, 337 and 1,115 shapes nearer than 0.6 um), and now stands 0.600 um or more from them, with 198 fill shapes fewer.
 
-The fill lost 76 to 205 shapes a configuration, on Metal2 (37 to 113), Metal3 (5 to 29) and Metal4 (11 to 87), and metal change 2 198 more for its bus. The global densities of Metal2 fell by 0.02 to 0.03 points and those of Metal3 and Metal4 by at most 0.03, by the KLayout script of ``make density-figures``, and the least 800 um window by at most 0.02 points. The compact derivative's Metal2 went from 35.064% to 35.046% by that script, against 35.07% in the density deck for release 1.6, and the density deck (``signoff run signoff/ifc_compact_density.toml --only drc`` in a scratch checkout, on the new filled GDS) read 35.05%, with TM2.c alone failing. Every filled DEF without its ``FILLS`` section is byte-identical to release 1.6's unfilled DEF (``ifc.def``), compared as in release 1.6, so only the fill changed. The fill stage took 2 to 9 s, and the check 29 to 45 s a layout. Timing with the new fill, the density deck and the current density were not run on these copies, and come with release 1.7.
+The fill lost 76 to 205 shapes a configuration, on Metal2 (37 to 113), Metal3 (5 to 29) and Metal4 (11 to 87), and metal change 2 198 more for its bus. The global densities of Metal2 fell by 0.02 to 0.03 points and those of Metal3 and Metal4 by at most 0.03, by the KLayout script of ``make density-figures``, and the least 800 um window by at most 0.02 points. The compact derivative's Metal2 went from 35.064% to 35.046% by that script, against 35.07% in the density deck for release 1.6, and the density deck (``signoff run signoff/ifc_compact_density.toml --only drc`` in a scratch checkout, on the new filled GDS) read 35.05%, with TM2.c alone failing. Every filled DEF without its ``FILLS`` section is byte-identical to release 1.6's unfilled DEF (``ifc.def``), compared as in release 1.6, so only the fill changed. The fill stage took 2 to 9 s, and the check 29 to 45 s a layout. Timing with the new fill, the density deck and the current density were not run on these copies.
+
+A clean checkout of commit ``2851231`` then made the patched copies and laid out the base revision, the compact derivative and the speed grade in one make at three jobs, the first two phases of ``make signoff``, at 8 threads. The base revision's DEF equals release 1.6's, and the compact derivative's filled DEF without its fill equals release 1.6's unfilled one. With the new fill the flow's final report gave:
+
+==================== ================================ ================================
+Scene                Base revision, 1.6 then new      Compact derivative, 1.6 then new
+==================== ================================ ================================
+``func`` slow setup  +0.064, +0.064 ns                +0.030, +0.029 ns
+``func`` fast hold   +0.110, +0.110 ns                +0.131, +0.131 ns
+``shift`` fast hold  +0.110, +0.110 ns                +0.131, +0.118 ns
+==================== ================================ ================================
+
+The compact derivative's hold fell at ``agg_out[54]``, whose data arrives as before (1.353 ns) while its required time rose from 1.221 to 1.235 ns: the port budgets count from the mean clock arrival, which came 14 ps later with less fill beside the clock nets' patches. Both stay positive. The density decks, the current density and sign-off of the five on the new fill come with release 1.7.
 
 What was not done
 -----------------

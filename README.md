@@ -126,7 +126,7 @@ What is weak or left out:
 - `make release` peaked at 32.0 GB of the machine's 47.2 GB in release 1.6, with at most two plain or release runs at once beside one light lane (run record [Release 1.6](runs/release_1_6.rst)). The plain runs peaked at up to 17.8 GB each, above the 15.3 GB of the trial that the phases were planned from, so two of them and a density run would reach about 44 GB if their peaks met. The release took two attempts: the first was lost in phase 3 when the disk filled, and the second reused its layouts.
 - Sign-off's extraction leaves fill out, so its timing is the timing without fill. A second try after release 1.6 found the same: sign-off's parasitics of all five configurations, read from databases with their whole fill, equal release 1.5's without fill in all but the date in their header. The flow's extraction with every fill shape as a wire of the ground net stands in at the slow, typical and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). Release 1.6's own make timed the fill at the slow and fast corners only; the typical corner was timed after the release, on copies of its final stages. Grounded fill bounds floating fill from above.
 - The compact derivative's global Metal2 density is 35.07% against the kit's 35% minimum in release 1.6 and 35.05% with the keep-outs over the router's patches that release 1.7 will carry, the least margin of any density rule in any configuration. The fill fills about half of the free Metal2 between wires that a 1 um shape could reach, because its shapes lie on a grid (run record [Fill](runs/fill.rst)).
-- The fill keep-outs are 1 um on Metal4 to TopMetal1 but 0.6 um on Metal1 to Metal3, whose densities leave no more. Since release 1.6 they also cover the router's patches, which the own check `fill-distance` measures, and metal change 2 keeps the bus nets of metal change 1, which its own query missed; on copies of release 1.6's layouts the least distance rose from 0.42 to 0.60 um, and the compact derivative's Metal2 fell to 35.05% in the density deck (run record [Fill](runs/fill.rst)). Release 1.7 will carry the new fill.
+- The fill keep-outs are 1 um on Metal4 to TopMetal1 but 0.6 um on Metal1 to Metal3, whose densities leave no more. Since release 1.6 they also cover the router's patches, which the own check `fill-distance` measures, and metal change 2 keeps the bus nets of metal change 1, which its own query missed; on copies of release 1.6's layouts the least distance rose from 0.42 to 0.60 um, and the compact derivative's Metal2 fell to 35.05% in the density deck. The compact derivative's hold with the fill at a bus output fell from +0.131 to +0.118 ns in `shift`, since the mean clock arrival that the port budgets count from came 14 ps later, and its setup with the fill from +0.030 to +0.029 ns (run record [Fill](runs/fill.rst)). Release 1.7 will carry the new fill.
 - Release 1.6's current density check bounded each signal net with sign-off's capacitance, which leaves fill out. The check now takes the larger of that and the flow's slow-corner extraction with the fill as ground wiring, and on release 1.6's layouts the worst bound rose from 0.529 to 0.568 in the base revision, on the same `scan_enable` net, and stays below 1 in every configuration (run record [Fill](runs/fill.rst), After release 1.6). Grounded fill is an upper bound, not the floating fill's own capacitance.
 - The block's clock insertion grew with the fill by up to 0.13 ns at the slow corner, which the chip's tree must balance (Integration notes, Clock insertion).
 - The static IR drop is fed at modelled crossings with the chip's TopMetal2 straps every 100 um, not at the chip's real grid, which does not exist yet. The flow's own drop report holds the propagated activity at the random-data rate instead of reading the workload's (run record [Static IR drop, flow against sign-off](runs/ir_drop.rst)).
