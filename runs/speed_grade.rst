@@ -107,6 +107,8 @@ Metal5    50.18      41.93
 TopMetal1 46.12      45.74
 ========= ========== ====================
 
+A clean checkout of commit ``2851231``, laying out the speed grade beside the base revision and the compact derivative in one make at three jobs and 8 threads, gave a filled DEF byte-identical to trial 2's, so the committed files rebuild the grade's layout exactly.
+
 What was not done
 -----------------
 
