@@ -722,6 +722,6 @@ The spare plan, the fill and its keep-outs are the revisions'. The reach rule of
 Bench
 ~~~~~
 
-The grade runs the locked bench with ``+period_ns=7.233``. The bench makes the clock by waiting half the period, 3.6165 ns, which its 1 ps time precision rounds up to 3.617 ns, so its clock runs at 7.234 ns in both simulators, while it keeps asynchronous reset edges off the clock edges by the exact 7.233 ns. The two drift apart by 1 ps a cycle, so the 0.3 ns guard around the clock edge holds only for about 300 cycles after time zero, and every later reset edge lands at an unguarded phase. In the ``core_reset`` run at seed 7, and in the ``overflow_seen`` run that the grade's own checks add, a reset edge falls on a clock edge and the bench sees ``ddc_ready`` high under the reset. The same RTL passes both runs at 7.234 ns, whose half period the precision holds exactly. The bench is locked, so both failures stand in ``signoff/pending`` as faults of the bench, and every other run of the bench may meet the same drift at another seed.
+The grade runs the locked bench with ``+period_ns=7.233``. The bench makes the clock by waiting half the period, 3.6165 ns, which its 1 ps time precision rounds up to 3.617 ns, so its clock runs at 7.234 ns in both simulators, while it keeps asynchronous reset edges off the clock edges by the exact 7.233 ns. The two drift apart by 1 ps a cycle, so the 0.3 ns guard around the clock edge holds only for about 300 cycles after time zero, and every later reset edge lands at an unguarded phase. In the ``core_reset`` run at seed 7, and in the ``overflow_seen`` run that the grade's own checks add on its RTL (the same run on the final netlist passed), a reset edge falls on a clock edge and the bench sees ``ddc_ready`` high under the reset. The same RTL passes both runs at 7.234 ns, whose half period the precision holds exactly. The bench is locked, so both failures stand in ``signoff/pending`` as faults of the bench, and every other run of the bench may meet the same drift at another seed.
 
 Metal change 2's ``context_only`` run, which the grade's own checks also run, sends each aimed ``CONTROL`` write 104 ring periods after the last. At 8.138 ns that lands 0.82 core cycles earlier against each frame, so the writes sweep across a decision, but at 7.233 ns it lands 63 cycles later, and the run fails its own count of writes on each side of a decision. Every aimed write that it judged was taken as expected, and the run passes on the grade's RTL at 8.138 ns. This stands in ``signoff/pending`` as well.
