@@ -144,7 +144,7 @@ Scene                Base revision, 1.6 then new      Compact derivative, 1.6 th
 ``shift`` fast hold  +0.110, +0.110 ns                +0.131, +0.118 ns
 ==================== ================================ ================================
 
-The compact derivative's hold fell at ``agg_out[54]``, whose data arrives as before (1.353 ns) while its required time rose from 1.221 to 1.235 ns: the port budgets count from the mean clock arrival, which came 14 ps later with less fill beside the clock nets' patches. Both stay positive. The same checkout then ran the next phase of ``make signoff`` at 4 sign-off threads: the plain sign-off runs of the base revision and the compact derivative gave SIGNOFF PASS (29 checks each, 36 and 38 minutes, 15.7 and 15.4 GB at their peaks), their current density checks passed with the same worst bounds as release 1.6 (0.568 and 0.469), the base revision's own checks passed, with ``fill-distance``, and the compact derivative's failed only the spare rule under its row. The final revision and both metal changes were laid out in that phase as well. Their filled DEFs without the fill equal release 1.6's, and ``fill-distance`` passed on all three, metal change 2's bus class at 0.600 um on Metal2 and Metal3. In the phase after, the plain sign-off runs of the final revision and metal change 1 gave SIGNOFF PASS (30 checks each, 41 and 40 minutes, 17.8 and 17.6 GB at their peaks), their current density checks passed (worst bound 0.488 on both, as in release 1.6), and their own checks passed. The density decks of the five, and sign-off of metal change 2 on the new fill, come with release 1.7.
+The compact derivative's hold fell at ``agg_out[54]``, whose data arrives as before (1.353 ns) while its required time rose from 1.221 to 1.235 ns: the port budgets count from the mean clock arrival, which came 14 ps later with less fill beside the clock nets' patches. Both stay positive. The same checkout then ran the next phase of ``make signoff`` at 4 sign-off threads: the plain sign-off runs of the base revision and the compact derivative gave SIGNOFF PASS (29 checks each, 36 and 38 minutes, 15.7 and 15.4 GB at their peaks), their current density checks passed with the same worst bounds as release 1.6 (0.568 and 0.469), the base revision's own checks passed, with ``fill-distance``, and the compact derivative's failed only the spare rule under its row. The final revision and both metal changes were laid out in that phase as well. Their filled DEFs without the fill equal release 1.6's, and ``fill-distance`` passed on all three, metal change 2's bus class at 0.600 um on Metal2 and Metal3. In the phase after, the plain sign-off runs of the final revision and metal change 1 gave SIGNOFF PASS (30 checks each, 41 and 40 minutes, 17.8 and 17.6 GB at their peaks), their current density checks passed (worst bound 0.488 on both, as in release 1.6), and their own checks passed. In the next, metal change 2's plain run gave SIGNOFF PASS (30 checks, 39 minutes, 16.9 GB) and its current density check passed (0.487). The density decks of the five and the release bars on the new fill come with release 1.7.
 
 What was not done
 -----------------

@@ -107,7 +107,7 @@ Metal5    50.18      41.93
 TopMetal1 46.12      45.74
 ========= ========== ====================
 
-A clean checkout of commit ``2851231``, laying out the speed grade beside the base revision and the compact derivative in one make at three jobs and 8 threads, gave a filled DEF byte-identical to trial 2's, so the committed files rebuild the grade's layout exactly.
+A clean checkout of commit ``2851231``, laying out the speed grade beside the base revision and the compact derivative in one make at three jobs and 8 threads, gave a filled DEF byte-identical to trial 2's, so the committed files rebuild the grade's layout exactly. Its plain sign-off run in that checkout, beside metal change 2's, gave SIGNOFF OPEN with the same figures (39 minutes, 17.3 GB at its peak), and its current density check passed.
 
 What was not done
 -----------------
