@@ -25,12 +25,13 @@ set_output_delay {*}$core_clock -max 18.0 $ring_outputs
 set_output_delay {*}$core_clock -min 0.0 $ring_outputs
 
 # scan chains and scan enable
-# the tester drives the scan inputs and strobes the scan outputs at 20 ns, 40% of the shift cycle, which leaves
-# about 30 ns for the buffer tree of scan_en. scan_en has no case analysis, so shift and capture are both timed.
+# the tester drives the scan inputs 20 ns after the rising edge and strobes the scan outputs at 20 ns, 40% of the
+# shift cycle, so a scan output must settle within 20 ns of the edge that launches it (an output delay of 30 ns).
+# scan_en has no case analysis, so shift and capture are both timed.
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$core_clock -max 20.0 $scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $scan_inputs
-set_output_delay {*}$core_clock -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -max 30.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # asynchronous resets

@@ -244,7 +244,9 @@ The registers are in the core domain and are reset by a core reset. ``CONTROL.EN
 Enable
 ~~~~~~
 
-When ``ENABLE`` is set, the datapath clocks run and a one-cycle restart clears the framer, the FFT, the detector's control state and maps, the span extractor and the packer. The sample counter, the counters and the egress FIFO are not cleared. The framer then starts a new first window.
+When ``ENABLE`` is set, the datapath clocks run and a one-cycle restart clears the framer, the FFT, the detector's control state and maps, and the span extractor's frame state. The sample counter, the counters and the egress FIFO are not cleared. The framer then starts a new first window.
+
+A restart ends nothing that the packer has taken. A frame whose record the packer has begun to read is measured, decided, and sent whole or dropped as in a run, and the span extractor keeps serving its record reads, so every packet that reaches the egress FIFO is whole and every context packet is followed by the data packets that it announces. The restart clears only the packer's pending record, whose frame is neither sent nor counted as dropped, and the write parity of the bin frame buffer, so the new run's frame 0 is written into F0. A write of ``ENABLE`` at 1 may therefore land at any point of a drain. The longest frame has 325 beats (13 context beats and 16 spans that cover every bin), which the packer writes within about 400 cycles of the restart, and the new run's first bin reaches F and P no earlier than 832 cycles after it (320 samples before the first read and 512 cycles of the read), so the two frames never share a buffer.
 
 Disable
 ~~~~~~~
@@ -418,7 +420,7 @@ From release 1.2 on, P stands near the north edge with its pins facing south, un
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
-In ``shift`` the tester drives ``scan_in`` and ``scan_en`` and strobes ``scan_out`` at 20 ns, 40% of the 50 ns shift cycle, which leaves about 30 ns for the buffer tree of ``scan_en``. In ``func`` the scan pins take the 3.0 ns of the other south-edge pins, and ``scan_en`` and ``test_mode`` are held at 0.
+In ``shift`` the tester drives ``scan_in`` and ``scan_en`` 20 ns after the rising edge of ``clk_core``, which leaves about 30 ns for the buffer tree of ``scan_en``, and strobes ``scan_out`` at 20 ns, 40% of the 50 ns shift cycle. A bit launched by a rising edge must therefore be valid at ``scan_out`` 20 ns later, which the constraints express as an output delay of 30 ns. In ``func`` the scan pins take the 3.0 ns of the other south-edge pins, and ``scan_en`` and ``test_mode`` are held at 0.
 
 Spare cells
 -----------

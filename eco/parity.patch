@@ -1,6 +1,6 @@
 --- a/rtl/ifc_packer.sv
 +++ b/rtl/ifc_packer.sv
-@@ -38,6 +38,7 @@
+@@ -38,6 +38,7 @@ module ifc_packer
    localparam logic [15:0] CONTEXT_WORDS = 16'd24;
    localparam logic [9:0] CONTEXT_BEATS = 10'd12;
    localparam logic [3:0] LAST_CONTEXT_BEAT = 4'd11;
@@ -8,7 +8,7 @@
  
    // beats of a span: three header beats and two bins a beat
    function automatic logic [9:0] span_beats(input logic [8:0] first, input logic [8:0] last);
-@@ -93,6 +94,7 @@
+@@ -93,6 +94,7 @@ module ifc_packer
    logic        frame_underrun;
    logic        frame_overflow;
    logic        frame_skipped;
@@ -16,7 +16,7 @@
    logic [4:0]  span_count;
    logic [8:0]  runs_found;
    logic [15:0] frame_number;
-@@ -100,6 +102,7 @@
+@@ -100,6 +102,7 @@ module ifc_packer
  
    // beat launch
    logic [3:0] context_beat;
@@ -24,7 +24,7 @@
    logic [3:0] span_index;
    logic [1:0] span_phase;
    logic [8:0] current_first;
-@@ -145,6 +148,11 @@
+@@ -145,6 +148,11 @@ module ifc_packer
    logic [3:0]  data_count;
    logic        dropped_flag;
  
@@ -36,7 +36,7 @@
    // launch conditions
    logic read_taken;
    logic context_read;
-@@ -169,6 +177,7 @@
+@@ -169,6 +177,7 @@ module ifc_packer
    assign next_last = span_index[0] ? record_word[56:48] : record_word[24:16];
    assign next_exponent = span_index[0] ? record_word[62:60] : record_word[30:28];
    assign frame_fits = frame_beats <= egress_free_beats;
@@ -44,7 +44,7 @@
  
    // word and kind of the next record read
    logic [4:0] next_context_word;
-@@ -195,7 +204,7 @@
+@@ -192,7 +201,7 @@ module ifc_packer
        request_kind <= READ_PAIR;
      end else if (context_launch) begin
        // the next beat's read, or after the last beat the first pair of descriptors
@@ -53,7 +53,7 @@
          record_read_request <= span_count != '0;
          record_read_address[4:0] <= WORD_SPANS;
          request_kind <= READ_PAIR;
-@@ -235,6 +244,7 @@
+@@ -229,6 +238,7 @@ module ifc_packer
      if (record_read_valid && taken2_kind == READ_HEADER) begin
        frame_underrun <= record_read_data[0];
        frame_overflow <= record_read_data[1];
@@ -61,7 +61,7 @@
        frame_skipped <= record_read_data[3];
        span_count <= record_read_data[12:8];
        runs_found <= record_read_data[24:16];
-@@ -285,6 +295,10 @@
+@@ -276,6 +286,10 @@ module ifc_packer
  
        // descriptor pairs arrive in order while the frame is measured, and one at a time while it is sent
        measure_word_valid <= record_read_valid && taken2_kind == READ_PAIR && state == MEASURE;
@@ -72,7 +72,7 @@
        if (measure_word_valid) begin
          measure_pair <= measure_pair + 3'd1;
          pairs_summed <= pairs_summed + 4'd1;
-@@ -315,7 +329,7 @@
+@@ -306,7 +320,7 @@ module ifc_packer
        end else if (state == CONTEXT) begin
          if (context_launch) begin
            context_beat <= context_beat + 4'd1;
@@ -81,7 +81,7 @@
              state <= span_count == '0 ? IDLE : SPANS;
            end
          end
-@@ -453,7 +467,7 @@
+@@ -437,7 +451,7 @@ module ifc_packer
    logic [63:0] beat;
  
    assign launch_length = 10'(current_last) - 10'(current_first) + 10'd1;
@@ -90,7 +90,7 @@
    assign even_bin = active_slot ? frame1_a_data : frame0_a_data;
    assign odd_bin = active_slot ? frame1_b_data : frame0_b_data;
  
-@@ -461,10 +475,11 @@
+@@ -445,10 +459,11 @@ module ifc_packer
      beat = record_word;
      if (slot3_context) begin
        case (slot3_beat)
@@ -103,13 +103,9 @@
          default: beat = record_word;
        endcase
      end else begin
-@@ -493,13 +508,29 @@
+@@ -477,11 +492,25 @@ module ifc_packer
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-       egress_write <= 1'b0;
-+      parity_start <= 1'b0;
-+      parity_block <= 1'b0;
-     end else if (restart) begin
        egress_write <= 1'b0;
 +      parity_start <= 1'b0;
 +      parity_block <= 1'b0;
@@ -135,7 +131,7 @@
      if (!reset_n) begin
 --- a/rtl/ifc_regs.sv
 +++ b/rtl/ifc_regs.sv
-@@ -38,12 +38,9 @@
+@@ -38,12 +38,9 @@ module ifc_regs
    input  logic [15:0] overflow_count
  );
  
@@ -149,7 +145,7 @@
    // adoption after a core reset
    logic [2:0] ready_stages;
    logic       adopting;
-@@ -95,7 +92,7 @@
+@@ -95,7 +92,7 @@ module ifc_regs
      read_value = '0;
      case (request_address)
        REG_ID: read_value = BLOCK_ID;
@@ -158,7 +154,7 @@
        REG_STATUS: read_value[1:0] = {draining, datapath_clock_enable};
        REG_STREAM_ID: read_value = stream_id;
        REG_SCALE: read_value[8:0] = scale_schedule;
-@@ -136,6 +133,7 @@
+@@ -136,6 +133,7 @@ module ifc_regs
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
        enable <= 1'b0;
@@ -166,7 +162,7 @@
        stream_id <= '0;
        scale_schedule <= 9'h1ff;
        smoothing <= 4'd4;
-@@ -145,6 +143,7 @@
+@@ -145,6 +143,7 @@ module ifc_regs
        case (request_address)
          REG_CONTROL: begin
            enable <= request_data[0];
@@ -176,7 +172,7 @@
            stream_id <= request_data;
 --- a/tb/ifc_model_pkg.sv
 +++ b/tb/ifc_model_pkg.sv
-@@ -13,6 +13,7 @@
+@@ -13,6 +13,7 @@ package ifc_model_pkg;
      logic [3:0]  smoothing;
      logic [3:0]  threshold_shift;
      logic [2:0]  hysteresis;
@@ -184,7 +180,7 @@
    } model_frame_t;
  
    typedef struct {
-@@ -32,6 +33,70 @@
+@@ -32,6 +33,70 @@ package ifc_model_pkg;
    localparam int CONTEXT_WORDS = 24;
    localparam int DATA_HEADER_WORDS = 6;
  
@@ -255,7 +251,7 @@
    // twiddle table
    int twiddle_re[POINTS];
    int twiddle_im[POINTS];
-@@ -347,10 +412,11 @@
+@@ -347,10 +412,11 @@ package ifc_model_pkg;
        status[0] = info.underrun;
        status[1] = overflow;
        status[3] = info.skipped;
@@ -268,7 +264,7 @@
        packet.push_back(stream_id);
        packet.push_back(info.timestamp[63:32]);
        packet.push_back(info.timestamp[31:0]);
-@@ -365,6 +431,8 @@
+@@ -365,6 +431,8 @@ package ifc_model_pkg;
        end
        packet.push_back({16'h0000, info.underrun_count});
        packet.push_back({16'h0000, info.frame_number});
@@ -279,7 +275,7 @@
  
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -587,6 +587,12 @@
+@@ -587,6 +587,12 @@ module ifc_tb;
    int checker_run_epoch = 0;
    int hypotheses_peak = 1;
    int mismatches_reported = 0;
@@ -292,7 +288,7 @@
  
    // what the runs set out to produce
    int full_frames = 0;
-@@ -607,9 +613,15 @@
+@@ -607,9 +613,15 @@ module ifc_tb;
    longint tready_low_until = 0;
    bit drops_allowed = 0;
    bit latency_checked = 1;
@@ -309,7 +305,7 @@
      else egress_tready <= ($urandom_range(0, 99) < tready_percent);
    end
  
-@@ -965,6 +977,7 @@
+@@ -965,6 +977,7 @@ module ifc_tb;
      foreach (hypotheses[i]) begin
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
@@ -317,7 +313,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -994,9 +1007,9 @@
+@@ -994,9 +1007,9 @@ module ifc_tb;
      write_kind_t kind = WRITE_SCALE;
      bit shaping = 0;
      int entry_epoch = core_epoch;
@@ -329,7 +325,7 @@
      end
      if (address == ADDRESS_CONTROL && !data[0] && control_value[0]) disable_begin();
      ring_access(1, address, data, status, read_data, t_lo, t_hi, crossed_reset, resumed, resumed_start);
-@@ -1008,11 +1021,14 @@
+@@ -1008,11 +1021,14 @@ module ifc_tb;
      case (address)
        ADDRESS_CONTROL: begin
          config_write w = new(write_serial++, WRITE_ENABLE, 0, data, core_epoch, run_epoch, t_lo);
@@ -346,7 +342,7 @@
        end
        ADDRESS_STREAM_ID: stream_id_value = data;
        ADDRESS_SCALE: begin
-@@ -1048,7 +1064,7 @@
+@@ -1048,7 +1064,7 @@ module ifc_tb;
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -355,7 +351,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1182,7 +1198,12 @@
+@@ -1182,7 +1198,12 @@ module ifc_tb;
  
    // block enable
    task automatic set_enable(input bit on);
@@ -369,7 +365,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1387,6 +1408,7 @@
+@@ -1387,6 +1408,7 @@ module ifc_tb;
      h.applied[w.id] = 1;
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
@@ -377,7 +373,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1466,6 +1488,7 @@
+@@ -1466,6 +1488,7 @@ module ifc_tb;
        entry.info.smoothing = h.detect[3:0];
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
@@ -385,7 +381,7 @@
        h.journal.push_back(entry);
        h.model.stream_id = frame.stream_id;
        h.model.process(entry.info, frame.window, h.packets);
-@@ -1494,12 +1517,22 @@
+@@ -1494,12 +1517,22 @@ module ifc_tb;
      int runs = context_words[5][24:16];
      bit map[512];
      int previous_last = -1;
@@ -410,7 +406,7 @@
      if (span_count > 16 || (runs <= 16 && span_count != runs) || (runs > 16 && span_count != 16))
        fail($sformatf("frame %0d: %0d spans for %0d runs", frame.frame_number, span_count, runs));
      if (context_words[23][31:16] != 0) fail($sformatf("frame %0d: context word 23 is %h", frame.frame_number, context_words[23]));
-@@ -1727,6 +1760,10 @@
+@@ -1727,6 +1760,10 @@ module ifc_tb;
        if (length % 2 == 0) all_odd = 0;
        if (first <= 250 && first + length - 1 >= 262 && packets[i].words[5][7:0] >= 3) joined_peak_frames++;
      end
@@ -421,7 +417,7 @@
      if (spans == 1 && bin_total == 512) full_frames++;
      if (spans == 16 && all_odd && bin_total >= 480) sixteen_odd_frames++;
      if (!frame.underrun) begin
-@@ -1767,7 +1804,7 @@
+@@ -1767,7 +1804,7 @@ module ifc_tb;
          reset_hypotheses();
          compact_writes();
          checker_run_epoch = run_epoch;
@@ -430,7 +426,7 @@
          handle_context(packet);
        end else begin
          fail($sformatf("packet with header %h and %0d words where a context packet belongs", packet.words[0], packet.words.size()));
-@@ -1806,8 +1843,8 @@
+@@ -1806,8 +1843,8 @@ module ifc_tb;
    task automatic finish_run();
      wait_quiet(60us);
      check_counter_reads();
@@ -441,7 +437,7 @@
                     packets_cut, latency_max, hypotheses_peak, accesses_done, agg_checked));
      if (frames_checked == 0) fail("no frame was checked");
      if (error_count == 0) $display("BENCH PASS");
-@@ -1845,6 +1882,9 @@
+@@ -1845,6 +1882,9 @@ module ifc_tb;
      hop_regime.push_back(chirp_table);
      noise_amplitude = 48;
      bring_up(0, detect_word(1, 0, 1), SCALE_RESET);
@@ -451,7 +447,7 @@
      start_traffic();
      wait_frames(14);
      write_register(ADDRESS_DETECT, detect_word(1, 5, 1));
-@@ -1856,6 +1896,7 @@
+@@ -1856,6 +1896,7 @@ module ifc_tb;
      check_counters_now();
      if (full_frames < 10 || sixteen_odd_frames < 10)
        fail($sformatf("%0d full-occupancy frames and %0d frames of sixteen odd spans, ten of each expected", full_frames, sixteen_odd_frames));
@@ -459,7 +455,7 @@
      report_workload();
      finish_run();
    endtask
-@@ -1894,12 +1935,13 @@
+@@ -1894,12 +1935,13 @@ module ifc_tb;
    // egress backpressure, short and sustained, whole-frame drops
    task automatic run_backpressure();
      chirp_table = make_chirp_table(20000.0);
@@ -474,7 +470,7 @@
      noise_amplitude = 16;
      drops_allowed = 1;
      latency_checked = 0;
-@@ -1909,24 +1951,103 @@
+@@ -1909,24 +1951,103 @@ module ifc_tb;
      wait_frames(8);
      tready_percent = 100;
      tready_low_until = cyc + 4000;
@@ -581,7 +577,7 @@
    // DDC pauses, bursts, underrun frames, skipped windows, the late hop that catches up
    task automatic run_ddc();
      chirp_table = make_chirp_table(20000.0);
-@@ -2046,9 +2167,8 @@
+@@ -2046,9 +2167,8 @@ module ifc_tb;
        read_check(address);
      end
  
@@ -592,7 +588,7 @@
      read_check(ADDRESS_CONTROL);
      wait_frames(2);
  
-@@ -2147,12 +2267,18 @@
+@@ -2147,12 +2267,18 @@ module ifc_tb;
      wait_frames(3);
      for (int i = 0; i < 22; i++) begin
        wait_core_cycles($urandom_range(100, 1100));
@@ -613,7 +609,7 @@
      ddc_stop();
      wait_quiet(60us);
      check_counters_now();
-@@ -2649,6 +2775,21 @@
+@@ -2649,6 +2775,21 @@ module ifc_tb;
      finish_run();
    endtask
  
@@ -635,7 +631,7 @@
    // progress trace on request
    initial begin
      if ($test$plusargs("trace")) begin
-@@ -2668,6 +2809,7 @@
+@@ -2668,6 +2809,7 @@ module ifc_tb;
      void'($urandom(seed));
      noise_seed = seed;
      note($sformatf("run %s, seed %0d, core period %0.3f ns, ring phase %0.2f ns", test_name, seed, core_period, ring_phase));
@@ -645,7 +641,7 @@
        "random": run_random();
 --- a/tb/ifc_tb_pkg.sv
 +++ b/tb/ifc_tb_pkg.sv
-@@ -22,7 +22,7 @@
+@@ -22,7 +22,7 @@ package ifc_tb_pkg;
    localparam logic [15:0] ADDRESS_OVERFLOWS = 16'h0009;
    localparam logic [15:0] ADDRESS_THRESHOLD = 16'h1000;
  
@@ -654,7 +650,7 @@
    localparam logic [8:0] SCALE_RESET = 9'h1ff;
    localparam logic [31:0] DETECT_RESET = 32'h00010004;
    localparam logic [31:0] DETECT_MASK = 32'h00070f0f;
-@@ -31,7 +31,8 @@
+@@ -31,7 +31,8 @@ package ifc_tb_pkg;
      WRITE_SCALE,
      WRITE_DETECT,
      WRITE_THRESHOLD,
@@ -664,7 +660,7 @@
    } write_kind_t;
  
    typedef enum int {
-@@ -45,6 +46,27 @@
+@@ -45,6 +46,27 @@ package ifc_tb_pkg;
      return address <= ADDRESS_OVERFLOWS || (address >= ADDRESS_THRESHOLD && address < ADDRESS_THRESHOLD + 512);
    endfunction
  
@@ -692,7 +688,7 @@
    function automatic int bit_reverse9(int index);
      int result = 0;
      for (int i = 0; i < 9; i++) if (index[i]) result |= 1 << (8 - i);
-@@ -202,6 +224,7 @@
+@@ -202,6 +224,7 @@ package ifc_tb_pkg;
      bit applied[int];
      logic [8:0] scale;
      logic [31:0] detect;
@@ -700,7 +696,7 @@
      packet_t packets[$];
      bit overflow;
  
-@@ -209,6 +232,7 @@
+@@ -209,6 +232,7 @@ package ifc_tb_pkg;
        model = new();
        scale = SCALE_RESET;
        detect = DETECT_RESET;
@@ -708,7 +704,7 @@
        overflow = 0;
      endfunction
  
-@@ -234,6 +258,7 @@
+@@ -234,6 +258,7 @@ package ifc_tb_pkg;
        other = new();
        other.scale = scale;
        other.detect = detect;

@@ -182,10 +182,7 @@ module ifc_packer
       record_read_request <= 1'b0;
       record_read_address <= '0;
       request_kind <= READ_NONE;
-    end else if (restart) begin
-      record_read_request <= 1'b0;
-      request_kind <= READ_NONE;
-    end else if (state == IDLE && record_pending) begin
+    end else if (state == IDLE && record_pending && !restart) begin
       record_read_request <= 1'b1;
       record_read_address <= {pending_slot, WORD_HEADER};
       request_kind <= READ_HEADER;
@@ -217,9 +214,6 @@ module ifc_packer
   // kind of each read in flight, so that its data goes to the right place
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      taken1_kind <= READ_NONE;
-      taken2_kind <= READ_NONE;
-    end else if (restart) begin
       taken1_kind <= READ_NONE;
       taken2_kind <= READ_NONE;
     end else begin
@@ -270,13 +264,10 @@ module ifc_packer
       context_beat <= '0;
       span_index <= '0;
       span_phase <= '0;
-    end else if (restart) begin
-      state <= IDLE;
-      record_pending <= 1'b0;
-      measure_word_valid <= 1'b0;
-      pair_valid <= 1'b0;
     end else begin
-      if (record_ready) begin
+      if (restart) begin
+        record_pending <= 1'b0;
+      end else if (record_ready) begin
         record_pending <= 1'b1;
         pending_slot <= record_slot;
       end else if (state == IDLE) begin
@@ -295,7 +286,7 @@ module ifc_packer
       end
 
       if (state == IDLE) begin
-        if (record_pending) begin
+        if (record_pending && !restart) begin
           state <= MEASURE;
           active_slot <= pending_slot;
           measure_pair <= '0;
@@ -354,10 +345,6 @@ module ifc_packer
       slot1_valid <= 1'b0;
       slot2_valid <= 1'b0;
       slot3_valid <= 1'b0;
-    end else if (restart) begin
-      slot1_valid <= 1'b0;
-      slot2_valid <= 1'b0;
-      slot3_valid <= 1'b0;
     end else begin
       slot1_valid <= context_launch || span_launch;
       slot2_valid <= slot1_valid;
@@ -385,13 +372,10 @@ module ifc_packer
       frame_a_enable <= '0;
       frame_a_write <= '0;
       frame_b_enable <= '0;
-    end else if (restart) begin
-      write_parity <= 1'b0;
-      frame_a_enable <= '0;
-      frame_a_write <= '0;
-      frame_b_enable <= '0;
     end else begin
-      if (bin_valid && bin_last) begin
+      if (restart) begin
+        write_parity <= 1'b0;
+      end else if (bin_valid && bin_last) begin
         write_parity <= !write_parity;
       end
       for (int buffer = 0; buffer < 2; buffer++) begin
@@ -493,8 +477,6 @@ module ifc_packer
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       egress_write <= 1'b0;
-    end else if (restart) begin
-      egress_write <= 1'b0;
     end else begin
       egress_write <= slot3_valid;
     end
@@ -516,7 +498,7 @@ module ifc_packer
       if (slot3_valid && !slot3_context && slot3_beat[1:0] == 2'd0) begin
         data_count <= data_count + 4'd1;
       end
-      if (state == DECIDE && !frame_fits && !restart) begin
+      if (state == DECIDE && !frame_fits) begin
         frames_dropped <= frames_dropped + 16'd1;
         dropped_flag <= 1'b1;
       end else if (slot3_valid && slot3_context && slot3_beat == 4'd2) begin

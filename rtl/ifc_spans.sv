@@ -386,9 +386,6 @@ module ifc_spans
     if (!reset_n) begin
       read_taken <= 1'b0;
       record_read_valid <= 1'b0;
-    end else if (restart) begin
-      read_taken <= 1'b0;
-      record_read_valid <= 1'b0;
     end else begin
       read_taken <= record_read_grant;
       record_read_valid <= read_taken;

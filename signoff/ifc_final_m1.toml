@@ -72,7 +72,7 @@ load_ff = 15
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 30.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
