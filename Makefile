@@ -89,22 +89,21 @@ SIGNOFF_RUNS := $(foreach config,$(CONFIGS),$(config) $(config)_current $(config
 RELEASE_RUNS := $(addsuffix _release,$(CONFIGS))
 RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
-.PHONY: base-layout change-chain base-verdict final-verdict verdicts release base-release final-release m1-release \
-  change-lane own-lane m2-own-lane fast-own-lane density-lane change-density-lane base-verdict-signoff \
+.PHONY: base-layout base-verdict final-verdict verdicts release base-release final-release m1-release \
+  first-own-lane own-lane m2-own-lane fast-own-lane density-lane change-density-lane base-verdict-signoff \
   base-verdict-own
 
 # the patched copies are made first, one make at a time, since two makes that refresh one copy at once can clash.
-# The base revision, the derivative and the speed grade are laid out first. Each later phase runs at most two heavy
-# lanes of plain or release runs and one light lane of layouts, own checks or density runs; a density run goes
-# beside two release runs (38.5 GB) but never beside two plain runs (43.9 GB). The sampler watches this make and
-# stops with it
+# The six layouts run side by side (17.4 GB at their peaks). Each later phase runs at most two heavy lanes of plain
+# or release runs and one light lane of own checks or density runs; a density run goes beside two release runs
+# (38.5 GB) but never beside two plain runs (43.9 GB). The sampler watches this make and stops with it
 signoff release:
 	@rm -rf $(VERDICT_DIR)
 	@mkdir -p $(VERDICT_DIR)
 	@scripts/memory_peak.sh $(VERDICT_DIR)/memory.txt $$PPID > /dev/null 2>&1 & echo $$! > $(VERDICT_DIR)/memory.pid
 	$(call phase,1,compact-src fast-src)
-	$(call phase,3,base-layout compact-layout fast-layout)
-	$(call phase,3,base-verdict-signoff compact-verdict-signoff change-lane SIGNOFF_THREADS=4)
+	$(call phase,6,base-layout final-layout m1-layout m2-layout compact-layout fast-layout)
+	$(call phase,3,base-verdict-signoff compact-verdict-signoff first-own-lane SIGNOFF_THREADS=4)
 	$(call phase,3,final-verdict-signoff m1-verdict-signoff own-lane SIGNOFF_THREADS=4)
 	$(call phase,3,m2-verdict-signoff fast-verdict-signoff m2-own-lane SIGNOFF_THREADS=4)
 	$(if $(filter release,$@),$(call phase,3,base-release compact-release fast-own-lane SIGNOFF_THREADS=4))
@@ -114,9 +113,10 @@ signoff release:
 	@kill $$(cat $(VERDICT_DIR)/memory.pid) 2> /dev/null; rm -f $(VERDICT_DIR)/memory.pid
 	@$(MAKE) --no-print-directory verdicts RUNS="$(SIGNOFF_RUNS) $(if $(filter release,$@),$(RELEASE_RUNS))"
 
-# the lanes, each one run after another
-change-lane:
-	-$(MAKE) --no-print-directory change-chain
+# the lanes, each one run after another. The derivative's own checks compare its pin order with the final
+# revision's DEF
+first-own-lane:
+	-$(MAKE) --no-print-directory compact-verdict-own COMPACT_PIN_REFERENCE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def
 	$(MAKE) --no-print-directory base-verdict-own
 
 own-lane:
@@ -143,16 +143,6 @@ change-density-lane:
 verdicts:
 	@$(PYTHON) scripts/verdicts.py --dir $(VERDICT_DIR) --pending $(PENDING) --phases $(VERDICT_DIR)/phases.txt \
 	  --memory $(VERDICT_DIR)/memory.txt $(RUNS)
-
-# the final revision's layout, then each metal change on the routed database of the one before. The patched
-# copies are synthesized in the same make as the final revision's layout, because two makes that refresh one
-# copy at once can clash. The derivative's own checks compare its pin order with the final revision's DEF
-change-chain:
-	$(MAKE) --no-print-directory -k -j 2 final-layout m1-synth m2-synth
-	$(MAKE) --no-print-directory -k -j 2 m1-layout compact-verdict-own \
-	  COMPACT_PIN_REFERENCE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def
-	$(MAKE) --no-print-directory -k -j 2 m2-layout m1-picture
-	$(MAKE) --no-print-directory m2-picture
 
 base-layout:
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture spare-picture

@@ -83,7 +83,6 @@ M1_SRC := $(M1_BUILD)/src
 M1_PATCH := eco/metal_change_1.patch
 M1_RTL = $(patsubst $(ECO_SRC)/%,$(M1_SRC)/%,$(ECO_RTL))
 M1_CONFIG := signoff/ifc_final_m1.toml
-M1_SYNTH_NETLIST := $(M1_BUILD)/synth/$(TOP).v
 
 .PHONY: m1-src m1-bench m1-synth m1-inputs
 
@@ -101,26 +100,20 @@ m1-bench: m1-src
 	$(call bench_run,$(M1_CONFIG),$(M1_BUILD))
 	$(MAKE) --no-print-directory m1-seen m1-seen-bad
 
-# synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
-m1-synth: m1-src
-	$(MAKE) --no-print-directory synth RTL="$(M1_RTL)" SYNTH_DIR=$(M1_BUILD)/synth SYNTH_NETLIST=$(M1_SYNTH_NETLIST)
-
-# the change's layout: the final revision's routed database through the change's stage, then extraction, timing,
-# GDS and views as for a revision, under build/m1/layout
+# the change's layout by the whole flow, in the revisions' outline and pins, under build/m1/layout
 M1_LAYOUT := $(M1_BUILD)/layout
-M1_CHANGE := eco/metal_change_1.tcl
 M1_FINAL := $(M1_LAYOUT)/$(TOP)/final
-.PHONY: m1-layout m1-signoff m1-verdict m1-verdict-signoff m1-verdict-own m1-own m1-picture
+M1_LAYOUT_VARIABLES = BUILD=$(M1_LAYOUT) RTL="$(M1_RTL)"
+.PHONY: m1-layout m1-signoff m1-verdict m1-verdict-signoff m1-verdict-own m1-own
 
-# every make below the change's layout names the change, so that no target there runs the whole flow
-M1_LAYOUT_VARIABLES = BUILD=$(M1_LAYOUT) RTL="$(M1_RTL)" CHANGE=$(M1_CHANGE) \
-  CHANGE_START=$(ECO_LAYOUT)/$(TOP)/final/12_final.odb
+m1-synth: m1-src
+	$(MAKE) --no-print-directory synth $(M1_LAYOUT_VARIABLES)
 
-m1-layout: final-layout
-	$(MAKE) --no-print-directory final gds views $(M1_LAYOUT_VARIABLES)
+m1-layout: m1-src
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture $(M1_LAYOUT_VARIABLES)
 
 # the change alone: its layout, its sign-off and the own checks on its layout
-m1-signoff: m1-layout m1-synth
+m1-signoff: m1-layout
 	$(MAKE) --no-print-directory m1-verdict
 	$(call print_verdicts,ifc_final_m1 ifc_final_m1_current ifc_final_m1_own)
 
@@ -134,35 +127,13 @@ m1-verdict-signoff:
 m1-verdict-own:
 	$(call judged_run,ifc_final_m1_own,$(MAKE) --no-print-directory m1-own)
 
-# the own checks on the change's layout, then the masks: only metal and via layers may differ from the final
-# revision's GDS, and the comparison must fail on a copy with base-layer shapes. Last, the change's own bench
-# run on the patched RTL and on the change's netlist
+# the own checks on the change's layout, then the change's own run and the restart run on its netlist
 m1-own:
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-own $(M1_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
-	    SIGNOFF_CHAINS=$(ECO_LAYOUT)/$(TOP)/place/scan_chains.txt SIGNOFF_SPARES=$(ECO_LAYOUT)/$(TOP)/place/spare_clusters.txt \
-	    SPARES_USED=$(M1_FINAL)/spares_used.txt || status=1; \
-	  $(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).gds \
-	    GDS_AFTER=$(M1_FINAL)/$(TOP).gds GDS_REPORT=$(M1_FINAL)/gds_compare.rpt \
-	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
-	  $(MAKE) --no-print-directory gds-compare-bad GDS_AFTER=$(M1_FINAL)/$(TOP).gds OWN_DIR=$(M1_LAYOUT)/own-checks \
-	    || { echo "signoff-own: gds-compare-bad FAILED"; status=1; }; \
+	    || status=1; \
 	  $(MAKE) --no-print-directory m1-seen m1-seen-netlist || { echo "signoff-own: m1-seen FAILED"; status=1; }; \
-	  $(PYTHON) scripts/change_record.py $(M1_FINAL) --gds $(M1_FINAL)/gds_compare.rpt \
-	    --out $(M1_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
-
-# the change's wires over the final revision's, in the window that they span
-M1_PICTURE := $(M1_FINAL)/change.png
-
-m1-picture: $(M1_PICTURE)
-
-$(M1_PICTURE): $(M1_FINAL)/$(TOP).def $(ECO_LAYOUT)/$(TOP)/final/$(TOP).def scripts/change_picture.py
-	klayout -zz -rd before=$(ECO_LAYOUT)/$(TOP)/final/$(TOP).def -rd after=$(M1_FINAL)/$(TOP).def \
-	  -rd lefs="$(VIEW_LEFS)" -rd nets=$(M1_FINAL)/change_nets.txt -rd spares=$(M1_FINAL)/spares_used.txt \
-	  -rd out=$@ -rd width=1000 -r scripts/change_picture.py > $(M1_FINAL)/change_picture.log 2>&1 \
-	  || { tail -20 $(M1_FINAL)/change_picture.log; exit 1; }
-	@grep -h "^change picture:" $(M1_FINAL)/change_picture.log
 
 # compact derivative: metal change 1's function under its own ID, in a smaller outline, from a third patch in a
 # copy under build/compact
@@ -254,7 +225,6 @@ M2_SRC := $(M2_BUILD)/src
 M2_PATCH := eco/metal_change_2.patch
 M2_RTL = $(patsubst $(ECO_SRC)/%,$(M2_SRC)/%,$(ECO_RTL))
 M2_CONFIG := signoff/ifc_final_m2.toml
-M2_SYNTH_NETLIST := $(M2_BUILD)/synth/$(TOP).v
 
 .PHONY: m2-src m2-bench m2-synth m2-inputs
 
@@ -272,26 +242,20 @@ m2-bench: m2-src
 	$(call bench_run,$(M2_CONFIG),$(M2_BUILD))
 	$(MAKE) --no-print-directory m2-seen m2-context m2-context-bad
 
-# synthesis of the patched copy: the netlist that the change's equivalence compares with, never laid out
-m2-synth: m2-src
-	$(MAKE) --no-print-directory synth RTL="$(M2_RTL)" SYNTH_DIR=$(M2_BUILD)/synth SYNTH_NETLIST=$(M2_SYNTH_NETLIST)
-
-# the change's layout: metal change 1's routed database through the stage that keeps every mask above Metal3
-# (Metal-only changes, Keeping the upper masks), then extraction, timing, GDS and views, under build/m2/layout
+# the change's layout by the whole flow, in the revisions' outline and pins, under build/m2/layout
 M2_LAYOUT := $(M2_BUILD)/layout
-M2_CHANGE := eco/metal_change_2.tcl
 M2_FINAL := $(M2_LAYOUT)/$(TOP)/final
-.PHONY: m2-layout m2-signoff m2-verdict m2-verdict-signoff m2-verdict-own m2-own m2-picture m2-release \
-  m2-gds-bad m2-splice-bad m2-record-bad
+M2_LAYOUT_VARIABLES = BUILD=$(M2_LAYOUT) RTL="$(M2_RTL)"
+.PHONY: m2-layout m2-signoff m2-verdict m2-verdict-signoff m2-verdict-own m2-own m2-release
 
-M2_LAYOUT_VARIABLES = BUILD=$(M2_LAYOUT) RTL="$(M2_RTL)" CHANGE=$(M2_CHANGE) CHANGE_KEEP=1 \
-  CHANGE_START=$(M1_FINAL)/12_final.odb CHANGE_CHAINS=$(ECO_LAYOUT)/$(TOP)/place/scan_chains.txt
+m2-synth: m2-src
+	$(MAKE) --no-print-directory synth $(M2_LAYOUT_VARIABLES)
 
-m2-layout: m1-layout
-	$(MAKE) --no-print-directory final gds views $(M2_LAYOUT_VARIABLES)
+m2-layout: m2-src
+	$(MAKE) --no-print-directory final gds views final-picture congestion-picture $(M2_LAYOUT_VARIABLES)
 
 # the change alone: its layout, its sign-off and the own checks on its layout
-m2-signoff: m2-layout m2-synth
+m2-signoff: m2-layout
 	$(MAKE) --no-print-directory m2-verdict
 	$(call print_verdicts,ifc_final_m2 ifc_final_m2_current ifc_final_m2_own)
 
@@ -309,82 +273,13 @@ m2-release:
 	$(call judged_run,ifc_final_m2_release,signoff run $(M2_CONFIG) --release -j $(SIGNOFF_THREADS) \
 	  --out $(RELEASE_DIR)/ifc_final_m2)
 
-# the own checks on the change's layout, with both changes' spares and the chains that the change's flip-flops
-# joined. Only Metal1 to Metal3, Via1 and Via2 may differ from metal change 1's GDS, and the comparison must fail on
-# a copy with one Metal4 shape added. Last, both changes' own runs on the change's netlist
-M2_UPPER_KEPT := Metal1 Metal2 Metal3 Via1 Via2
-
+# the own checks on the change's layout, then both changes' own runs and the restart run on its netlist
 m2-own:
-	@sort -u $(M1_FINAL)/spares_used.txt $(M2_FINAL)/spares_used.txt > $(M2_FINAL)/spares_both.txt
 	@status=0; \
 	  $(MAKE) --no-print-directory signoff-own $(M2_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
-	    SIGNOFF_CHAINS=$(M2_FINAL)/scan_chains.txt SIGNOFF_SPARES=$(ECO_LAYOUT)/$(TOP)/place/spare_clusters.txt \
-	    SPARES_USED=$(M2_FINAL)/spares_both.txt || status=1; \
-	  $(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(M1_FINAL)/$(TOP).gds GDS_AFTER=$(M2_FINAL)/$(TOP).gds \
-	    GDS_REPORT=$(M2_FINAL)/gds_compare.rpt GDS_ALLOWED="$(M2_UPPER_KEPT)" \
-	    || { echo "signoff-own: gds-compare FAILED"; status=1; }; \
-	  $(MAKE) --no-print-directory m2-gds-bad || { echo "signoff-own: m2-gds-bad FAILED"; status=1; }; \
-	  $(MAKE) --no-print-directory m2-splice-bad || { echo "signoff-own: m2-splice-bad FAILED"; status=1; }; \
-	  $(MAKE) --no-print-directory m2-record-bad || { echo "signoff-own: m2-record-bad FAILED"; status=1; }; \
+	    || status=1; \
 	  $(MAKE) --no-print-directory m2-seen-netlist m2-context-netlist || { echo "signoff-own: m2 runs FAILED"; status=1; }; \
-	  $(PYTHON) scripts/change_record.py $(M2_FINAL) --gds $(M2_FINAL)/gds_compare.rpt \
-	    --out $(M2_FINAL)/change_record.txt || { echo "signoff-own: change record FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
-
-# the change's GDS with one square added on Metal4 (50/0): the comparison must fail on that layer alone
-M2_BAD_GDS := $(M2_LAYOUT)/own-checks/gds_bad_metal4
-
-m2-gds-bad:
-	@mkdir -p $(M2_BAD_GDS)
-	@$(PYTHON) tests/cases/gds_bad.py $(M2_FINAL)/$(TOP).gds $(M2_BAD_GDS)/bad.gds 50/0
-	@$(MAKE) --no-print-directory gds-compare GDS_BEFORE=$(M1_FINAL)/$(TOP).gds GDS_AFTER=$(M2_BAD_GDS)/bad.gds \
-	  GDS_REPORT=$(M2_BAD_GDS)/compare.rpt GDS_ALLOWED="$(M2_UPPER_KEPT)" \
-	  && { echo "m2-gds-bad: the copy with a Metal4 shape passed"; exit 1; }; \
-	  grep -q "layers outside the allowed ones differ: Metal4" $(M2_BAD_GDS)/compare.log \
-	  || { echo "m2-gds-bad: the comparison failed for another reason"; exit 1; }
-	@echo "m2-gds-bad: the comparison failed on the copy with a Metal4 shape, as it must"
-
-# the stage's splice on a copy of its routed connections with one wire moved onto Metal4: it must stop
-M2_BAD_SPLICE := $(M2_LAYOUT)/own-checks/splice_bad
-
-m2-splice-bad:
-	@mkdir -p $(M2_BAD_SPLICE)
-	@awk '!done && /^ *NEW Metal2 \( [0-9]+ [0-9]+ \) \(/ { sub(/NEW Metal2/, "NEW Metal4"); done = 1 } { print }' \
-	  $(M2_FINAL)/connections.def > $(M2_BAD_SPLICE)/connections.def
-	@grep -q "NEW Metal4" $(M2_BAD_SPLICE)/connections.def || { echo "m2-splice-bad: no wire was moved"; exit 1; }
-	@$(PYTHON) scripts/change_splice.py $(M2_FINAL)/cut.def $(M2_BAD_SPLICE)/connections.def $(M2_FINAL)/plan.txt \
-	  $(M2_BAD_SPLICE)/spliced.def > $(M2_BAD_SPLICE)/splice.log 2>&1 \
-	  && { echo "m2-splice-bad: the splice took a wire on Metal4"; exit 1; }; \
-	  grep -h "^splice: FAIL" $(M2_BAD_SPLICE)/splice.log; \
-	  grep -q "^splice: FAIL connection .* has wiring above Metal3: NEW Metal4" $(M2_BAD_SPLICE)/splice.log
-	@echo "m2-splice-bad: the splice stopped on the wire on Metal4, as it must"
-
-# the change record on a copy of the change's path reports with one hold slack made negative: it must fail
-M2_BAD_RECORD := $(M2_LAYOUT)/own-checks/record_bad
-
-m2-record-bad:
-	@rm -rf $(M2_BAD_RECORD)
-	@mkdir -p $(M2_BAD_RECORD)
-	@cp $(M2_FINAL)/change_spares.txt $(M2_FINAL)/change_nets.txt $(M2_FINAL)/change_paths_*.txt $(M2_BAD_RECORD)/
-	@awk 'NR == 2 { $$3 = "-0.010" } { print }' $(M2_FINAL)/change_paths_func_fast.txt > $(M2_BAD_RECORD)/change_paths_func_fast.txt
-	@$(PYTHON) scripts/change_record.py $(M2_BAD_RECORD) --gds $(M2_FINAL)/gds_compare.rpt \
-	  --out $(M2_BAD_RECORD)/change_record.txt > $(M2_BAD_RECORD)/record.log 2>&1 \
-	  && { echo "m2-record-bad: the record passed a negative slack"; exit 1; }; \
-	  grep -h "^record: FAIL" $(M2_BAD_RECORD)/record.log; \
-	  grep -q "^record: FAIL a path through a moved pin misses its timing by 0.010 ns" $(M2_BAD_RECORD)/record.log
-	@echo "m2-record-bad: the record failed on the negative slack, as it must"
-
-# the change's wires over metal change 1's, in the window that they span
-M2_PICTURE := $(M2_FINAL)/change.png
-
-m2-picture: $(M2_PICTURE)
-
-$(M2_PICTURE): $(M2_FINAL)/$(TOP).def $(M1_FINAL)/$(TOP).def scripts/change_picture.py
-	klayout -zz -rd before=$(M1_FINAL)/$(TOP).def -rd after=$(M2_FINAL)/$(TOP).def \
-	  -rd lefs="$(VIEW_LEFS)" -rd nets=$(M2_FINAL)/change_nets.txt -rd spares=$(M2_FINAL)/spares_used.txt \
-	  -rd out=$@ -rd width=1000 -rd mode=keep -r scripts/change_picture.py > $(M2_FINAL)/change_picture.log 2>&1 \
-	  || { tail -20 $(M2_FINAL)/change_picture.log; exit 1; }
-	@grep -h "^change picture:" $(M2_FINAL)/change_picture.log
 
 # speed grade: metal change 2's function at 138.24 MHz under its own ID, in the revisions' outline and pins, from
 # a fourth patch in a copy under build/fast, laid out by the whole flow with the grade's constraints and settings

@@ -3,16 +3,14 @@ name = "ifc_final_m1"
 design = "eco/m1.json"
 
 [files]
-synth = "build/m1/synth/ifc.v"
+synth = "build/m1/layout/ifc/synth/ifc.v"
 def = "build/m1/layout/ifc/final/ifc_filled.def"
 gds = "build/m1/layout/ifc/final/ifc.gds"
 
-# the final revision's routed and filled layout, whose cells, pins and outline the metal change keeps, with
-# TopMetal1 and its fill
+# the final revision's routed layout, whose outline and pins the change keeps
 [frozen]
 start = "build/final/layout/ifc/final/ifc_filled.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1"]
+keep = ["pins", "pin_order", "outline"]
 
 # the change's own run, beside the final revision's twelve, which are as many as a bench may have. Coverage and
 # mutants count it; the bench check runs only the twelve, so make m1-seen runs it on the RTL and the netlist

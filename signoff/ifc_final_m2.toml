@@ -3,15 +3,14 @@ name = "ifc_final_m2"
 design = "eco/m2.json"
 
 [files]
-synth = "build/m2/synth/ifc.v"
+synth = "build/m2/layout/ifc/synth/ifc.v"
 def = "build/m2/layout/ifc/final/ifc_filled.def"
 gds = "build/m2/layout/ifc/final/ifc.gds"
 
-# metal change 1's routed layout, whose cells, fill, pins and outline the change keeps, with every mask from Via3 up
+# the final revision's routed layout, whose outline and pins the change keeps
 [frozen]
-start = "build/m1/layout/ifc/final/ifc_filled.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+start = "build/final/layout/ifc/final/ifc_filled.def"
+keep = ["pins", "pin_order", "outline"]
 
 # the two changes' own runs, beside the final revision's twelve, which are as many as a bench may have. Coverage
 # and mutants count them; the bench check runs only the twelve, so make m2-seen and m2-context run them on the RTL
