@@ -143,7 +143,7 @@ Byte   Contents
 
 Every byte leaves on ``ring_out_data`` exactly two ``clk_ring`` cycles after it arrived, and ``ring_out_valid`` follows ``ring_in_valid`` with the same delay. The addressed node changes only byte 0 (decremented), byte 8 (status), and bytes 4 to 7 of a read that is answered done (read data) or error (zero). Bytes after the ninth are forwarded unchanged. A frame of fewer than 9 bytes is forwarded with its hop count decremented and starts no access. Bits 6 to 0 of the command are ignored. A frame matches a held result when its command bit and address are equal and, for a write, its data too.
 
-The node leaves reset on the second rising edge of ``clk_ring`` after ``rst_ring_n`` rises. Bytes that arrive before then are dropped, ``ring_out_valid`` is low until two cycles after that edge, and the first valid byte after it starts a frame. A frame cut by a ring reset is therefore forwarded short and starts nothing. A ring reset discards a held result.
+The node leaves reset on the second rising edge of ``clk_ring`` after ``rst_ring_n`` rises. Bytes sampled on or before that edge are dropped, ``ring_out_valid`` is low until two cycles after that edge, and the first valid byte after it starts a frame. A frame cut by a ring reset is therefore forwarded short and starts nothing. A ring reset discards a held result.
 
 Status codes
 ~~~~~~~~~~~~
@@ -178,7 +178,7 @@ ring access to T while the block is disabled                 carried out at once
 P: the extractor's write and the packer's read               the write goes first, the read waits one cycle; the order is invisible at the ports
 S: the detector's read and write                             always to different bins in one cycle; no conflict can occur
 register write while a frame is in flight                    frame-shaping fields apply from the next window read; others at once
-ring access during a core reset                              not ready; nothing is started (a frame addressed within about three ring cycles of the reset's assertion may still be answered busy, and is then either completed as not ready or carried out once the reset has ended)
+ring access during a core reset                              not ready until at most five ``clk_core`` cycles plus three ``clk_ring`` cycles after ``rst_core_n`` rises; nothing is started (a frame addressed within about three ring cycles after the reset's assertion, or whose ninth byte leaves during the reset or the adoption that follows it, may still be answered busy, and is then either completed as not ready or carried out once the reset and the adoption have ended)
 access in flight when the core is reset                      completed as not ready, never carried out afterwards
 ring reset while an access is in flight                      the access completes in the core, the node captures its result after the reset, and a repeat of the frame is answered with it
 ring access in the first ring cycle after either reset ends  answered by the rules above; the node takes frames from its first cycle out of reset
@@ -187,22 +187,24 @@ ring access in the first ring cycle after either reset ends  answered by the rul
 Registers
 ---------
 
-Addresses are 16 bits and registers are 32 bits wide. Fields not listed read as zero and ignore writes. Writes to read-only registers are ignored and answered done. All registers are reset by a core reset.
+Addresses are 16 bits and registers are 32 bits wide. Fields not listed read as zero and ignore writes. Writes to read-only registers are ignored and answered done. All registers but ``THRESHOLD[k]`` are reset by a core reset.
 
 ========== ================ ====== ================ ==================================================================
 Address    Name             Access Reset            Fields
 ========== ================ ====== ================ ==================================================================
 0x0000     ``ID``           RO     0x49464301       block identifier and revision
 0x0001     ``CONTROL``      RW     0x00000000       bit 0 ``ENABLE``; bit 1 ``PARITY`` (reads 0 in this revision)
-0x0002     ``STATUS``       RO     0x00000000       bit 0 datapath clocks running, bit 1 draining after a disable
+0x0002     ``STATUS``       RO     0x00000000       bit 0 datapath clocks running, bit 1 draining after a disable; bits 0 and 1 also read 1 after a core reset until the sink takes the first beat after the reset, and at the end of a drain bit 0 falls one cycle after bit 1
 0x0003     ``STREAM_ID``    RW     0x00000000       VITA stream identifier in every packet
 0x0004     ``SCALE``        RW     0x000001FF       bits 8 to 0: halve the outputs of stage s+1 when bit s is 1
 0x0005     ``DETECT``       RW     0x00010004       bits 3 to 0 smoothing a, bits 11 to 8 threshold shift t, bits 18 to 16 hysteresis h
-0x0006     ``FRAMES``       RO     0x00000000       bits 15 to 0: context packets sent, modulo 2\ :sup:`16`
+0x0006     ``FRAMES``       RO     0x00000000       bits 15 to 0: context packets written into the egress FIFO, modulo 2\ :sup:`16`
 0x0007     ``DROPS``        RO     0x00000000       bits 15 to 0: frames dropped
 0x0008     ``UNDERRUNS``    RO     0x00000000       bits 15 to 0: underrun frames and skipped windows
 0x0009     ``OVERFLOWS``    RO     0x00000000       bits 15 to 0: overflow frames
-0x1000+k   ``THRESHOLD[k]`` RW     undefined        bits 15 to 0: threshold of bin k (k from 0 to 511)
+0x1000+k   ``THRESHOLD[k]`` RW     undefined after  bits 15 to 0: threshold of bin k (k from 0 to 511)
+                                   power-up, kept
+                                   by a core reset
 ========== ================ ====== ================ ==================================================================
 
 Every other address answers error. ``SCALE`` and ``DETECT`` shape frames: a write takes effect from the next window read, as the Specification describes under Frame information.

@@ -72,7 +72,7 @@ The final revision's first metal change adds an overflow flag to ``STATUS`` and 
 Address    Name         Access Reset        Fields
 ========== ============ ====== ============ ==========================================================
 0x0000     ``ID``       RO     0x49464303   block identifier, final revision after metal change 1
-0x0002     ``STATUS``   RO     0x00000000   bit 0 datapath clocks running, bit 1 draining after a disable, bit 2 ``OVERFLOW_SEEN``
+0x0002     ``STATUS``   RO     0x00000000   bits 0 and 1 as in the base revision (Interface, Registers), bit 2 ``OVERFLOW_SEEN``
 ========== ============ ====== ============ ==========================================================
 
 ``OVERFLOW_SEEN`` is set in the cycle in which the span extractor counts an overflow frame in ``OVERFLOWS``, so it is set by exactly the frames that ``OVERFLOWS`` counts. It then holds, over frames without overflow and over a disable, until a core reset or a write of 1 to ``CONTROL.ENABLE`` while ``ENABLE`` is 0. The write clears it with the restart that the write causes, two core cycles after the write is taken, which is long before the ring can read ``STATUS`` again. A frame that is counted in the cycle of the restart sets the bit, because the frame is counted after the clear. A core reset clears it, and it reads 0 after the reset. It lives with ``OVERFLOWS`` in the span extractor's clock domain, whose clock runs while frames are in flight.

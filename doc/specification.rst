@@ -80,7 +80,7 @@ The sample that is read in cycle r(w) + j must have been accepted in an earlier 
 Flow control
 ~~~~~~~~~~~~
 
-The sample with count c is written to H address c mod 512 and overwrites the sample with count c-512. ``ddc_ready`` is a register. It is high in a cycle when, in the cycle before, the block was enabled, the restart that follows an enable had been taken, and the next sample would overwrite no sample that a read still needs. A read starts only if the block was enabled in the cycle before it, and a read in progress is completed when the enable falls. While window w is being read, with p samples of it read so far, the oldest needed sample has count s0 + 256w + min(p, 256). Between reads it is the first sample of the next window to be read. A write and a read of the same address in one cycle never occur, because the read of a sample that is being accepted in that cycle is an underrun and is not issued to the memory.
+The sample with count c is written to H address c mod 512 and overwrites the sample with count c-512. ``ddc_ready`` is a register. It is high in a cycle when, in the cycle before, the block was enabled, the restart that follows an enable had been taken, and the next sample would overwrite no sample that a read still needs. A read starts only if the block was enabled in the cycle before it, and a read in progress is completed when the enable falls. While window w is being read, with p samples of it read so far (the sample read in that cycle included), the oldest needed sample has count s0 + 256w + min(p, 256). Between reads it is the first sample of the next window to be read, and a window that is skipped stops being needed in the last cycle of the read before it. A write and a read of the same address in one cycle never occur, because the read of a sample that is being accepted in that cycle is an underrun and is not issued to the memory.
 
 Frame information
 ~~~~~~~~~~~~~~~~~
@@ -193,7 +193,7 @@ Packer
 
 The packer writes every bin of the FFT stream into F[n mod 2] at the bin's natural index, through port A. For frame n-1 it then works from F[(n-1) mod 2], reading two bins per cycle through ports A and B, so it must end before the first bin of frame n+1, which is at least 512 cycles after frame n-1's last bin. The worst frame needs about 350 cycles.
 
-When a record is ready, the packer reads its header and descriptors and computes the frame's exact length in beats: 12 for the context packet, plus, for each span of L bins, 3 header beats and ceil(L/2) data beats. If that is more than the free space of the egress FIFO, the whole frame is dropped: no packet of it is written, the drop counter is incremented and the next context packet carries the dropped flag. Otherwise the context packet and then one data packet per span are written, in span order, at up to one beat per cycle. The packer never waits for the FIFO within a frame. Without backpressure no frame is dropped at any occupancy. The packet counts, the drop count and the pending dropped flag are kept through a restart and cleared only by a core reset.
+When a record is ready, the packer reads its header and descriptors and computes the frame's exact length in beats: 12 for the context packet, plus, for each span of L bins, 3 header beats and ceil(L/2) data beats. If that is more than the free space of the egress FIFO (512 less the beats in E0 and E1, where the beat in the output register does not count), the whole frame is dropped: no packet of it is written, the drop counter is incremented and the next context packet carries the dropped flag. Otherwise the context packet and then one data packet per span are written, in span order, at up to one beat per cycle. The packer never waits for the FIFO within a frame. Without backpressure no frame is dropped at any occupancy. The packet counts, the drop count and the pending dropped flag are kept through a restart and cleared only by a core reset.
 
 Packet formats
 ~~~~~~~~~~~~~~
@@ -218,7 +218,7 @@ The ring is a daisy chain of nodes, one byte per ``clk_ring`` cycle. A frame is 
 
 Byte 0 of a frame is a hop count. Every node decrements it (0 becomes 255). A node that receives hop count 0 is addressed and answers in the same frame: it replaces the status byte and, for a completed read, the data bytes. The configuration registers live in the core domain, so an access is split. The first frame starts the access and is answered busy. A later frame with the same command, address and, for a write, the same data is answered with the result once the core has completed the access. The host repeats a frame that was answered busy or not-ready.
 
-The node holds one request at a time. Its answer is decided from the node's state when the frame's address has been received (byte 3), and the node acts when the frame's ninth byte arrives. A frame shorter than 9 bytes is forwarded and starts nothing.
+The node holds one request at a time. Its answer is decided from the node's state when the frame's address has been received (byte 3). The node starts the access as the ninth byte leaves, two ring cycles after it arrives, and a ring reset before then starts nothing. A frame shorter than 9 bytes is forwarded and starts nothing.
 
 ======================================= ============================================================
 State when the frame is addressed       Answer and action
