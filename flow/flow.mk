@@ -236,9 +236,9 @@ $(ROUTE_DIR)/11_repaired.odb: $(ROUTE_DIR)/11_repaired.sha256
 
 # fill, final database, DEF and netlist; for a metal-only change (CHANGE, the change's connections, and
 # CHANGE_START, the changed revision's final database) the change's stage makes them instead
-# a derivative's finished layout then goes through the ECO stage, which repairs what timing still misses on
-# the extracted wires
-FINISH_SCRIPTS := flow/finish.tcl $(if $(DERIVATIVE),flow/eco.tcl)
+# the finished layout then goes through the ECO stage, which repairs what timing still misses on the extracted
+# wires and leaves a layout that meets its margin as it is
+FINISH_SCRIPTS := flow/finish.tcl flow/eco.tcl
 
 ifeq ($(CHANGE),)
 $(FINAL_DIR)/12_final.sha256: $(ROUTE_DIR)/11_repaired.odb FORCE
@@ -246,7 +246,7 @@ $(FINAL_DIR)/12_final.sha256: $(ROUTE_DIR)/11_repaired.odb FORCE
 
 $(FINAL_DIR)/12_final.odb: $(FINAL_DIR)/12_final.sha256
 	$(call layout_run,flow/finish.tcl,$(FINAL_DIR)/12_final.log)
-	$(if $(DERIVATIVE),$(call layout_run,flow/eco.tcl,$(FINAL_DIR)/12_eco.log))
+	$(call layout_run,flow/eco.tcl,$(FINAL_DIR)/12_eco.log)
 else ifeq ($(CHANGE_KEEP),)
 $(FINAL_DIR)/12_final.sha256: $(CHANGE_START) FORCE
 	$(call content_stamp,$(FLOW_VERSION),$< $(CHANGE) $(FLOW_SDC_FILES) $(FLOW_SETTINGS) $(CORNER_KIT) \

@@ -189,5 +189,38 @@ foreach name $passage_macros {
   }
 }
 
+# where a centre macro's pin edge and a column macro's pin edge face each other across a corner, the routes of
+# both macros' pins and the routes between the bands beside them cross in the corner. Cells placed there left
+# gcells up to six tracks over the reserve in trial layouts of the final revision and the compact derivative,
+# so the placer keeps its cells out of the corner and the band above and below the gap between the pin edges
+foreach {centre column} $corner_gap_macros {
+  foreach {macro_name instance master macro_column orientation} $macro_table {
+    if {$macro_name eq $centre} {
+      set centre_box [[find_macro $instance $master] getBBox]
+    } elseif {$macro_name eq $column} {
+      set column_box [[find_macro $instance $master] getBBox]
+    }
+  }
+  if {[$column_box xMin] >= [$centre_box xMax]} {
+    set left [microns [$centre_box xMax]]
+    set right [microns [$column_box xMin]]
+  } else {
+    set left [microns [$column_box xMax]]
+    set right [microns [$centre_box xMin]]
+  }
+  if {[$column_box yMax] <= [$centre_box yMin]} {
+    set bottom [expr {[microns [$column_box yMax]] - $corner_gap_depth}]
+    set top [expr {[microns [$centre_box yMin]] + $corner_gap_depth}]
+  } else {
+    set bottom [expr {[microns [$centre_box yMax]] - $corner_gap_depth}]
+    set top [expr {[microns [$column_box yMin]] + $corner_gap_depth}]
+  }
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu [expr {max($bottom, $core_bottom)}]] [dbu $right] \
+    [dbu [expr {min($top, $core_top)}]]]
+  $blockage setSoft
+  puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f in the corner between %s and %s" $left \
+    [expr {max($bottom, $core_bottom)}] $right [expr {min($top, $core_top)}] $centre $column]
+}
+
 save_stage floorplan 2_macros.odb
 

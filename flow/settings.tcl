@@ -66,6 +66,11 @@ set inner_end_macros {T}
 # centre macros whose side gaps carry the routes past them, kept free of cells
 set channel_mouth_macros {P}
 
+# centre and column macros whose pin edges face each other across a corner, kept free of cells there and this far
+# above and below the gap between the pin edges
+set corner_gap_macros {D0 H}
+set corner_gap_depth 40.0
+
 # centre macros whose slots against a column macro, up to this width, are kept free of cells
 set passage_macros {}
 set passage_width 200.0
@@ -176,7 +181,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set routed_setup_margin 0.1
-set eco_setup_margin 0.05
+# the fill took 0.09 to 0.11 ns from the worst setup paths of trial layouts, so the stage on the unfilled layout
+# aims above that
+set eco_setup_margin 0.15
 set eco_stage_limit 0.8
 set eco_buffer sg13g2_buf_4
 
