@@ -462,6 +462,8 @@ module ifc_tb;
   endfunction
 
   function automatic void framer_restart();
+    // a frame still in flight may be lost to the restart, though only as a whole
+    foreach (frames[i]) if (frames[i].core_epoch == core_epoch && frames[i].run_epoch == run_epoch) frames[i].restart_met = 1;
     epoch_pending = 1;
     epoch_active = 0;
     disable_in_flight = 0;
@@ -578,6 +580,18 @@ module ifc_tb;
 
   // checker
   int frames_checked = 0;
+
+  // port cycles of a frame that arrived whole
+  typedef struct {
+    longint read_cycle;
+    longint context_first;
+    longint context_last;
+    longint data_first;
+    longint frame_last;
+    int spans;
+  } packing_t;
+  packing_t packings[$];
+
   int frames_dropped_seen = 0;
   int underrun_frames_seen = 0;
   int overflow_frames_seen = 0;
@@ -1579,6 +1593,11 @@ module ifc_tb;
     if ($realtime >= limit) fail($sformatf("frame %0d never completed its read", frame.frame_number));
   endtask
 
+  // a frame that a restart met, and the first of its run to be lost
+  int restart_lost_run = -1;
+  int restart_lost_number = 0;
+  int restart_lost_frames = 0;
+
   task automatic handle_context(observed_packet context_packet);
     int number = context_packet.words[23][15:0];
     frame_record frame = null;
@@ -1611,6 +1630,18 @@ module ifc_tb;
         checker_run_epoch = candidate.run_epoch;
       end
       disable_verdict(candidate, verdict);
+      if (candidate.restart_met && verdict == 0 && !(candidate.frame_number == number &&
+          context_packet.words[2] == candidate.timestamp[63:32] && context_packet.words[3] == candidate.timestamp[31:0])) begin
+        void'(frames.pop_front());
+        if (restart_lost_run != candidate.run_epoch) begin
+          restart_lost_run = candidate.run_epoch;
+          restart_lost_number = candidate.frame_number;
+        end
+        restart_lost_frames++;
+        continue;
+      end
+      if (candidate.restart_met && candidate.run_epoch == restart_lost_run && candidate.frame_number == number)
+        fail($sformatf("frame %0d came after frame %0d of its run was lost to the restart", number, restart_lost_number));
       if (candidate.frame_number == number && verdict != 2) begin
         frame = frames.pop_front();
         if (frame.undecided) begin
@@ -1643,7 +1674,13 @@ module ifc_tb;
     for (int i = 0; i < span_count; i++) begin
       observed_packet packet;
       while (observed.size() == 0) @(posedge clk_core);
-      if (observed[0].reset_marker || observed[0].words[0][31:28] != 4'h1) break;
+      if (observed[0].reset_marker || observed[0].words[0][31:28] != 4'h1) begin
+        // only a core reset may cut a frame short
+        if (!observed[0].reset_marker)
+          fail($sformatf("frame %0d (timestamp %0d): the context packet announces %0d data packets, %0d came before a packet with header %h",
+                         frame.frame_number, int'(frame.timestamp), span_count, i, observed[0].words[0]));
+        break;
+      end
       next_observed(packet);
       packets.push_back(packet);
     end
@@ -1712,6 +1749,16 @@ module ifc_tb;
     context_cycles.push_back(context_packet.first_cycle);
     context_spans.push_back(span_count);
     if (!cut) tally_frame(frame, packets);
+    if (!cut) begin
+      packing_t packing;
+      packing.read_cycle = frame.read_cycle;
+      packing.context_first = packets[0].first_cycle;
+      packing.context_last = packets[0].last_cycle;
+      packing.data_first = (packets.size() > 1) ? packets[1].first_cycle : -1;
+      packing.frame_last = packets[packets.size() - 1].last_cycle;
+      packing.spans = span_count;
+      packings.push_back(packing);
+    end
   endtask
 
   function automatic void tally_frame(frame_record frame, observed_packet packets[$]);
@@ -2649,6 +2696,233 @@ module ifc_tb;
     finish_run();
   endtask
 
+  // restart cycles as the DDC port shows them, because ddc_ready rises in the cycle after the restart
+  realtime core_edge_time = 0;
+  longint core_edge_cycle = 0;
+  bit restart_watch = 0;
+  longint restart_cycle = -1;
+  realtime restart_edge = 0;
+
+  // whole core cycles from the node's capture of an enable's ninth byte to the edge that ends its restart cycle,
+  // measured at every enable
+  int ring_latency = 0;
+
+  always @(posedge clk_core) begin
+    core_edge_time = $realtime;
+    core_edge_cycle = cyc;
+    if (restart_watch && ddc_ready === 1'b1) begin
+      restart_cycle = cyc - 1;
+      restart_edge = $realtime - core_period;
+      restart_watch = 0;
+    end
+  end
+
+  // an enable whose restart cycle is measured
+  task automatic enable_measured();
+    int serial = ring_frame_serial + 1;
+    longint limit;
+    restart_cycle = -1;
+    restart_watch = 1;
+    set_enable(1);
+    limit = cyc + 200;
+    while (restart_watch && cyc < limit) @(posedge clk_core);
+    if (restart_watch || !ring_capture_8.exists(serial)) begin
+      restart_watch = 0;
+      fail("ddc_ready did not rise after the enable");
+      return;
+    end
+    ring_latency = $rtoi($floor((restart_edge - ring_capture_8[serial]) / core_period - 0.001));
+  endtask
+
+  // An enable whose restart lands in cycle target. Every aimed enable has its ninth byte captured at the same phase
+  // of the core clock, so the latency measured at one holds for the next, and only the first can land a cycle off.
+  // The host takes a request on the ring edge after it is queued and the node captures the ninth byte ten ring
+  // cycles later, so one ring edge is moved to eleven ring periods before the capture by stretching a single high
+  // phase.
+  task automatic enable_at(input longint target);
+    realtime capture = core_edge_time + (target - core_edge_cycle - ring_latency - 0.5) * core_period;
+    realtime launch = capture - 11 * ring_period;
+    realtime start;
+    realtime remaining;
+    @(posedge clk_ring);
+    start = $realtime;
+    #(ring_period * 0.75);
+    remaining = launch - start - 2 * ring_period;
+    if (remaining < 0) begin
+      fail($sformatf("the enable for cycle %0d was started too late", target));
+      enable_measured();
+      return;
+    end
+    ring_stretch = remaining - ring_period * $floor(remaining / ring_period);
+    while ($realtime < launch - 0.01) @(posedge clk_ring);
+    #(ring_period * 0.25);
+    if (reads.size() > 0) fail("a window read is still open at the aimed enable");
+    enable_measured();
+  endtask
+
+  // where a restart lands against the frame that the packer is writing
+  localparam int FACE_DATA = 0;
+  localparam int FACE_GAP = 1;
+  localparam int FACE_TAIL = 2;
+
+  // a beat leaves the port four cycles after it is written into an empty FIFO
+  localparam int FIFO_CYCLES = 4;
+
+  typedef struct {
+    int face;
+    int frame_number;
+    longint read_cycle;
+    longint context_first;
+    longint context_last;
+    longint data_first;
+    longint frame_last;
+    longint aimed;
+    longint landed;
+  } restart_aim_t;
+
+  // a beat written in the restart cycle is kept, and the tail holds the frame's last one to three beats
+  function automatic int restart_face(longint landed, longint context_last, longint data_first, longint frame_last);
+    longint context_written = context_last - FIFO_CYCLES;
+    longint data_written = data_first - FIFO_CYCLES;
+    longint frame_written = frame_last - FIFO_CYCLES;
+    if (landed >= context_written && landed < data_written) return FACE_GAP;
+    if (landed >= data_written && landed < frame_written - 3) return FACE_DATA;
+    if (landed >= frame_written - 3 && landed < frame_written) return FACE_TAIL;
+    return -1;
+  endfunction
+
+  function automatic int context_spans_at(longint first_cycle);
+    foreach (context_cycles[c]) if (context_cycles[c] == first_cycle) return context_spans[c];
+    return -1;
+  endfunction
+
+  function automatic frame_record current_frame(int number, bit started);
+    foreach (frames[i])
+      if (frames[i].run_epoch == run_epoch && frames[i].frame_number == number && (!started || frames[i].read_cycle <= cyc))
+        return frames[i];
+    return null;
+  endfunction
+
+  // a disable in mid-traffic, then an enable that lands while the drain writes a frame: in its data packets,
+  // between its context packet and its first data packet, or with its last beats still to be written
+  task automatic run_restart_drain();
+    string face_name[3] = '{"data packets", "gap after the context packet", "last beats"};
+    logic [15:0] values[512];
+    restart_aim_t aims[$];
+    int landed[3] = '{0, 0, 0};
+
+    // sixteen spans of 29 bins in every frame from frame 3 on
+    hop_regime.push_back(make_zero_table());
+    noise_amplitude = 6000;
+    bring_up(0, detect_word(0, 15, 0), SCALE_RESET);
+    foreach (values[k]) values[k] = (k % 32 < 29) ? 16'h0000 : 16'hffff;
+    load_thresholds(values);
+    ddc_produce = 1;
+    enable_measured();
+
+    for (int round = 0; round < 12; round++) begin
+      int last = (round == 0) ? 6 : 5;
+      int face = (round + seed) % 3;
+      frame_record closing = null;
+      frame_record target = null;
+      packing_t model;
+      restart_aim_t aim;
+      longint earliest;
+      longint limit = cyc + 8000;
+
+      // the disable lands after the last sample of the run's last window and before the next window is due
+      while (closing == null && cyc < limit) begin
+        @(posedge clk_core);
+        closing = current_frame(last, 1);
+        if (closing != null && sample_count <= closing.timestamp + 511) closing = null;
+      end
+      if (closing == null) begin
+        fail($sformatf("round %0d: the read of frame %0d never started", round, last));
+        break;
+      end
+      set_enable(0);
+
+      // The target frame's packets leave at the same offsets from its read as those of the last whole frame of
+      // sixteen spans. The frame before the last is packed while the last one is in the transform, but it is aimed
+      // at only where the enable can follow the end of the last read, because a restart abandons a read in
+      // progress. The enable also needs fifteen ring periods from here to its ninth byte.
+      model.spans = 0;
+      foreach (packings[p]) if (packings[p].spans == 16) model = packings[p];
+      if (model.spans == 0) begin
+        fail($sformatf("round %0d: no whole frame of sixteen spans to aim by", round));
+        break;
+      end
+      earliest = closing.read_cycle + 512 + ring_latency + $rtoi(11 * ring_period / core_period) + 4;
+      if (earliest < cyc + ring_latency + $rtoi(15 * ring_period / core_period) + 4)
+        earliest = cyc + ring_latency + $rtoi(15 * ring_period / core_period) + 4;
+      for (int back = round % 2; back >= 0; back--) begin
+        longint shift;
+        target = current_frame(last - back, 0);
+        if (target == null) continue;
+        shift = target.read_cycle - model.read_cycle;
+        aim.face = face;
+        aim.frame_number = target.frame_number;
+        aim.read_cycle = target.read_cycle;
+        aim.context_first = model.context_first + shift;
+        aim.context_last = model.context_last + shift;
+        aim.data_first = model.data_first + shift;
+        aim.frame_last = model.frame_last + shift;
+
+        // the gap and tail rounds step through every cycle of their face
+        case (face)
+          FACE_DATA: begin
+            longint first = aim.data_first - FIFO_CYCLES;
+            longint range;
+            if (first < earliest) first = earliest;
+            range = aim.frame_last - FIFO_CYCLES - 4 - first;
+            aim.aimed = first + ((range > 0) ? $urandom_range(0, int'(range)) : 0);
+          end
+          FACE_GAP: aim.aimed = aim.context_last - FIFO_CYCLES + (round / 3) % (aim.data_first - aim.context_last);
+          default: aim.aimed = aim.frame_last - FIFO_CYCLES - 3 + (round / 3) % 3;
+        endcase
+        if (aim.aimed >= earliest) break;
+      end
+      if (target == null || aim.aimed < earliest) begin
+        fail($sformatf("round %0d: no frame to aim at", round));
+        break;
+      end
+      enable_at(aim.aimed);
+      aim.landed = restart_cycle;
+      aims.push_back(aim);
+    end
+
+    wait_frames(5);
+    ddc_stop();
+    wait_quiet(60us);
+    check_counters_now();
+
+    // the aims, judged from the frames as they arrived
+    foreach (aims[r]) begin
+      restart_aim_t aim = aims[r];
+      int face;
+      bit whole = 0;
+      foreach (packings[p])
+        if (packings[p].read_cycle == aim.read_cycle) begin
+          whole = 1;
+          aim.context_first = packings[p].context_first;
+          aim.context_last = packings[p].context_last;
+          aim.data_first = packings[p].data_first;
+          aim.frame_last = packings[p].frame_last;
+        end
+      face = (context_spans_at(aim.context_first) == 16) ? restart_face(aim.landed, aim.context_last, aim.data_first, aim.frame_last) : -1;
+      note($sformatf("round %0d: restart aimed at the %s of frame %0d, %0d cycles after its first beat, landed %0d cycles after it%s",
+                     r, face_name[aim.face], aim.frame_number, aim.aimed - aim.context_first, aim.landed - aim.context_first,
+                     (face < 0) ? ", outside every face" : (face == aim.face) ? "" : $sformatf(", in the %s", face_name[face])));
+      if (face >= 0) begin
+        landed[face]++;
+        if (!whole) fail($sformatf("frame %0d, which the packer was writing when the restart landed, did not arrive whole", aim.frame_number));
+      end
+    end
+    note($sformatf("%0d frames in flight were lost to a restart", restart_lost_frames));
+    foreach (landed[f]) if (landed[f] == 0) fail($sformatf("no restart landed in the %s of a frame", face_name[f]));
+    finish_run();
+  endtask
+
   // progress trace on request
   initial begin
     if ($test$plusargs("trace")) begin
@@ -2681,6 +2955,7 @@ module ifc_tb;
       "enable": run_enable();
       "overflow": run_overflow();
       "spans": run_spans();
+      "restart_drain": run_restart_drain();
       default: begin
         fail($sformatf("no run named %s", test_name));
         $finish;
