@@ -12,7 +12,7 @@ index 71c6af2..8cdf9d5 100644
  
    // adoption after a core reset
 diff --git a/tb/ifc_tb_pkg.sv b/tb/ifc_tb_pkg.sv
-index aa584ad..a22f144 100644
+index 5ca3db5..3616b47 100644
 --- a/tb/ifc_tb_pkg.sv
 +++ b/tb/ifc_tb_pkg.sv
 @@ -22,7 +22,7 @@ package ifc_tb_pkg;

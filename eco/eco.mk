@@ -47,6 +47,7 @@ $(ECO_SRC)/patched: $(ECO_SRC)/inputs.sha256
 # the twelve bench runs on the patched copy, as sign-off runs them
 final-bench: final-src
 	$(call bench_run,$(ECO_CONFIG),$(ECO_BUILD))
+	$(MAKE) --no-print-directory final-restart
 
 # synthesis of the patched copy into the netlist that the final configuration names
 final-synth: final-src
@@ -55,7 +56,7 @@ final-synth: final-src
 
 # the final revision's layout, in the base revision's frozen outline and pins, under build/final/layout
 ECO_LAYOUT := $(ECO_BUILD)/layout
-.PHONY: final-layout final-signoff final-verdict-signoff final-verdict-own
+.PHONY: final-layout final-signoff final-verdict-signoff final-verdict-own final-own
 
 final-layout: final-src
 	$(MAKE) --no-print-directory final gds views final-picture congestion-picture BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)"
@@ -74,8 +75,14 @@ final-verdict-signoff:
 	$(call judged_run,ifc_final_current,$(MAKE) --no-print-directory current-own BUILD=$(ECO_LAYOUT))
 
 final-verdict-own:
-	$(call judged_run,ifc_final_own,$(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
-	  PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def)
+	$(call judged_run,ifc_final_own,$(MAKE) --no-print-directory final-own)
+
+final-own:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-own BUILD=$(ECO_LAYOUT) RTL="$(ECO_RTL)" \
+	    PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def || status=1; \
+	  $(MAKE) --no-print-directory final-restart-netlist || { echo "signoff-own: final-restart-netlist FAILED"; status=1; }; \
+	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # metal change 1 of the final revision: the final revision's patched copy with a second patch, under build/m1
 M1_BUILD := $(BUILD)/m1
@@ -98,7 +105,7 @@ $(M1_SRC)/patched: $(M1_SRC)/inputs.sha256 $(ECO_SRC)/patched
 # the final revision's RTL, where it must fail
 m1-bench: m1-src
 	$(call bench_run,$(M1_CONFIG),$(M1_BUILD))
-	$(MAKE) --no-print-directory m1-seen m1-seen-bad
+	$(MAKE) --no-print-directory m1-seen m1-seen-bad m1-restart
 
 # the change's layout by the whole flow, in the revisions' outline and pins, under build/m1/layout
 M1_LAYOUT := $(M1_BUILD)/layout
@@ -133,6 +140,7 @@ m1-own:
 	  $(MAKE) --no-print-directory signoff-own $(M1_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
 	    || status=1; \
 	  $(MAKE) --no-print-directory m1-seen m1-seen-netlist || { echo "signoff-own: m1-seen FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m1-restart-netlist || { echo "signoff-own: m1-restart-netlist FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # compact derivative: metal change 1's function under its own ID, in a smaller outline, from a third patch in a
@@ -204,6 +212,7 @@ compact-own:
 	  $(MAKE) --no-print-directory signoff-own $(COMPACT_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(COMPACT_PIN_REFERENCE) \
 	    || status=1; \
 	  $(MAKE) --no-print-directory compact-seen compact-seen-netlist || { echo "signoff-own: compact-seen FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory compact-restart-netlist || { echo "signoff-own: compact-restart-netlist FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # the derivative through placement with the flow's own checks, in every landing's checks
@@ -240,7 +249,7 @@ $(M2_SRC)/patched: $(M2_SRC)/inputs.sha256 $(M1_SRC)/patched
 # on metal change 1's RTL, where it must fail
 m2-bench: m2-src
 	$(call bench_run,$(M2_CONFIG),$(M2_BUILD))
-	$(MAKE) --no-print-directory m2-seen m2-context m2-context-bad
+	$(MAKE) --no-print-directory m2-seen m2-context m2-context-bad m2-restart
 
 # the change's layout by the whole flow, in the revisions' outline and pins, under build/m2/layout
 M2_LAYOUT := $(M2_BUILD)/layout
@@ -279,6 +288,7 @@ m2-own:
 	  $(MAKE) --no-print-directory signoff-own $(M2_LAYOUT_VARIABLES) PIN_REFERENCE_DEF=$(BUILD)/$(TOP)/final/$(TOP).def \
 	    || status=1; \
 	  $(MAKE) --no-print-directory m2-seen-netlist m2-context-netlist || { echo "signoff-own: m2 runs FAILED"; status=1; }; \
+	  $(MAKE) --no-print-directory m2-restart-netlist || { echo "signoff-own: m2-restart-netlist FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # speed grade: metal change 2's function at 138.24 MHz under its own ID, in the revisions' outline and pins, from
@@ -312,6 +322,7 @@ FAST_LAYOUT_VARIABLES = BUILD=$(FAST_LAYOUT) RTL="$(FAST_RTL)" DERIVATIVE=fast O
 # the twelve runs as sign-off runs them, at the grade's clock
 fast-bench: fast-src
 	$(call bench_run,$(FAST_CONFIG),$(FAST_BUILD))
+	$(MAKE) --no-print-directory fast-restart
 
 fast-synth: fast-src
 	$(MAKE) --no-print-directory synth $(FAST_LAYOUT_VARIABLES)
@@ -349,6 +360,7 @@ fast-own:
 	  $(MAKE) --no-print-directory fast-runs || { status=1; \
 	    keys=$$($(PYTHON) scripts/own_keys.py $(OWN_NAME) fast-runs $(FAST_SEEN_DIR)); \
 	    echo "signoff-own: fast-runs FAILED$${keys:+ under $$keys}"; }; \
+	  $(MAKE) --no-print-directory fast-restart-netlist || { echo "signoff-own: fast-restart-netlist FAILED"; status=1; }; \
 	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # both changes' own runs at the grade's clock, on the RTL and on the final netlist, each run whatever the others give

@@ -12,7 +12,7 @@ index 1c524cd..0cac20f 100644
  
    // adoption after a core reset
 diff --git a/tb/ifc_tb_pkg.sv b/tb/ifc_tb_pkg.sv
-index 584ba51..2754820 100644
+index 8eb3b15..45cf68b 100644
 --- a/tb/ifc_tb_pkg.sv
 +++ b/tb/ifc_tb_pkg.sv
 @@ -22,7 +22,7 @@ package ifc_tb_pkg;

@@ -56,7 +56,7 @@ index 48c3229..71c6af2 100644
        REG_SCALE: read_value[8:0] = scale_schedule;
        REG_DETECT: read_value = {13'd0, hysteresis, 4'd0, threshold_shift, 4'd0, smoothing};
 diff --git a/rtl/ifc_spans.sv b/rtl/ifc_spans.sv
-index c34c0b4..7abaaf5 100644
+index b0f4b74..3b53c9b 100644
 --- a/rtl/ifc_spans.sv
 +++ b/rtl/ifc_spans.sv
 @@ -22,6 +22,7 @@ module ifc_spans
@@ -67,7 +67,7 @@ index c34c0b4..7abaaf5 100644
    output logic        busy
  );
  
-@@ -404,6 +405,18 @@ module ifc_spans
+@@ -401,6 +402,18 @@ module ifc_spans
      end
    end
  
@@ -118,10 +118,10 @@ index 3b3ab83..072c92d 100644
        last_spans = spans;
        last_runs = runs;
 diff --git a/tb/ifc_tb.sv b/tb/ifc_tb.sv
-index 94c7a93..372c7aa 100644
+index 997fadc..871a705 100644
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -964,6 +964,7 @@ module ifc_tb;
+@@ -978,6 +978,7 @@ module ifc_tb;
    config_write writes[$];
    int write_serial = 0;
    counter_read counter_reads[$];
@@ -129,7 +129,7 @@ index 94c7a93..372c7aa 100644
  
    // checker state that the host reads too
    hypothesis hypotheses[$];
-@@ -1007,6 +1008,7 @@ module ifc_tb;
+@@ -1021,6 +1022,7 @@ module ifc_tb;
      write_kind_t kind = WRITE_SCALE;
      bit shaping = 0;
      int entry_epoch = core_epoch;
@@ -137,7 +137,7 @@ index 94c7a93..372c7aa 100644
      if (address == ADDRESS_CONTROL && data[0] != control_value[0]) begin
        enable_state = 2;
        if (data[0]) framer_restart();
-@@ -1029,6 +1031,11 @@ module ifc_tb;
+@@ -1043,6 +1045,11 @@ module ifc_tb;
          enable_state = data[0] ? 1 : 0;
          if (!data[0]) disable_certain_time = t_hi + 2 * core_period;
          if (parity_changed) note_write(WRITE_PARITY, 0, data, t_lo, t_hi);
@@ -149,7 +149,7 @@ index 94c7a93..372c7aa 100644
        end
        ADDRESS_STREAM_ID: stream_id_value = data;
        ADDRESS_SCALE: begin
-@@ -1055,6 +1062,14 @@ module ifc_tb;
+@@ -1069,6 +1076,14 @@ module ifc_tb;
      ring_access(0, address, 32'($urandom), status, value, t_lo, t_hi, crossed);
    endtask
  
@@ -164,7 +164,7 @@ index 94c7a93..372c7aa 100644
    // read and compare a register whose value the host knows
    task automatic serve_read_check(input logic [15:0] address);
      logic [31:0] value;
-@@ -1074,8 +1089,7 @@ module ifc_tb;
+@@ -1088,8 +1103,7 @@ module ifc_tb;
          return;
        end
        ADDRESS_STATUS: begin
@@ -174,9 +174,9 @@ index 94c7a93..372c7aa 100644
          return;
        end
        default: begin
-@@ -1612,6 +1626,28 @@ module ifc_tb;
-     if ($realtime >= limit) fail($sformatf("frame %0d never completed its read", frame.frame_number));
-   endtask
+@@ -1631,6 +1645,28 @@ module ifc_tb;
+   int restart_lost_number = 0;
+   int restart_lost_frames = 0;
  
 +  // OVERFLOW_SEEN as the models hold it once this frame is counted. An underrun frame's own overflow proves
 +  // nothing, because the bench knows its window only to within the cycle in which the missing samples came.
@@ -203,15 +203,15 @@ index 94c7a93..372c7aa 100644
    task automatic handle_context(observed_packet context_packet);
      int number = context_packet.words[23][15:0];
      frame_record frame = null;
-@@ -1642,6 +1678,7 @@ module ifc_tb;
+@@ -1661,6 +1697,7 @@ module ifc_tb;
            hypotheses[i].add_entry(entry);
          end
          checker_run_epoch = candidate.run_epoch;
 +        overflow_seen_proved = 0;
        end
        disable_verdict(candidate, verdict);
-       if (candidate.frame_number == number && verdict != 2) begin
-@@ -1658,6 +1695,7 @@ module ifc_tb;
+       if (candidate.restart_met && verdict == 0 && !(candidate.frame_number == number &&
+@@ -1689,6 +1726,7 @@ module ifc_tb;
            fail($sformatf("frame %0d (timestamp %0d) is missing from the stream; frame %0d came instead",
                           candidate.frame_number, int'(candidate.timestamp), number));
          run_frame(candidate, 0);
@@ -219,7 +219,7 @@ index 94c7a93..372c7aa 100644
          drops_total++;
          frames_dropped_seen++;
          drop_flag_pending = 1;
-@@ -1703,6 +1741,7 @@ module ifc_tb;
+@@ -1740,6 +1778,7 @@ module ifc_tb;
      end
      hypotheses = surviving;
      compact_writes();
@@ -227,7 +227,7 @@ index 94c7a93..372c7aa 100644
  
      // skips and underruns up to this frame are counted by the time its context packet is out
      foreach (events[e])
-@@ -1795,7 +1834,17 @@ module ifc_tb;
+@@ -1842,7 +1881,17 @@ module ifc_tb;
          // everything of the old core epoch is gone
          frame_record kept[$];
          kept.delete();
@@ -246,7 +246,7 @@ index 94c7a93..372c7aa 100644
          frames = kept;
          context_count = 0;
          data_count = 0;
-@@ -1804,6 +1853,7 @@ module ifc_tb;
+@@ -1851,6 +1900,7 @@ module ifc_tb;
          reset_hypotheses();
          compact_writes();
          checker_run_epoch = run_epoch;
@@ -254,7 +254,7 @@ index 94c7a93..372c7aa 100644
        end else if (packet.words[0][31:28] == 4'h4 && packet.words.size() inside {24, 25}) begin
          handle_context(packet);
        end else begin
-@@ -1840,9 +1890,53 @@ module ifc_tb;
+@@ -1887,9 +1937,53 @@ module ifc_tb;
      end
    endfunction
  
@@ -308,7 +308,7 @@ index 94c7a93..372c7aa 100644
      note($sformatf("%0d frames checked, %0d with parity, %0d dropped, %0d underrun, %0d overflow, %0d skipped windows, %0d cut packets, largest latency %0d cycles, up to %0d readings of uncertain writes, %0d ring accesses, %0d bus cycles",
                     frames_checked, parity_frames, frames_dropped_seen, underrun_frames_seen, overflow_frames_seen, skipped_windows_total,
                     packets_cut, latency_max, hypotheses_peak, accesses_done, agg_checked));
-@@ -2686,7 +2780,8 @@ module ifc_tb;
+@@ -2733,7 +2827,8 @@ module ifc_tb;
        wait_quiet(40us);
        if (ddc_ready === 1'b1 || egress_tvalid === 1'b1) fail("stream ports not idle after the disable");
        reg_read(ADDRESS_STATUS, status_value, t_lo, t_hi);
@@ -318,7 +318,7 @@ index 94c7a93..372c7aa 100644
        read_check(ADDRESS_CONTROL);
        for (int i = 0; i < 12; i++) begin
          int bin = $urandom_range(0, 511);
-@@ -2743,6 +2838,131 @@ module ifc_tb;
+@@ -2790,6 +2885,131 @@ module ifc_tb;
      finish_run();
    endtask
  
@@ -450,16 +450,16 @@ index 94c7a93..372c7aa 100644
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -2823,6 +3043,7 @@ module ifc_tb;
-       "enable": run_enable();
+@@ -3098,6 +3318,7 @@ module ifc_tb;
        "overflow": run_overflow();
        "spans": run_spans();
+       "restart_drain": run_restart_drain();
 +      "overflow_seen": run_overflow_seen();
        default: begin
          fail($sformatf("no run named %s", test_name));
          $finish;
 diff --git a/tb/ifc_tb_pkg.sv b/tb/ifc_tb_pkg.sv
-index 9ef010e..aa584ad 100644
+index 4dd71ea..5ca3db5 100644
 --- a/tb/ifc_tb_pkg.sv
 +++ b/tb/ifc_tb_pkg.sv
 @@ -22,7 +22,7 @@ package ifc_tb_pkg;
@@ -491,7 +491,7 @@ index 9ef010e..aa584ad 100644
    class counter_event;
      int core_epoch;
      event_kind_t kind;
-@@ -193,6 +195,23 @@ package ifc_tb_pkg;
+@@ -195,6 +197,23 @@ package ifc_tb_pkg;
      endfunction
    endclass
  

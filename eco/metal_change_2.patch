@@ -1,6 +1,6 @@
 --- a/rtl/ifc.sv
 +++ b/rtl/ifc.sv
-@@ -79,6 +79,7 @@
+@@ -79,6 +79,7 @@ module ifc
    logic [3:0]  threshold_shift;
    logic [2:0]  hysteresis;
    logic        parity_enable;
@@ -8,7 +8,7 @@
  
    // crossing between the ring node and the registers
    logic        request_toggle;
-@@ -184,6 +185,7 @@
+@@ -184,6 +185,7 @@ module ifc
      .threshold_shift(threshold_shift),
      .hysteresis(hysteresis),
      .parity_enable(parity_enable),
@@ -16,7 +16,7 @@
      .threshold_request(threshold_request),
      .threshold_write(threshold_write),
      .threshold_bin(threshold_bin),
-@@ -305,6 +307,7 @@
+@@ -305,6 +307,7 @@ module ifc
      .bin_index(bin_index),
      .bin_data(bin_data),
      .stream_id(stream_id),
@@ -26,7 +26,7 @@
      .record_read_request(record_read_request),
 --- a/rtl/ifc_packer.sv
 +++ b/rtl/ifc_packer.sv
-@@ -10,6 +10,7 @@
+@@ -10,6 +10,7 @@ module ifc_packer
    input  logic [8:0]  bin_index,
    input  logic [31:0] bin_data,
    input  logic [31:0] stream_id,
@@ -34,7 +34,7 @@
    input  logic        record_ready,
    input  logic        record_slot,
    output logic        record_read_request,
-@@ -95,6 +96,7 @@
+@@ -95,6 +96,7 @@ module ifc_packer
    logic        frame_overflow;
    logic        frame_skipped;
    logic        frame_parity;
@@ -42,7 +42,7 @@
    logic [4:0]  span_count;
    logic [8:0]  runs_found;
    logic [15:0] frame_number;
-@@ -165,6 +167,7 @@
+@@ -165,6 +167,7 @@ module ifc_packer
    logic [8:0] next_last;
    logic [2:0] next_exponent;
    logic frame_fits;
@@ -50,7 +50,7 @@
  
    assign read_taken = record_read_request && record_read_grant;
    assign context_read = context_beat == 4'd1 || (context_beat >= 4'd3 && context_beat <= 4'd10);
-@@ -177,6 +180,7 @@
+@@ -177,6 +180,7 @@ module ifc_packer
    assign next_last = span_index[0] ? record_word[56:48] : record_word[24:16];
    assign next_exponent = span_index[0] ? record_word[62:60] : record_word[30:28];
    assign frame_fits = frame_beats <= egress_free_beats;
@@ -58,7 +58,7 @@
    assign last_context_beat = frame_parity ? PARITY_BEAT : LAST_CONTEXT_BEAT;
  
    // word and kind of the next record read
-@@ -205,7 +209,7 @@
+@@ -202,7 +206,7 @@ module ifc_packer
      end else if (context_launch) begin
        // the next beat's read, or after the last beat the first pair of descriptors
        if (context_beat == last_context_beat) begin
@@ -67,7 +67,7 @@
          record_read_address[4:0] <= WORD_SPANS;
          request_kind <= READ_PAIR;
        end else begin
-@@ -330,7 +334,7 @@
+@@ -321,7 +325,7 @@ module ifc_packer
          if (context_launch) begin
            context_beat <= context_beat + 4'd1;
            if (context_beat == last_context_beat) begin
@@ -76,7 +76,7 @@
            end
          end
        end else if (span_launch) begin
-@@ -350,6 +354,16 @@
+@@ -341,6 +345,16 @@ module ifc_packer
      end
    end
  
@@ -93,7 +93,7 @@
    // current span, taken from the descriptor pair at its first header beat
    always_ff @(posedge clk) begin
      if (span_launch && span_phase == 2'd0) begin
-@@ -467,7 +481,7 @@
+@@ -451,7 +465,7 @@ module ifc_packer
    logic [63:0] beat;
  
    assign launch_length = 10'(current_last) - 10'(current_first) + 10'd1;
@@ -104,7 +104,7 @@
  
 --- a/rtl/ifc_regs.sv
 +++ b/rtl/ifc_regs.sv
-@@ -20,6 +20,7 @@
+@@ -20,6 +20,7 @@ module ifc_regs
    output logic [3:0]  threshold_shift,
    output logic [2:0]  hysteresis,
    output logic        parity_enable,
@@ -112,7 +112,7 @@
    output logic        threshold_request,
    output logic        threshold_write,
    output logic [8:0]  threshold_bin,
-@@ -39,7 +40,7 @@
+@@ -39,7 +40,7 @@ module ifc_regs
    input  logic        overflow_seen
  );
  
@@ -121,7 +121,7 @@
    localparam logic [6:0] THRESHOLD_PAGE = REG_THRESHOLD_BASE[15:9];
  
    // adoption after a core reset
-@@ -93,7 +94,7 @@
+@@ -93,7 +94,7 @@ module ifc_regs
      read_value = '0;
      case (request_address)
        REG_ID: read_value = BLOCK_ID;
@@ -130,7 +130,7 @@
        REG_STATUS: read_value[2:0] = {overflow_seen, draining, datapath_clock_enable};
        REG_STREAM_ID: read_value = stream_id;
        REG_SCALE: read_value[8:0] = scale_schedule;
-@@ -135,6 +136,7 @@
+@@ -135,6 +136,7 @@ module ifc_regs
      if (!reset_n) begin
        enable <= 1'b0;
        parity_enable <= 1'b0;
@@ -138,7 +138,7 @@
        stream_id <= '0;
        scale_schedule <= 9'h1ff;
        smoothing <= 4'd4;
-@@ -145,6 +147,7 @@
+@@ -145,6 +147,7 @@ module ifc_regs
          REG_CONTROL: begin
            enable <= request_data[0];
            parity_enable <= request_data[1];
@@ -148,7 +148,7 @@
            stream_id <= request_data;
 --- a/tb/ifc_model_pkg.sv
 +++ b/tb/ifc_model_pkg.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,7 @@ package ifc_model_pkg;
      logic [3:0]  threshold_shift;
      logic [2:0]  hysteresis;
      bit          parity;
@@ -156,7 +156,7 @@
    } model_frame_t;
  
    typedef struct {
-@@ -384,11 +385,12 @@
+@@ -384,11 +385,12 @@ package ifc_model_pkg;
          spans[s].exponent = exponent;
        end
  
@@ -172,7 +172,7 @@
  
        // detector
        detect(info, bin_re, bin_im, map_new);
-@@ -419,6 +421,7 @@
+@@ -419,6 +421,7 @@ package ifc_model_pkg;
        status[1] = overflow;
        status[3] = info.skipped;
        status[4] = info.parity;
@@ -182,7 +182,7 @@
  
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -588,6 +588,11 @@
+@@ -602,6 +602,11 @@ module ifc_tb;
    int hypotheses_peak = 1;
    int mismatches_reported = 0;
    int parity_frames = 0;
@@ -194,7 +194,7 @@
    int parity_after_drop_frames = 0;
    int plain_after_drop_frames = 0;
    int last_frame_beats = 0;
-@@ -637,6 +642,17 @@
+@@ -651,6 +656,17 @@ module ifc_tb;
    int packets_cut = 0;
    int empty_beats = 0;
    longint beats_total = 0;
@@ -212,7 +212,7 @@
  
    function automatic void egress_core_reset();
      observed_packet marker = new();
-@@ -663,6 +679,7 @@
+@@ -677,6 +693,7 @@ module ifc_tb;
            fail($sformatf("egress beat changed under backpressure: %h/%h/%b became %h/%h/%b",
                           stalled_data, stalled_keep, stalled_last, egress_tdata, egress_tkeep, egress_tlast));
        end
@@ -220,7 +220,7 @@
        stalled = (egress_tvalid === 1'b1 && egress_tready !== 1'b1);
        stalled_data = egress_tdata;
        stalled_keep = egress_tkeep;
-@@ -680,9 +697,12 @@
+@@ -694,9 +711,12 @@ module ifc_tb;
          end else begin
            if (assembling == null) begin
              assembling = new();
@@ -233,7 +233,7 @@
            beats_in_packet++;
            if (egress_tkeep === 8'hff) begin
              assembling.words.push_back(egress_tdata[31:0]);
-@@ -704,6 +724,13 @@
+@@ -718,6 +738,13 @@ module ifc_tb;
                               size, assembling.words.size(), assembling.words[0]));
              assembling.last_cycle = cyc;
              assembling.last_time = $realtime;
@@ -247,7 +247,7 @@
              observed.push_back(assembling);
              assembling = null;
              beats_in_packet = 0;
-@@ -965,6 +992,8 @@
+@@ -979,6 +1006,8 @@ module ifc_tb;
    int write_serial = 0;
    counter_read counter_reads[$];
    status_read status_reads[$];
@@ -256,7 +256,7 @@
  
    // checker state that the host reads too
    hypothesis hypotheses[$];
-@@ -979,6 +1008,7 @@
+@@ -993,6 +1022,7 @@ module ifc_tb;
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
        else if (kind == WRITE_PARITY) hypotheses[i].parity = value[1];
@@ -264,7 +264,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -1009,12 +1039,15 @@
+@@ -1023,12 +1053,15 @@ module ifc_tb;
      bit shaping = 0;
      int entry_epoch = core_epoch;
      bit enabling = address == ADDRESS_CONTROL && data[0] && !control_value[0];
@@ -280,7 +280,7 @@
      if (crossed_reset || entry_epoch != core_epoch) begin
        crossed_reset = 1;
        return;
-@@ -1027,10 +1060,16 @@
+@@ -1041,10 +1074,16 @@ module ifc_tb;
          w.t_hi = t_hi;
          // a write that leaves ENABLE as it was neither starts nor ends a run
          if (data[0] != control_value[0]) writes.push_back(w);
@@ -298,7 +298,7 @@
          // the restart clears OVERFLOW_SEEN two core cycles after the core takes the write
          if (enabling) begin
            counter_event e = new(core_epoch, EVENT_OVERFLOW_SEEN_CLEAR, t_lo, t_hi + 3 * core_period, 1);
-@@ -1079,7 +1118,7 @@
+@@ -1093,7 +1132,7 @@ module ifc_tb;
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -307,7 +307,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1212,12 +1251,16 @@
+@@ -1226,12 +1265,16 @@ module ifc_tb;
  
    // block enable
    task automatic set_enable(input bit on);
@@ -327,7 +327,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1407,6 +1450,15 @@
+@@ -1421,6 +1464,15 @@ module ifc_tb;
        if (early > arrival) return 1;
        return 2;
      end
@@ -343,7 +343,7 @@
      early = frame.read_time - core_period;
      late = frame.read_time + core_period;
      if (late < w.t_lo) return 0;
-@@ -1423,6 +1475,7 @@
+@@ -1437,6 +1489,7 @@ module ifc_tb;
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
      else if (w.kind == WRITE_PARITY) h.parity = w.value[1];
@@ -351,7 +351,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1503,11 +1556,15 @@
+@@ -1517,11 +1570,15 @@ module ifc_tb;
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
        entry.info.parity = h.parity;
@@ -367,7 +367,7 @@
      end
    endtask
  
-@@ -1536,7 +1593,7 @@
+@@ -1550,7 +1607,7 @@ module ifc_tb;
      if (context_words[0][31:28] != 4'h4 || context_words[0][27:20] != 8'h01)
        fail($sformatf("frame %0d: context header %h", frame.frame_number, context_words[0]));
      if (context_words[4] != 0) fail($sformatf("frame %0d: context word 4 is %h", frame.frame_number, context_words[4]));
@@ -376,7 +376,7 @@
        fail($sformatf("frame %0d: status word %h has reserved bits set", frame.frame_number, context_words[5]));
      if (parity) begin
        logic [31:0] syndromes = context_syndromes(context_words);
-@@ -1569,7 +1626,8 @@
+@@ -1583,7 +1640,8 @@ module ifc_tb;
        for (int k = first; k < first + length && k < 512; k++) map[k] = 1;
        previous_last = first + length - 1;
      end
@@ -386,7 +386,7 @@
        for (int j = 0; j < 32; j++)
          if (context_words[6 + w][j] != map[32 * w + j])
            fail($sformatf("frame %0d: sent map bin %0d is %b, the spans say %b", frame.frame_number, 32 * w + j,
-@@ -1696,6 +1754,10 @@
+@@ -1727,6 +1785,10 @@ module ifc_tb;
                           candidate.frame_number, int'(candidate.timestamp), number));
          run_frame(candidate, 0);
          note_overflow_seen(candidate, context_packet.last_time);
@@ -397,7 +397,7 @@
          drops_total++;
          frames_dropped_seen++;
          drop_flag_pending = 1;
-@@ -1710,7 +1772,7 @@
+@@ -1741,7 +1803,7 @@ module ifc_tb;
      // the packets of the frame
      packets.push_back(context_packet);
      underrun = context_packet.words[5][0];
@@ -406,7 +406,7 @@
      for (int i = 0; i < span_count; i++) begin
        observed_packet packet;
        while (observed.size() == 0) @(posedge clk_core);
-@@ -1718,6 +1780,13 @@
+@@ -1755,6 +1817,13 @@ module ifc_tb;
        next_observed(packet);
        packets.push_back(packet);
      end
@@ -420,7 +420,7 @@
  
      run_frame(frame, $realtime - (cyc - context_packet.first_cycle) * core_period);
      cut = packets.size() < span_count + 1;
-@@ -1749,10 +1818,29 @@
+@@ -1786,10 +1855,29 @@ module ifc_tb;
            events[e].earliest <= frame.read_time + 512 * core_period && events[e].latest > context_packet.last_time)
          events[e].latest = context_packet.last_time;
  
@@ -450,7 +450,7 @@
      frames_checked++;
      if (frame.underrun) underrun_frames_seen++;
      begin
-@@ -1777,6 +1865,7 @@
+@@ -1814,6 +1902,7 @@ module ifc_tb;
        if (frame.underrun) flags = {flags, ", underrun"};
        if (frame.skipped) flags = {flags, ", after a skip"};
        if (context_packet.words[5][1]) flags = {flags, ", overflow"};
@@ -458,7 +458,7 @@
        note($sformatf("frame %0d window %0d read %0d: %0d spans%s, latency %0d after a hop pace of %0d",
                       frame.frame_number, frame.window_index, frame.read_cycle, span_count, flags,
                       packets[packets.size() - 1].last_cycle - frame.hop_cycle, frame.hop_pace));
-@@ -2963,6 +3052,300 @@
+@@ -3010,6 +3099,300 @@ module ifc_tb;
      finish_run();
    endtask
  
@@ -759,9 +759,9 @@
    // a bin joining two runs with its peak early in the stream, maps changing every frame, the worst frame
    task automatic run_spans();
      real amplitude[512];
-@@ -3044,6 +3427,7 @@
-       "overflow": run_overflow();
+@@ -3319,6 +3702,7 @@ module ifc_tb;
        "spans": run_spans();
+       "restart_drain": run_restart_drain();
        "overflow_seen": run_overflow_seen();
 +      "context_only": run_context_only();
        default: begin
@@ -769,7 +769,7 @@
          $finish;
 --- a/tb/ifc_tb_pkg.sv
 +++ b/tb/ifc_tb_pkg.sv
-@@ -22,7 +22,7 @@
+@@ -22,7 +22,7 @@ package ifc_tb_pkg;
    localparam logic [15:0] ADDRESS_OVERFLOWS = 16'h0009;
    localparam logic [15:0] ADDRESS_THRESHOLD = 16'h1000;
  
@@ -778,7 +778,7 @@
    localparam logic [8:0] SCALE_RESET = 9'h1ff;
    localparam logic [31:0] DETECT_RESET = 32'h00010004;
    localparam logic [31:0] DETECT_MASK = 32'h00070f0f;
-@@ -32,7 +32,8 @@
+@@ -32,7 +32,8 @@ package ifc_tb_pkg;
      WRITE_DETECT,
      WRITE_THRESHOLD,
      WRITE_ENABLE,
@@ -788,7 +788,7 @@
    } write_kind_t;
  
    typedef enum int {
-@@ -136,6 +137,7 @@
+@@ -137,6 +138,7 @@ package ifc_tb_pkg;
      longint hop_pace;
      logic [31:0] stream_id;
      bit complete;
@@ -796,7 +796,7 @@
      word_t window[512];
  
      function new();
-@@ -158,6 +160,7 @@
+@@ -160,6 +162,7 @@ package ifc_tb_pkg;
        hop_pace = 0;
        stream_id = 0;
        complete = 0;
@@ -804,7 +804,7 @@
        foreach (window[i]) window[i] = '0;
      endfunction
    endclass
-@@ -165,12 +168,14 @@
+@@ -167,12 +170,14 @@ package ifc_tb_pkg;
    // a packet as the sink received it, or a core reset marker
    class observed_packet;
      word_t words[$];
@@ -819,7 +819,7 @@
        first_cycle = 0;
        last_cycle = 0;
        last_time = 0;
-@@ -212,6 +217,25 @@
+@@ -214,6 +219,25 @@ package ifc_tb_pkg;
      endfunction
    endclass
  
@@ -845,7 +845,7 @@
    // one call on the model, kept so that a hypothesis can be rebuilt
    class journal_entry;
      int kind;
-@@ -244,15 +268,19 @@
+@@ -246,15 +270,19 @@ package ifc_tb_pkg;
      logic [8:0] scale;
      logic [31:0] detect;
      bit parity;
@@ -865,7 +865,7 @@
      endfunction
  
      task run_entry(journal_entry entry);
-@@ -278,6 +306,7 @@
+@@ -280,6 +308,7 @@ package ifc_tb_pkg;
        other.scale = scale;
        other.detect = detect;
        other.parity = parity;

@@ -275,7 +275,7 @@
  
 --- a/tb/ifc_tb.sv
 +++ b/tb/ifc_tb.sv
-@@ -587,6 +587,12 @@ module ifc_tb;
+@@ -601,6 +601,12 @@ module ifc_tb;
    int checker_run_epoch = 0;
    int hypotheses_peak = 1;
    int mismatches_reported = 0;
@@ -288,7 +288,7 @@
  
    // what the runs set out to produce
    int full_frames = 0;
-@@ -607,9 +613,15 @@ module ifc_tb;
+@@ -621,9 +627,15 @@ module ifc_tb;
    longint tready_low_until = 0;
    bit drops_allowed = 0;
    bit latency_checked = 1;
@@ -305,7 +305,7 @@
      else egress_tready <= ($urandom_range(0, 99) < tready_percent);
    end
  
-@@ -965,6 +977,7 @@ module ifc_tb;
+@@ -979,6 +991,7 @@ module ifc_tb;
      foreach (hypotheses[i]) begin
        if (kind == WRITE_SCALE) hypotheses[i].scale = value[8:0];
        else if (kind == WRITE_DETECT) hypotheses[i].detect = value & DETECT_MASK;
@@ -313,7 +313,7 @@
        else if (kind == WRITE_THRESHOLD) begin
          journal_entry entry = new(JOURNAL_THRESHOLD);
          entry.bin = bin;
-@@ -994,9 +1007,9 @@ module ifc_tb;
+@@ -1008,9 +1021,9 @@ module ifc_tb;
      write_kind_t kind = WRITE_SCALE;
      bit shaping = 0;
      int entry_epoch = core_epoch;
@@ -325,7 +325,7 @@
      end
      if (address == ADDRESS_CONTROL && !data[0] && control_value[0]) disable_begin();
      ring_access(1, address, data, status, read_data, t_lo, t_hi, crossed_reset, resumed, resumed_start);
-@@ -1008,11 +1021,14 @@ module ifc_tb;
+@@ -1022,11 +1035,14 @@ module ifc_tb;
      case (address)
        ADDRESS_CONTROL: begin
          config_write w = new(write_serial++, WRITE_ENABLE, 0, data, core_epoch, run_epoch, t_lo);
@@ -342,7 +342,7 @@
        end
        ADDRESS_STREAM_ID: stream_id_value = data;
        ADDRESS_SCALE: begin
-@@ -1048,7 +1064,7 @@ module ifc_tb;
+@@ -1062,7 +1078,7 @@ module ifc_tb;
      serve_read(address, value, t_lo, t_hi);
      case (address)
        ADDRESS_ID: expected = ID_VALUE;
@@ -351,7 +351,7 @@
        ADDRESS_STREAM_ID: expected = stream_id_value;
        ADDRESS_SCALE: expected = {23'h0, scale_value};
        ADDRESS_DETECT: expected = detect_value;
-@@ -1182,7 +1198,12 @@ module ifc_tb;
+@@ -1196,7 +1212,12 @@ module ifc_tb;
  
    // block enable
    task automatic set_enable(input bit on);
@@ -365,7 +365,7 @@
    endtask
  
    // all thresholds, two frames per access
-@@ -1387,6 +1408,7 @@ module ifc_tb;
+@@ -1401,6 +1422,7 @@ module ifc_tb;
      h.applied[w.id] = 1;
      if (w.kind == WRITE_SCALE) h.scale = w.value[8:0];
      else if (w.kind == WRITE_DETECT) h.detect = w.value & DETECT_MASK;
@@ -373,7 +373,7 @@
      else begin
        journal_entry entry = new(JOURNAL_THRESHOLD);
        entry.bin = w.bin;
-@@ -1466,6 +1488,7 @@ module ifc_tb;
+@@ -1480,6 +1502,7 @@ module ifc_tb;
        entry.info.smoothing = h.detect[3:0];
        entry.info.threshold_shift = h.detect[11:8];
        entry.info.hysteresis = h.detect[18:16];
@@ -381,7 +381,7 @@
        h.journal.push_back(entry);
        h.model.stream_id = frame.stream_id;
        h.model.process(entry.info, frame.window, h.packets);
-@@ -1494,12 +1517,22 @@ module ifc_tb;
+@@ -1508,12 +1531,22 @@ module ifc_tb;
      int runs = context_words[5][24:16];
      bit map[512];
      int previous_last = -1;
@@ -406,7 +406,7 @@
      if (span_count > 16 || (runs <= 16 && span_count != runs) || (runs > 16 && span_count != 16))
        fail($sformatf("frame %0d: %0d spans for %0d runs", frame.frame_number, span_count, runs));
      if (context_words[23][31:16] != 0) fail($sformatf("frame %0d: context word 23 is %h", frame.frame_number, context_words[23]));
-@@ -1727,6 +1760,10 @@ module ifc_tb;
+@@ -1774,6 +1807,10 @@ module ifc_tb;
        if (length % 2 == 0) all_odd = 0;
        if (first <= 250 && first + length - 1 >= 262 && packets[i].words[5][7:0] >= 3) joined_peak_frames++;
      end
@@ -417,7 +417,7 @@
      if (spans == 1 && bin_total == 512) full_frames++;
      if (spans == 16 && all_odd && bin_total >= 480) sixteen_odd_frames++;
      if (!frame.underrun) begin
-@@ -1767,7 +1804,7 @@ module ifc_tb;
+@@ -1814,7 +1851,7 @@ module ifc_tb;
          reset_hypotheses();
          compact_writes();
          checker_run_epoch = run_epoch;
@@ -426,7 +426,7 @@
          handle_context(packet);
        end else begin
          fail($sformatf("packet with header %h and %0d words where a context packet belongs", packet.words[0], packet.words.size()));
-@@ -1806,8 +1843,8 @@ module ifc_tb;
+@@ -1853,8 +1890,8 @@ module ifc_tb;
    task automatic finish_run();
      wait_quiet(60us);
      check_counter_reads();
@@ -437,7 +437,7 @@
                     packets_cut, latency_max, hypotheses_peak, accesses_done, agg_checked));
      if (frames_checked == 0) fail("no frame was checked");
      if (error_count == 0) $display("BENCH PASS");
-@@ -1845,6 +1882,9 @@ module ifc_tb;
+@@ -1892,6 +1929,9 @@ module ifc_tb;
      hop_regime.push_back(chirp_table);
      noise_amplitude = 48;
      bring_up(0, detect_word(1, 0, 1), SCALE_RESET);
@@ -447,7 +447,7 @@
      start_traffic();
      wait_frames(14);
      write_register(ADDRESS_DETECT, detect_word(1, 5, 1));
-@@ -1856,6 +1896,7 @@ module ifc_tb;
+@@ -1903,6 +1943,7 @@ module ifc_tb;
      check_counters_now();
      if (full_frames < 10 || sixteen_odd_frames < 10)
        fail($sformatf("%0d full-occupancy frames and %0d frames of sixteen odd spans, ten of each expected", full_frames, sixteen_odd_frames));
@@ -455,7 +455,7 @@
      report_workload();
      finish_run();
    endtask
-@@ -1894,12 +1935,13 @@ module ifc_tb;
+@@ -1941,12 +1982,13 @@ module ifc_tb;
    // egress backpressure, short and sustained, whole-frame drops
    task automatic run_backpressure();
      chirp_table = make_chirp_table(20000.0);
@@ -470,7 +470,7 @@
      noise_amplitude = 16;
      drops_allowed = 1;
      latency_checked = 0;
-@@ -1909,24 +1951,103 @@ module ifc_tb;
+@@ -1956,24 +1998,103 @@ module ifc_tb;
      wait_frames(8);
      tready_percent = 100;
      tready_low_until = cyc + 4000;
@@ -577,7 +577,7 @@
    // DDC pauses, bursts, underrun frames, skipped windows, the late hop that catches up
    task automatic run_ddc();
      chirp_table = make_chirp_table(20000.0);
-@@ -2046,9 +2167,8 @@ module ifc_tb;
+@@ -2093,9 +2214,8 @@ module ifc_tb;
        read_check(address);
      end
  
@@ -588,7 +588,7 @@
      read_check(ADDRESS_CONTROL);
      wait_frames(2);
  
-@@ -2147,12 +2267,18 @@ module ifc_tb;
+@@ -2194,12 +2314,18 @@ module ifc_tb;
      wait_frames(3);
      for (int i = 0; i < 22; i++) begin
        wait_core_cycles($urandom_range(100, 1100));
@@ -609,7 +609,7 @@
      ddc_stop();
      wait_quiet(60us);
      check_counters_now();
-@@ -2649,6 +2775,21 @@ module ifc_tb;
+@@ -2923,6 +3049,21 @@ module ifc_tb;
      finish_run();
    endtask
  
@@ -631,7 +631,7 @@
    // progress trace on request
    initial begin
      if ($test$plusargs("trace")) begin
-@@ -2668,6 +2809,7 @@ module ifc_tb;
+@@ -2942,6 +3083,7 @@ module ifc_tb;
      void'($urandom(seed));
      noise_seed = seed;
      note($sformatf("run %s, seed %0d, core period %0.3f ns, ring phase %0.2f ns", test_name, seed, core_period, ring_phase));
@@ -688,7 +688,7 @@
    function automatic int bit_reverse9(int index);
      int result = 0;
      for (int i = 0; i < 9; i++) if (index[i]) result |= 1 << (8 - i);
-@@ -202,6 +224,7 @@ package ifc_tb_pkg;
+@@ -204,6 +226,7 @@ package ifc_tb_pkg;
      bit applied[int];
      logic [8:0] scale;
      logic [31:0] detect;
@@ -696,7 +696,7 @@
      packet_t packets[$];
      bit overflow;
  
-@@ -209,6 +232,7 @@ package ifc_tb_pkg;
+@@ -211,6 +234,7 @@ package ifc_tb_pkg;
        model = new();
        scale = SCALE_RESET;
        detect = DETECT_RESET;
@@ -704,7 +704,7 @@
        overflow = 0;
      endfunction
  
-@@ -234,6 +258,7 @@ package ifc_tb_pkg;
+@@ -236,6 +260,7 @@ package ifc_tb_pkg;
        other = new();
        other.scale = scale;
        other.detect = detect;

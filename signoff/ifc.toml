@@ -6,6 +6,13 @@ synth = "build/ifc/synth/ifc.v"
 def = "build/ifc/final/ifc_filled.def"
 gds = "build/ifc/final/ifc.gds"
 
+# the restart run, beside the twelve runs, which are as many as a bench may have. Coverage and mutants count it;
+# the bench check runs only the twelve, so make restart-rtl runs it on the RTL and the own checks on the netlist
+[[extra_bench]]
+top = "ifc_tb"
+files = ["tb/ifc_model_pkg.sv", "tb/ifc_tb_pkg.sv", "tb/ifc_tb.sv"]
+plusargs = ["+test=restart_drain +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

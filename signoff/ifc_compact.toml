@@ -14,6 +14,11 @@ top = "ifc_tb"
 files = ["build/compact/src/tb/ifc_model_pkg.sv", "build/compact/src/tb/ifc_tb_pkg.sv", "build/compact/src/tb/ifc_tb.sv"]
 plusargs = ["+test=overflow_seen +seed=13"]
 
+[[extra_bench]]
+top = "ifc_tb"
+files = ["build/compact/src/tb/ifc_model_pkg.sv", "build/compact/src/tb/ifc_tb_pkg.sv", "build/compact/src/tb/ifc_tb.sv"]
+plusargs = ["+test=restart_drain +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

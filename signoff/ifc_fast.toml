@@ -23,6 +23,11 @@ top = "ifc_tb"
 files = ["build/fast/src/tb/ifc_model_pkg.sv", "build/fast/src/tb/ifc_tb_pkg.sv", "build/fast/src/tb/ifc_tb.sv"]
 plusargs = ["+test=context_only +seed=13 +period_ns=7.233"]
 
+[[extra_bench]]
+top = "ifc_tb"
+files = ["build/fast/src/tb/ifc_model_pkg.sv", "build/fast/src/tb/ifc_tb_pkg.sv", "build/fast/src/tb/ifc_tb.sv"]
+plusargs = ["+test=restart_drain +seed=1 +period_ns=7.233"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fast/func.sdc"]

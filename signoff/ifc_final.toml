@@ -12,6 +12,13 @@ gds = "build/final/layout/ifc/final/ifc.gds"
 start = "build/ifc/final/ifc_filled.def"
 keep = ["pins", "pin_order", "outline"]
 
+# the restart run, beside the twelve runs, which are as many as a bench may have. Coverage and mutants count it;
+# the bench check runs only the twelve, so make restart-rtl runs it on the RTL and the own checks on the netlist
+[[extra_bench]]
+top = "ifc_tb"
+files = ["build/final/src/tb/ifc_model_pkg.sv", "build/final/src/tb/ifc_tb_pkg.sv", "build/final/src/tb/ifc_tb.sv"]
+plusargs = ["+test=restart_drain +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -25,6 +25,11 @@ top = "ifc_tb"
 files = ["build/m2/src/tb/ifc_model_pkg.sv", "build/m2/src/tb/ifc_tb_pkg.sv", "build/m2/src/tb/ifc_tb.sv"]
 plusargs = ["+test=context_only +seed=13"]
 
+[[extra_bench]]
+top = "ifc_tb"
+files = ["build/m2/src/tb/ifc_model_pkg.sv", "build/m2/src/tb/ifc_tb_pkg.sv", "build/m2/src/tb/ifc_tb.sv"]
+plusargs = ["+test=restart_drain +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
