@@ -151,3 +151,64 @@ fast-context: fast-src
 
 fast-context-netlist: fast-src
 	$(call seen_pass,$(FAST_FINAL)/$(TOP).v,$(FAST_SEEN_DIR)/context_netlist,$(FAST_SRC),the grade's final netlist)
+
+# the restart_drain run, which sign-off counts as an extra bench, on each configuration's RTL and final netlist.
+# It must fail on the base RTL with the packer's restart as it was before the mend, which cut a frame that the
+# packer was writing
+RESTART_PLUSARGS := +test=restart_drain +seed=1 +period_ns=8.138
+RESTART_DIR = $(BUILD)/restart
+RESTART_BAD_DIR = $(RESTART_DIR)/bad
+
+.PHONY: restart-rtl restart-netlist restart-bad final-restart final-restart-netlist m1-restart m1-restart-netlist \
+  m2-restart m2-restart-netlist compact-restart compact-restart-netlist fast-restart fast-restart-netlist
+
+restart-rtl restart-netlist restart-bad final-restart final-restart-netlist m1-restart m1-restart-netlist \
+  m2-restart m2-restart-netlist compact-restart compact-restart-netlist: SEEN_PLUSARGS := $(RESTART_PLUSARGS)
+fast-restart fast-restart-netlist: SEEN_PLUSARGS := +test=restart_drain +seed=1 +period_ns=7.233
+
+restart-rtl:
+	$(call seen_pass,$(RTL),$(RESTART_DIR)/rtl,.,the RTL)
+
+restart-netlist:
+	$(call seen_pass,$(FINAL_DIR)/$(TOP).v,$(RESTART_DIR)/netlist,.,the final netlist)
+
+restart-bad:
+	@rm -rf $(RESTART_BAD_DIR)
+	@mkdir -p $(RESTART_BAD_DIR)
+	cp -r rtl $(RESTART_BAD_DIR)/rtl
+	patch -s -p1 -d $(RESTART_BAD_DIR) < tests/cases/restart_unmended.patch
+	@$(call SEEN_RUN,$(addprefix $(RESTART_BAD_DIR)/,$(RTL)),$(RESTART_BAD_DIR),.) \
+	  && { echo "restart-bad: the RTL without the mend passed"; exit 1; }; \
+	  grep -h "^BENCH FAIL" $(RESTART_BAD_DIR)/run.log | head -3; \
+	  grep -q "^BENCH FAIL at .*the context packet announces [0-9]* data packets, [0-9]* came before" $(RESTART_BAD_DIR)/run.log
+	@echo "restart-bad: the run failed on the RTL without the mend, as it must"
+
+final-restart: final-src
+	$(call seen_pass,$(ECO_RTL),$(ECO_BUILD)/restart/rtl,$(ECO_SRC),the patched RTL)
+
+final-restart-netlist: final-src
+	$(call seen_pass,$(ECO_LAYOUT)/$(TOP)/final/$(TOP).v,$(ECO_BUILD)/restart/netlist,$(ECO_SRC),the final netlist)
+
+m1-restart: m1-src
+	$(call seen_pass,$(M1_RTL),$(M1_BUILD)/restart/rtl,$(M1_SRC),the patched RTL)
+
+m1-restart-netlist: m1-src
+	$(call seen_pass,$(M1_FINAL)/$(TOP).v,$(M1_BUILD)/restart/netlist,$(M1_SRC),the change's final netlist)
+
+m2-restart: m2-src
+	$(call seen_pass,$(M2_RTL),$(M2_BUILD)/restart/rtl,$(M2_SRC),the patched RTL)
+
+m2-restart-netlist: m2-src
+	$(call seen_pass,$(M2_FINAL)/$(TOP).v,$(M2_BUILD)/restart/netlist,$(M2_SRC),the change's final netlist)
+
+compact-restart: compact-src
+	$(call seen_pass,$(COMPACT_RTL),$(COMPACT_BUILD)/restart/rtl,$(COMPACT_SRC),the patched RTL)
+
+compact-restart-netlist: compact-src
+	$(call seen_pass,$(COMPACT_LAYOUT)/$(TOP)/final/$(TOP).v,$(COMPACT_BUILD)/restart/netlist,$(COMPACT_SRC),the derivative's final netlist)
+
+fast-restart: fast-src
+	$(call seen_pass,$(FAST_RTL),$(FAST_BUILD)/restart/rtl,$(FAST_SRC),the grade's RTL)
+
+fast-restart-netlist: fast-src
+	$(call seen_pass,$(FAST_FINAL)/$(TOP).v,$(FAST_BUILD)/restart/netlist,$(FAST_SRC),the grade's final netlist)
