@@ -91,7 +91,7 @@ RUNS ?= $(SIGNOFF_RUNS) $(RELEASE_RUNS)
 
 .PHONY: base-layout base-verdict final-verdict verdicts release base-release final-release m1-release \
   first-own-lane own-lane m2-own-lane fast-own-lane density-lane change-density-lane base-verdict-signoff \
-  base-verdict-own
+  base-verdict-own base-own
 
 # the patched copies are made first, one make at a time, since two makes that refresh one copy at once can clash.
 # The six layouts run side by side (17.4 GB at their peaks). Each later phase runs at most two heavy lanes of plain
@@ -155,7 +155,13 @@ base-verdict-signoff:
 	$(call judged_run,ifc_current,$(MAKE) --no-print-directory current-own CURRENT_BAD=1)
 
 base-verdict-own:
-	$(call judged_run,ifc_own,$(MAKE) --no-print-directory signoff-own)
+	$(call judged_run,ifc_own,$(MAKE) --no-print-directory base-own)
+
+base-own:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-own || status=1; \
+	  $(MAKE) --no-print-directory restart-netlist || { echo "signoff-own: restart-netlist FAILED"; status=1; }; \
+	  test $$status -eq 0 && echo "signoff-own: PASS"
 
 # the kit's density rules with its main rules on each configuration's filled GDS
 DENSITY_DIR := $(BUILD)/signoff-density

@@ -33,9 +33,10 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-# function: lock, design, bench, coverage and mutants of the base revision, and the benches of the final
-# revision, its two metal changes and the compact derivative
+# function: lock, design, bench, coverage and mutants of the base revision, its restart run with the run's bad
+# input, and the benches of the final revision, its two metal changes and the compact derivative
 step bench signoff_verdict build/ci/bench.log signoff/ifc.toml -j 8 --only lock,design,bench,coverage,mutants
+step restart make restart-rtl restart-bad
 step final-bench make final-bench
 step m1-bench make m1-bench
 step m2-bench make m2-bench
