@@ -3,6 +3,13 @@ Metal-only changes
 
 A revision whose base layers are out can still take a small functional change in its metal and via layers. The change reconnects spare cells that every layout carries (Specification, Spare cells) and leaves every cell, tie cell and filler where it is and at its size, so that the masks of the base layers are reused.
 
+Changes laid out anew
+---------------------
+
+The mend of the packer's restart (Specification, Enable) changes the final revision's cells, so its base layers are new and no mask of release 1.6 is reused. Metal changes 1 and 2 are therefore laid out by the whole flow from their patched RTL, in the revisions' outline and pins, like the speed grade. Their sign-off configurations keep the final revision's pins, pin order and outline, and their synthesized netlists are those of their own layouts. Their flip-flops are ordinary registers that the flow stitches into the scan chains, and every spare cell of those layouts is unused and left for the next change.
+
+The stages, gate lists and checks of the sections Metal change 1, Keeping the upper masks and Metal change 2 (``eco/metal_change_1.tcl``, ``eco/metal_change_2.tcl``, ``flow/metal_change*.tcl`` and ``scripts/change_*.py``) name nets of release 1.6's layouts. They stay in the repository as the procedure for the next change but are no longer built, and they run at commit ``b046752``, the commit of release 1.6. The figures in those sections are from the builds that each section names.
+
 Layers
 ------
 

@@ -66,7 +66,7 @@ A write of ``PARITY`` takes effect from the next window read, as a write of ``SC
 Metal change 1
 ~~~~~~~~~~~~~~
 
-The final revision's first metal change adds an overflow flag to ``STATUS`` and raises the revision in ``ID``. It is made on the spare cells of the final revision's layout, in the metal and via layers alone (Metal-only changes, Metal change 1). Every other register and every port behave as in the final revision.
+The final revision's first metal change adds an overflow flag to ``STATUS`` and raises the revision in ``ID``. It was first made on the spare cells of the final revision's layout, in the metal and via layers alone (Metal-only changes, Metal change 1), and is laid out by the whole flow from its RTL since the packer's restart was mended in the base layers (Metal-only changes, Changes laid out anew). Every other register and every port behave as in the final revision.
 
 ========== ============ ====== ============ ==========================================================
 Address    Name         Access Reset        Fields
@@ -80,7 +80,7 @@ Address    Name         Access Reset        Fields
 Metal change 2
 ~~~~~~~~~~~~~~
 
-The final revision's second metal change, made on top of metal change 1, adds a context-only mode. While it is in effect, a frame sends its context packet and no data packet, so a receiver follows the spectrum's occupancy alone at a lower link rate. It is made on spare cells in Metal1 to Metal3 alone, with every mask from Via3 up kept (Metal-only changes, Metal change 2). ``OVERFLOW_SEEN`` and every other register and port behave as after metal change 1.
+The final revision's second metal change, made on top of metal change 1, adds a context-only mode. While it is in effect, a frame sends its context packet and no data packet, so a receiver follows the spectrum's occupancy alone at a lower link rate. It was first made on spare cells in Metal1 to Metal3 alone, with every mask from Via3 up kept (Metal-only changes, Metal change 2), and is laid out by the whole flow from its RTL like metal change 1. ``OVERFLOW_SEEN`` and every other register and port behave as after metal change 1.
 
 ========== ============ ====== ============ ==========================================================
 Address    Name         Access Reset        Fields
