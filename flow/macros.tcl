@@ -189,37 +189,33 @@ foreach name $passage_macros {
   }
 }
 
-# where a centre macro's pin edge and a column macro's pin edge face each other across a corner, the routes of
-# both macros' pins and the routes between the bands beside them cross in the corner. Cells placed there left
-# gcells up to six tracks over the reserve in trial layouts of the final revision and the compact derivative,
-# so the placer keeps its cells out of the corner and the band above and below the gap between the pin edges
+# where a centre macro's pin edge and a column macro's pin edge face opposite ways beside each other, the routes of
+# both macros' pins and the routes between the bands beside them cross in the corner between them. Cells placed
+# there left gcells up to seven tracks over the reserve in the first layouts of the final revision and the compact
+# derivative, so the placer keeps its cells out of the space between the two macros from below the lower pin edge
+# to above the higher one
 foreach {centre column} $corner_gap_macros {
+  set edges {}
   foreach {macro_name instance master macro_column orientation} $macro_table {
-    if {$macro_name eq $centre} {
-      set centre_box [[find_macro $instance $master] getBBox]
-    } elseif {$macro_name eq $column} {
-      set column_box [[find_macro $instance $master] getBBox]
+    if {$macro_name eq $centre || $macro_name eq $column} {
+      set box [[find_macro $instance $master] getBBox]
+      set boxes($macro_name) $box
+      lappend edges [microns [expr {$orientation eq "MX" ? [$box yMax] : [$box yMin]}]]
     }
   }
-  if {[$column_box xMin] >= [$centre_box xMax]} {
-    set left [microns [$centre_box xMax]]
-    set right [microns [$column_box xMin]]
+  if {[$boxes($column) xMin] >= [$boxes($centre) xMax]} {
+    set left [microns [$boxes($centre) xMax]]
+    set right [microns [$boxes($column) xMin]]
   } else {
-    set left [microns [$column_box xMax]]
-    set right [microns [$centre_box xMin]]
+    set left [microns [$boxes($column) xMax]]
+    set right [microns [$boxes($centre) xMin]]
   }
-  if {[$column_box yMax] <= [$centre_box yMin]} {
-    set bottom [expr {[microns [$column_box yMax]] - $corner_gap_depth}]
-    set top [expr {[microns [$centre_box yMin]] + $corner_gap_depth}]
-  } else {
-    set bottom [expr {[microns [$centre_box yMax]] - $corner_gap_depth}]
-    set top [expr {[microns [$column_box yMin]] + $corner_gap_depth}]
-  }
-  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu [expr {max($bottom, $core_bottom)}]] [dbu $right] \
-    [dbu [expr {min($top, $core_top)}]]]
+  set bottom [expr {max([tcl::mathfunc::min {*}$edges] - $corner_gap_depth, $core_bottom)}]
+  set top [expr {min([tcl::mathfunc::max {*}$edges] + $corner_gap_depth, $core_top)}]
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]]
   $blockage setSoft
-  puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f in the corner between %s and %s" $left \
-    [expr {max($bottom, $core_bottom)}] $right [expr {min($top, $core_top)}] $centre $column]
+  puts [format "flow: soft blockage %.1f %.1f to %.1f %.1f in the corner between %s and %s" $left $bottom $right \
+    $top $centre $column]
 }
 
 save_stage floorplan 2_macros.odb

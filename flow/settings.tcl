@@ -66,8 +66,8 @@ set inner_end_macros {T}
 # centre macros whose side gaps carry the routes past them, kept free of cells
 set channel_mouth_macros {P}
 
-# centre and column macros whose pin edges face each other across a corner, kept free of cells there and this far
-# above and below the gap between the pin edges
+# centre and column macros whose pin edges face opposite ways beside each other, with the space between them kept
+# free of cells from this far below the lower pin edge to this far above the higher one
 set corner_gap_macros {D0 H}
 set corner_gap_depth 40.0
 
