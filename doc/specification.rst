@@ -417,6 +417,13 @@ The Metal5 corridor for the aggregation bus is 130 um instead of the planned 80 
 
 From release 1.2 on, P stands near the north edge with its pins facing south, under a 60 um band that holds the egress output registers, and D0's pin edge lies 240 um above the south edge instead of 200 um. With P's pins facing north under a 150 um band, every route between that band and the rest of the centre strip passed the gaps beside P, and in the narrower input band the FFT's stage 6 multiplier was pushed east of D0, where the bus and the DDC inputs pass. Each crossing of a Metal1 rail and a TopMetal1 strap has two columns of cuts, so that the stack leaves most of the vertical tracks under the strap free (run record Release 1.2).
 
+D0's pin edge faces south 20 um above H's, which faces north, in the corner between D0's east edge and H's west edge. The routes of both macros' pins and the routes between the input band and the band east of D0 cross in that corner. In the first layouts of release 1.7 it held gcell edges up to seven tracks over the reserve in the final revision and the compact derivative, and metal change 2's global route overflowed there. The floorplan therefore keeps the corner free of cells, with a soft blockage between the two macros from 40 um below the lower pin edge to 40 um above the higher one, in every configuration. The same treatment of the corner between D1 and D2, where D1's pin edge faces north 65 um above D2's, was tried and not taken, because it moved the congestion and lost setup slack in four configurations (run record Release 1.7).
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Every layout goes through an ECO stage on its routed database. Where a scene misses setup by less than 0.15 ns without the fill, or misses hold, the stage buffers every stage slower than 0.8 ns on a failing path halfway to its load, repairs setup to that margin and hold, and routes the touched nets again. A layout that meets the margin is left as it was. The margin covers the fill, which took 0.09 to 0.11 ns from the worst setup paths of release 1.7's first layouts (Timing with the fill).
+
 Scan port budgets
 ~~~~~~~~~~~~~~~~~
 
