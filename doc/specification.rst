@@ -616,7 +616,7 @@ The grid is the revisions' grid on the new outline, without the rows of the two 
 Placement density
 ~~~~~~~~~~~~~~~~~
 
-The placer's target density is 0.68 instead of 0.58, because the utilization is 57% instead of 48%. The floorplan check holds every region of the placed netlist to 75% instead of 65%, which leaves room for repair buffers and the clock tree in the densest region.
+The placer's target density is 0.69 instead of 0.58, because the utilization is 57% instead of 48%. At 0.68 the placed netlist of release 1.7 filled the channel between E1 and F1 to 75.4%, above the check's bound below, and at 0.69 to 69.3% (run record Release 1.7). The floorplan check holds every region of the placed netlist to 75% instead of 65%, which leaves room for repair buffers and the clock tree in the densest region.
 
 Spares
 ~~~~~~

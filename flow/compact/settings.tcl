@@ -8,8 +8,9 @@ set min_core_height 1240.45
 set max_die_area 2878000.0
 set outline_file flow/compact/outline.tcl
 
-# placement
-set placement_density 0.68
+# placement; at 0.68 the placed netlist of release 1.7 filled the channel between E1 and F1 to 76%, against 69%
+# at 0.69
+set placement_density 0.69
 set region_density_limit 0.75
 
 # power grid
