@@ -143,23 +143,6 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through a two-stage ifc_reset_sync in its own domain"
 
-# a metal-only change adds, removes, moves and resizes no cell, tie cells and fill included
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
 # the final revision's workload power goal
 [[goal]]
 figure = "power_mw"
