@@ -27,40 +27,39 @@ Current density
 
 ``make current`` holds the block's own wires to the kit's average current limits, which the technology LEF gives per um of width on each metal and per cut on each via layer. The SG13G2 Process Specification (Maximum Current Densities) states them for 11 years of operation at 105 C. The supply currents are those of the sign-off IR check, which runs the func mode at the typical corner with the activity of the bench's workload run. Each segment is compared with its layer's limit times the width of the shape that carries it, and each via with its cut layer's limit times its cuts. The SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and the Via4 cuts onto them are reported on their own. A signal net is bounded by its whole switched charge at the fastest clock (122.88 MHz) and the highest supply (1.32 V), twice over for a clock net, with the capacitance of its load pins and of its wires, the larger of sign-off's slow-corner parasitics, which leave fill out, and the flow's slow-corner extraction with every fill shape as a wire of the ground net, through its narrowest wire or via. A net over that bound is traced along its wires from the driver, each segment carrying the capacitance beyond it. The check fails on any ratio above 1 and on any input that it cannot read or place.
 
-The figures below are the worst ratio of current to limit, from the sign-off outputs of the release 1.6 build, which are those of release 1.5, since the fill changes neither the grid nor sign-off's extraction. The row with the filled extraction is from the check of commit ``e7105e2``, run on the same outputs and the release 1.6 build's final stages after the release (run record Fill, After release 1.6); the release's own check used sign-off's capacitance alone. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
+The figures below are the worst ratio of current to limit, from the checks that ``make release`` ran on the sign-off outputs of the release 1.7 build (run record Release 1.7). The speed grade's are in its own section. The chip's grid carries the block's current into the TopMetal1 pins, about 0.16 mA at most on one pin segment.
 
 =================================== ======= ============== ============== ============== ==================
 Layer or item                       Base    Final          Metal change 1 Metal change 2 Compact derivative
 =================================== ======= ============== ============== ============== ==================
-Metal1 (rails and cell supply pins) 0.204   0.198          0.198          0.198          0.207
-Via1 to Via4 (stacks to TopMetal1)  0.038   0.038          0.038          0.038          0.041
-TopVia1                             0.011   0.011          0.011          0.011          0.012
+Metal1 (rails and cell supply pins) 0.186   0.200          0.190          0.216          0.204
+Via1 to Via4 (stacks to TopMetal1)  0.041   0.039          0.038          0.044          0.047
+TopVia1                             0.012   0.011          0.011          0.012          0.013
 Metal4 (SRAM supply pins)           0.004   0.004          0.004          0.004          0.004
 Metal5                              0.005   0.005          0.005          0.005          0.004
 TopMetal1                           0.003   0.003          0.003          0.003          0.002
-worst SRAM supply connection        0.004   0.004          0.004          0.004          0.004
-signal nets, worst bound            0.529   0.424          0.424          0.424          0.436
-the same with the filled extraction 0.568   0.488          0.488          0.487          0.469
+worst SRAM connection               0.004   0.004          0.004          0.004          0.004
+signal nets, worst bound            0.559   0.645          0.492          0.586          0.529
 signal nets over the bound          0       0              0              0              0
 =================================== ======= ============== ============== ============== ==================
 
 Fill and density
 ----------------
 
-The block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1 (datatype 22, the kit's filler layers) inside its outline and at least 3 um from its edges, and the free places in its rows hold the kit's filler cells (Specification, Metal fill). With its fill the block meets every density rule of the kit alone but TM2.c, the global TopMetal2 minimum of 25%, in each of the five configurations (run record Release 1.6). TopMetal2 belongs to the chip, and the block draws nothing on it.
+The block is delivered filled. Its GDS holds metal fill on Metal1 to Metal5 and TopMetal1 (datatype 22, the kit's filler layers) inside its outline and at least 3 um from its edges, and the free places in its rows hold the kit's filler cells (Specification, Metal fill). With its fill the block meets every density rule of the kit alone but TM2.c, the global TopMetal2 minimum of 25%, in each of the six configurations (run record Release 1.7). TopMetal2 belongs to the chip, and the block draws nothing on it.
 
 The chip owes the block TopMetal2 alone: straps and the chip's TopMetal2 fill over the block, enough for the chip to meet TM2.c and the TopMetal2 window rules. The chip must add no fill inside the block's outline on Metal1 to TopMetal1, and no shape there on the base layers, because the block's fill was placed with keep-outs around its clock, port, bus, read and setup-critical nets and its timing views count that fill. The abstract obstructs Metal1 to TopMetal1 over the whole block, its fill included.
 
-The block's global density of each layer, in percent of its boundary (2,434.56 x 1,286.46 um for the revisions, 2,311.20 x 1,244.88 um for the compact derivative, the kit's cells and pins included), from the release 1.6 build's GDS:
+The block's global density of each layer, in percent of its boundary (2,434.56 x 1,286.46 um for the revisions, 2,311.20 x 1,244.88 um for the compact derivative, the kit's cells and pins included), from the release 1.7 build's GDS:
 
 ========= ============ ====== ====== ======== ======== =======
 Layer     Minimum      Base   Final  Change 1 Change 2 Compact
 ========= ============ ====== ====== ======== ======== =======
-Metal1    35 (M1.j)    40.89  40.81  40.81    40.81    40.29
-Metal2    35 (M2.j)    36.62  36.39  36.39    36.39    35.07
-Metal3    35 (M3.j)    37.88  37.91  37.91    37.95    37.29
-Metal4    35 (M4.j)    47.04  46.80  46.78    46.78    45.40
-Metal5    35 (M5.j)    51.34  50.76  50.76    50.76    50.07
+Metal1    35 (M1.j)    40.92  40.81  40.67    40.68    40.30
+Metal2    35 (M2.j)    36.51  36.07  36.42    35.89    35.17
+Metal3    35 (M3.j)    37.98  37.63  37.59    37.52    37.29
+Metal4    35 (M4.j)    46.54  46.50  47.21    46.20    45.59
+Metal5    35 (M5.j)    50.86  50.15  50.59    49.84    50.30
 TopMetal1 25 (TM1.c)   46.12  46.12  46.12    46.12    45.96
 TopMetal2 25 (TM2.c)   0.00   0.00   0.00     0.00     0.00
 ========= ============ ====== ====== ======== ======== =======
@@ -70,14 +69,14 @@ The least coverage of an 800 x 800 um window over the block, in percent:
 ========= ============= ====== ====== ======== ======== =======
 Layer     Minimum       Base   Final  Change 1 Change 2 Compact
 ========= ============= ====== ====== ======== ======== =======
-Metal1    25 (M1Fil.h)  39.22  39.52  39.52    39.52    39.49
-Metal2    25 (M2Fil.h)  31.95  31.79  31.78    31.74    30.47
-Metal3    25 (M3Fil.h)  32.33  31.59  31.58    31.59    30.84
-Metal4    25 (M4Fil.h)  41.97  42.46  42.40    42.40    41.35
-Metal5    25 (M5Fil.h)  46.15  42.63  42.61    42.61    42.52
+Metal1    25 (M1Fil.h)  39.44  39.03  39.59    39.96    39.53
+Metal2    25 (M2Fil.h)  31.88  31.97  32.02    30.90    29.96
+Metal3    25 (M3Fil.h)  32.04  31.72  31.37    31.16    30.38
+Metal4    25 (M4Fil.h)  40.88  42.65  42.69    40.90    38.76
+Metal5    25 (M5Fil.h)  43.92  42.38  42.91    41.37    42.70
 ========= ============= ====== ====== ======== ======== =======
 
-The highest figures are 51.34% globally (against the 60% maximums of M1.k to M5.k) and 60.01% in a window (against the 75% of M1Fil.k to M5Fil.k). The compact derivative's Metal2 has the least margin, 0.07 points. The global figures are the density deck's, from the release's density runs. The window coverage was read by ``make density-figures`` from each GDS, whose global figures agree with the deck's to within 0.03 points.
+The highest figures are 50.86% globally (against the 60% maximums of M1.k to M5.k) and 60.17% in a window (against the 75% of M1Fil.k to M5Fil.k). The compact derivative's Metal2 has the least margin, 0.17 points. The figures were read by ``make density-figures`` from each GDS, which takes the windows as the density deck does; the release's density runs judge the same GDS files against the deck.
 
 The global densities are the block's alone over its own boundary. The chip's rules take them over the whole chip and every 800 x 800 um window of it, so the chip's fill outside the block must meet them there.
 
@@ -133,40 +132,40 @@ between ``clk_core`` and ``clk_ring``                   the two clocks, since ev
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make release`` in the release 1.6 build (run record Release 1.6), from the filled layouts with the fill counted as ground wiring. The fill raised the insertion by up to 0.13 ns at the slow corner against release 1.5's views of the same trees (base revision 1.816 to 2.470 ns, final revision 1.936 to 2.632 ns, compact derivative 2.065 to 2.716 ns). The views of metal changes 1 and 2 give the final revision's figures to the ps, since neither change touches the clock tree. The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches.
+The insertion from each clock pin to the block's clock sinks is read from the views, in the ``min_clock_tree_path`` and ``max_clock_tree_path`` timing groups of the clock pin, as ``cell_rise`` at an input transition of 0.0966 ns (the fourth index of their tables). The shift views carry the same ``clk_core`` figures as the functional views of the same corner, and no ``clk_ring`` figures. The views were written by ``make release`` in the release 1.7 build (run record Release 1.7), from the filled layouts with the fill counted as ground wiring. Each configuration is laid out by the whole flow and has a tree of its own. The clock gates that synthesis adds before register banks put a gate and a buffer level into most branches.
 
-============ ======= ================= ================= =================
-Clock        Corner  Base revision     Final revision    Compact derivative
-============ ======= ================= ================= =================
-``clk_core`` slow    1.852 to 2.568 ns 1.999 to 2.758 ns 2.103 to 2.848 ns
-``clk_core`` typical 1.159 to 1.656 ns 1.257 to 1.797 ns 1.314 to 1.818 ns
-``clk_core`` fast    0.785 to 1.137 ns 0.858 to 1.245 ns 0.890 to 1.238 ns
-``clk_ring`` slow    0.823 to 0.849 ns 0.926 to 1.003 ns 1.005 to 1.086 ns
-``clk_ring`` typical 0.528 to 0.548 ns 0.594 to 0.649 ns 0.642 to 0.702 ns
-``clk_ring`` fast    0.359 to 0.374 ns 0.403 to 0.442 ns 0.422 to 0.484 ns
-============ ======= ================= ================= =================
+============ ======= ================= ================= ================= ================= =================
+Clock        Corner  Base revision     Final revision    Metal change 1    Metal change 2    Compact derivative
+============ ======= ================= ================= ================= ================= =================
+``clk_core`` slow    1.988 to 2.707 ns 1.964 to 2.689 ns 1.970 to 2.867 ns 1.863 to 2.639 ns 2.065 to 2.907 ns
+``clk_core`` typical 1.243 to 1.732 ns 1.230 to 1.718 ns 1.251 to 1.846 ns 1.165 to 1.705 ns 1.293 to 1.887 ns
+``clk_core`` fast    0.841 to 1.177 ns 0.834 to 1.188 ns 0.856 to 1.257 ns 0.789 to 1.166 ns 0.877 to 1.294 ns
+``clk_ring`` slow    0.873 to 0.926 ns 0.880 to 0.915 ns 0.858 to 0.916 ns 0.855 to 0.919 ns 0.883 to 0.933 ns
+``clk_ring`` typical 0.557 to 0.591 ns 0.561 to 0.583 ns 0.547 to 0.584 ns 0.549 to 0.586 ns 0.560 to 0.595 ns
+``clk_ring`` fast    0.376 to 0.397 ns 0.376 to 0.393 ns 0.367 to 0.393 ns 0.372 to 0.395 ns 0.374 to 0.400 ns
+============ ======= ================= ================= ================= ================= =================
 
 Speed grade
 -----------
 
 The speed grade ``ifc_fast`` (Specification, Speed grade) takes the same place, outline, pins and supply as the revisions, and its core clock runs at 138.24 MHz (7.233 ns). The ring clock stays at 25 MHz. Its port budgets are the chip's at 122.88 MHz scaled by 7.233 / 8.138: ``ddc_*`` 2.667 ns, ``egress_*`` 3.2 ns, ``agg_*`` 3.645 ns and ``ring_*`` 18 ns, counted from the mean clock arrival at the block's registers as in the revisions. The grade's constraints are ``constraints/fast/func.sdc`` and ``constraints/fast/shift.sdc``, and its views are written to ``build/fast/layout/ifc/views`` in the same set as the revisions' (Timing models), one corner a session, with ``ifc_func.sdc`` and ``ifc_shift.sdc`` at the grade's budgets. The chip must time the grade with these views and not with a revision's.
 
-Every macro is clocked ahead of the registers that take its read data, by about 0.8 to 1.5 ns at the slow corner against 0.4 ns in the revisions, so the block's own tree spreads wider. The insertion below is read from the grade's views as for the revisions (Clock insertion), and its least figure is a macro's clock pin:
+Every macro is clocked ahead of the registers that take its read data, by about 0.7 to 1.2 ns at the slow corner against 0.4 ns in the revisions, so the block's own tree spreads wider. The insertion below is read from the grade's views as for the revisions (Clock insertion), and its least figure is a macro's clock pin:
 
 ============ ======= ==================
 Clock        Corner  Speed grade
 ============ ======= ==================
-``clk_core`` slow    1.397 to 3.238 ns
-``clk_core`` typical 0.884 to 2.078 ns
-``clk_core`` fast    0.605 to 1.417 ns
-``clk_ring`` slow    0.903 to 0.968 ns
-``clk_ring`` typical 0.573 to 0.616 ns
-``clk_ring`` fast    0.382 to 0.411 ns
+``clk_core`` slow    1.146 to 3.009 ns
+``clk_core`` typical 0.728 to 1.914 ns
+``clk_core`` fast    0.498 to 1.282 ns
+``clk_ring`` slow    0.933 to 0.960 ns
+``clk_ring`` typical 0.594 to 0.610 ns
+``clk_ring`` fast    0.398 to 0.409 ns
 ============ ======= ==================
 
-The macros stand ahead of the mean late arrival at their capture registers by 0.78 ns (H) to 1.46 ns (D0 to D2) at the slow corner and 0.29 to 0.63 ns at the fast corner (Specification, Speed grade, Macro clocking). The ungated port registers of the bus stages and the reset synchronizer stand 0.25 to 0.28 ns early of the block's mean at the slow corner, within the 0.5 ns that sign-off allows with macros. The current density check takes its clock from the grade's constraints, so the signal nets' bounds are those of 138.24 MHz.
+At the clock tree stage the macros stand ahead of the mean arrival at their capture registers by 0.65 ns (H) to 1.24 ns (T), with D0 to D2 at 1.16 to 1.22 ns, at the slow corner (the flow's clock tree log; Specification, Speed grade, Macro clocking). Sign-off's port skew with the macros is 356 ps, within the 0.5 ns that it allows. The current density check takes its clock from the grade's constraints, so the signal nets' bounds are those of 138.24 MHz: the worst ratios are 0.264 on Metal1, 0.044 on the vias to TopMetal1, 0.004 at an SRAM supply pin and 0.695 on a signal net.
 
-The figures of this section come from the grade's layout of trial 2 (run record Speed grade).
+The figures of this section come from the grade's layout in the release 1.7 build (run record Release 1.7).
 
 Operation
 ---------
@@ -186,7 +185,7 @@ flip-flops in each chain 1,373         1,379
 flip-flops in all chains 8,238         8,274
 ======================== ============= ==============
 
-The figures are read from the scan chain files of both layouts in the release 1.2 build (run record Release 1.2), whose scan shift simulation passed through every chain of both revisions. Every chain ends on a flip-flop of ``clk_core``.
+The figures are read from the scan chain files of both layouts in the release 1.7 build (run record Release 1.7), whose scan shift simulation passed through every chain of both revisions. Every chain ends on a flip-flop of ``clk_core``.
 
 ======= ============== ============= =========== ======================================
 Phase   ``clk_core``   ``test_mode`` ``scan_en`` ``clk_ring`` and reset pins

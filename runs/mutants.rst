@@ -29,7 +29,7 @@ Final revision
 
 The mutant check of the final revision (clean build of commit ``4c881cf``) caught 30 of 30 mutants of the default draw, with one set aside by rule, and 19 of 20 in control logic. It left survivor 109: ``u_packer.parity_start`` stuck at 0 as the condition that clears the parity encoder's remainder (``remainder <= '0`` in ``ifc_rs_encoder``, the branch after ``else if (start)``).
 
-The branch is never taken in the correct design either. The packer drives the encoder's ``start`` and ``valid`` from two registers of one process with the same reset and restart: ``parity_start`` is set at beat 1 of a context packet with parity, and ``parity_block`` at beat 1 and beats 3 to 10 of the same packet, under the same other terms. So ``start`` is never high without ``valid``, and the ``valid`` branch, which comes first, always wins. The previous packet's remainder still cannot reach a new packet's parity, because ``carried`` takes zero in place of the remainder while ``start`` is high, so the first block of every message is encoded from a zero remainder. The mutant therefore changes no port in any cycle.
+The branch is never taken in the correct design either. The packer drives the encoder's ``start`` and ``valid`` from two registers of one process with the same reset (and, before release 1.7, the same restart): ``parity_start`` is set at beat 1 of a context packet with parity, and ``parity_block`` at beat 1 and beats 3 to 10 of the same packet, under the same other terms. So ``start`` is never high without ``valid``, and the ``valid`` branch, which comes first, always wins. The previous packet's remainder still cannot reach a new packet's parity, because ``carried`` takes zero in place of the remainder while ``start`` is high, so the first block of every message is encoded from a zero remainder. The mutant therefore changes no port in any cycle.
 
 This was checked in three ways, none of which is kept in the project:
 
@@ -38,3 +38,8 @@ This was checked in three ways, none of which is kept in the project:
 - A bench copy that hashed every egress beat and the remainder in every cycle gave the same digests for the correct and the mutated RTL in all twelve runs.
 
 No other draw of the final revision was run.
+
+Release 1.7
+-----------
+
+In the release 1.7 build the draws of the final revision, metal changes 1 and 2 and the compact derivative each left the same mutant, numbered 108 (109 in metal change 2): ``u_packer.parity_start`` stuck at 0 as the condition of ``remainder <= '0``. Release 1.7's restart clears neither ``parity_start`` nor ``parity_block``, and both are still set together at beat 1 of a context packet with parity, so the argument above holds unchanged and the mutant is equivalent at the ports. Each of those checks passed with 100% of all mutants and 95% of control mutants.

@@ -635,3 +635,93 @@ without fill.
      - 0
      - 2434.08 x 1285.20 um, 47,420 synthesized
      - Speed grade
+   * - Release 1.7 trial 1, the mended RTL, all six configurations
+     - routed and filled but metal change 2, whose global route overflowed at the D0 corner; the final revision -0.154 ns; with the fill from -0.112 ns (final revision) to +0.390 ns (base revision)
+     - -0.154
+     - -0.504
+     - at least 0.094
+     - metal change 2 overflowed; others 0 (63 to 874, up to 36 by five or more)
+     - 0
+     - 2434.08 x 1285.20 um and the derivative's 2310.72 x 1243.62 um
+     - Release 1.7
+   * - Release 1.7 trial 2, D0 corner kept free, ECO stage on every layout
+     - routed and filled; with the fill +0.061 ns (metal change 2) to +0.178 ns (metal change 1); final revision 47 edges and compact derivative 298 by five tracks or more
+     - 0.152
+     - 0.000
+     - at least 0.090
+     - 0 (13 to 647)
+     - 0
+     - as trial 1
+     - Release 1.7
+   * - Release 1.7 trial 3, D1 corner kept free as well
+     - routed and filled; with the fill -0.439 ns (metal change 2), -0.145 ns, -0.102 ns and -0.080 ns in three others; not taken
+     - -0.529
+     - -5.357
+     - at least 0.105
+     - 0 (38 to 929, up to 438 by five or more)
+     - 0
+     - as trial 1
+     - Release 1.7
+   * - Release 1.7, compact derivative at target densities 0.65 to 0.72
+     - placed with the floorplan check; 0.68 fills the E1-F1 channel to 75.4% (bound 75%), 0.69 to 69.3%, routed and filled with +0.098 ns setup with the fill
+     - 0.154
+     - 0.000
+     - 0.083
+     - 0 (477, 9 by five or more) at 0.69
+     - 0
+     - 2310.72 x 1243.62 um
+     - Release 1.7
+   * - Release 1.7, base revision, laid out anew
+     - sign-off: SIGNOFF PASS in the plain run; with fill +0.136 ns setup, +0.113 ns hold; power 31.91 mW
+     - 0.240
+     - 0.000
+     - 0.126
+     - 0 (61)
+     - 0
+     - 2434.08 x 1285.20 um, 44,954 synthesized, 61,960 placed
+     - Release 1.7
+   * - Release 1.7, final revision, laid out anew
+     - sign-off: SIGNOFF PASS in the plain run; own checks: control-unit rule missed; with fill +0.128 ns setup, +0.108 ns hold; power 32.08 mW
+     - 0.282
+     - 0.000
+     - 0.118
+     - 0 (378, 47 by five or more)
+     - 0
+     - 2434.08 x 1285.20 um, 45,962 synthesized, 63,445 placed
+     - Release 1.7
+   * - Release 1.7, metal change 1, laid out anew
+     - sign-off: SIGNOFF PASS in the plain run; own checks: control-unit rule missed; with fill +0.178 ns setup, +0.115 ns hold; power 31.59 mW
+     - 0.405
+     - 0.000
+     - 0.130
+     - 0 (72)
+     - 0
+     - 2434.08 x 1285.20 um, 45,908 synthesized, 63,109 placed
+     - Release 1.7
+   * - Release 1.7, metal change 2, laid out anew
+     - sign-off: SIGNOFF PASS in the plain run; own checks: control-unit rule missed; with fill +0.061 ns setup, +0.121 ns hold; power 31.79 mW
+     - 0.155
+     - 0.000
+     - 0.130
+     - 0 (13)
+     - 0
+     - 2434.08 x 1285.20 um, 45,983 synthesized, 63,353 placed
+     - Release 1.7
+   * - Release 1.7, compact derivative, laid out anew
+     - sign-off: SIGNOFF PASS in the plain run; with fill +0.098 ns setup, +0.083 ns hold; power 31.82 mW
+     - 0.222
+     - 0.000
+     - 0.100
+     - 0 (477, 9 by five or more)
+     - 0
+     - 2310.72 x 1243.62 um, 45,799 synthesized, 63,229 placed
+     - Release 1.7
+   * - Release 1.7, speed grade, laid out anew
+     - sign-off: SIGNOFF OPEN (bench, coverage, mutants, gate-level listed); own checks: spare reach and control-unit rule missed; with fill +0.122 ns setup, +0.111 ns hold; power 33.26 mW
+     - 0.243
+     - 0.000
+     - 0.122
+     - 0 (44)
+     - 0
+     - 2434.08 x 1285.20 um, 46,278 synthesized, 62,600 placed
+     - Release 1.7
