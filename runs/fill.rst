@@ -152,3 +152,8 @@ What was not done
 - Until the section below, the keep-out did not reach the router's small patches on a wire (``RECT`` in the DEF), which the wire walk of the stage does not return, so fill could stand 0.42 um from a patch of a kept-out net.
 - Fill is timed as grounded wiring, which bounds floating fill from above. No extraction of floating fill was run, since neither extraction here can model it.
 - The compact derivative's global Metal2 density is 35.07% in the density deck, 0.07 points above the minimum. A metal change of the derivative would have to keep it.
+
+After release 1.7
+-----------------
+
+Sign-off's extraction was tried a third time, on release 1.7's base revision, with sign-off 1.6d as in both tries before. A configuration equal to ``signoff/ifc.toml`` but for its ``def``, which named the layout's DEF without fill (``build/ifc/final/ifc.def``, no ``FILLS`` section) instead of the filled one, ran the parasitics check alone (``--only parasitics``, one thread, 339 s, 3 of 3 items passed) on the layouts of the interrupted release 1.7 build, whose six DEFs are byte-identical to those of the clean release build. Its parasitics at the slow, typical and fast corners were compared with those of the release build's plain run of the base revision, whose database held the whole fill (``FILLS 318263`` in the DEF that sign-off writes back). All three files are equal in every line after the five lines of the header, of which only the date differs. Sign-off's extraction still leaves fill out, and the row ``fill_extraction`` stays.

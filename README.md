@@ -133,7 +133,7 @@ What is weak or left out:
 - In the compact derivative the 512-word reads keep positive slack but lose much of their margin, and no flow step places their capture registers at the macros' pin edge (Design review, Compact derivative, C7).
 - The kit's extra DRC rules add about 20 minutes to each plain sign-off run, mostly in one deck that runs on one core, and the density runs add 13 to 15 minutes each in the light lane.
 - The release 1.7 build peaked at 33.4 GB of the machine's 47.2 GB, with at most two plain runs at once beside one light lane (run record [Release 1.7](runs/release_1_7.rst)). A plain run peaked at up to 18.7 GB, so two of them and a density run would reach about 46 GB if their peaks met.
-- Sign-off's extraction leaves fill out, so its timing is the timing without fill. A second try after release 1.6 found the same: sign-off's parasitics of all five configurations, read from databases with their whole fill, equal release 1.5's without fill in all but the date in their header. The flow's extraction with every fill shape as a wire of the ground net stands in at the slow, typical and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). Release 1.6's own make timed the fill at the slow and fast corners only; the typical corner was timed after the release, on copies of its final stages. Grounded fill bounds floating fill from above.
+- Sign-off's extraction leaves fill out, so its timing is the timing without fill. A second try after release 1.6 found the same: sign-off's parasitics of all five configurations, read from databases with their whole fill, equal release 1.5's without fill in all but the date in their header, and a third try on release 1.7's base revision found the parasitics of its DEF without fill equal to those of the release build's plain run with 318,263 fill shapes (run record [Fill](runs/fill.rst)). The flow's extraction with every fill shape as a wire of the ground net stands in at the slow, typical and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). Release 1.6's own make timed the fill at the slow and fast corners only; the typical corner was timed after the release, on copies of its final stages. Grounded fill bounds floating fill from above.
 - The compact derivative's global Metal2 density is 35.17% against the kit's 35% minimum in release 1.7's layout (`make density-figures`), the least margin of any density rule in any configuration. The fill fills about half of the free Metal2 between wires that a 1 um shape could reach, because its shapes lie on a grid (run record [Fill](runs/fill.rst)).
 - The fill keep-outs are 1 um on Metal4 to TopMetal1 but 0.6 um on Metal1 to Metal3, whose densities leave no more. Since release 1.6 they also cover the router's patches, which the own check `fill-distance` measures, and metal change 2 keeps the bus nets of metal change 1, which its own query missed; on copies of release 1.6's layouts the least distance rose from 0.42 to 0.60 um, and the compact derivative's Metal2 fell to 35.05% in the density deck. The compact derivative's hold with the fill at a bus output fell from +0.131 to +0.118 ns in `shift`, since the mean clock arrival that the port budgets count from came 14 ps later, and its setup with the fill from +0.030 to +0.029 ns (run record [Fill](runs/fill.rst)). Release 1.7 carries it.
 - The current density check bounds each signal net with the larger of sign-off's capacitance, which leaves fill out, and the flow's slow-corner extraction with the fill as ground wiring. Grounded fill is an upper bound, not the floating fill's own capacitance. The worst bound is 0.645 of the limit at 122.88 MHz, on a `scan_enable` net of the final revision, and 0.695 at 138.26 MHz in the speed grade (Integration notes, Current density).
