@@ -73,30 +73,26 @@ The 0.65 and 0.66 rows had no corner blockage. Release 1.7 takes 0.69, whose glo
 Release run
 -----------
 
-A fresh clone of commit ``aa8713f``, with ``build/`` linked to an empty folder, ran ``make release THREADS=8 SIGNOFF_OPTIONS=--record``, so that each plain run wrote its figures into ``runs/signoff.csv`` for the new layouts. It was stopped 30 minutes in, during its first sign-off phase, when the landing checks failed on the compact derivative's floorplan (Layouts, above). Commit ``4aee607`` changed the derivative's target density, and ``make release`` ran again in the same clone and build folder. Its layout stages kept the five other layouts, whose inputs were unchanged by content, and laid out the derivative anew. Every filled DEF of that build equals the trial layout that the configuration was chosen from, byte for byte.
-
-The plain runs of metal changes 1 and 2 then failed the goals that held the cells added, removed, moved and resized at 0, which their configurations still carried from the metal-only changes, and the own checks of the final revision and both changes failed the spare check's control-unit rule. Commit ``52f62ed`` removed those goals and listed the three misses in ``signoff/pending``. The make was stopped in its third sign-off phase, once the plain runs of metal change 2 and the speed grade had ended and while metal change 2's own checks ran, so that no release bars started. The two plain runs were run again with the corrected configurations (``make m1-verdict-signoff m2-verdict-signoff``), beside the own checks of metal change 2, run again from the start, and of the speed grade, and the six density runs followed. The release bars (``signoff run --release``) were not run in this build, so release 1.7 is signed off by its plain runs alone.
-
-The judgment of the build's runs against ``signoff/pending`` (``make verdicts``, with the plain runs of metal changes 1 and 2 from the reruns):
+A fresh clone of commit ``c195e7d``, with ``build/`` linked to an empty folder, ran ``make release THREADS=8`` once and without a stop, from 10:09 to 14:23 UTC (254 minutes; exit 0). It laid out all six configurations, ran the plain sign-off runs with the kit's extra rules, the current density checks, the own checks, the density runs and the release bars (``signoff run --release``) of all six, and judged every run against ``signoff/pending`` (``make verdicts``):
 
 .. code-block:: text
 
-   ifc                    pass    SIGNOFF PASS ifc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   ifc                    pass    SIGNOFF PASS ifc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    ifc_current            pass    signoff-own: PASS
    ifc_own                pass    signoff-own: PASS
-   ifc_final              pass    SIGNOFF PASS ifc_final: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   ifc_final              pass    SIGNOFF PASS ifc_final: 30 passed; not applicable: lock, rebuilt, levels, faults
    ifc_final_current      pass    signoff-own: PASS
    ifc_final_own          listed  signoff-own: spares FAILED under ifc_final_spare_control_units
-   ifc_final_m1           pass    SIGNOFF PASS ifc_final_m1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   ifc_final_m1           pass    SIGNOFF PASS ifc_final_m1: 30 passed; not applicable: lock, rebuilt, levels, faults
    ifc_final_m1_current   pass    signoff-own: PASS
    ifc_final_m1_own       listed  signoff-own: spares FAILED under ifc_final_m1_spare_control_units
-   ifc_final_m2           pass    SIGNOFF PASS ifc_final_m2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   ifc_final_m2           pass    SIGNOFF PASS ifc_final_m2: 30 passed; not applicable: lock, rebuilt, levels, faults
    ifc_final_m2_current   pass    signoff-own: PASS
    ifc_final_m2_own       listed  signoff-own: spares FAILED under ifc_final_m2_spare_control_units
-   ifc_compact            pass    SIGNOFF PASS ifc_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   ifc_compact            pass    SIGNOFF PASS ifc_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    ifc_compact_current    pass    signoff-own: PASS
    ifc_compact_own        pass    signoff-own: PASS
-   ifc_fast               listed  SIGNOFF OPEN ifc_fast (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults, record
+   ifc_fast               listed  SIGNOFF OPEN ifc_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults
    ifc_fast_current       pass    signoff-own: PASS
    ifc_fast_own           listed  signoff-own: spares FAILED under ifc_fast_spare_reach ifc_fast_spare_control_units, fast-runs FAILED under ifc_fast_bench_clock ifc_fast_context_aim
    ifc_density            listed  SIGNOFF PARTIAL ifc_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
@@ -105,16 +101,23 @@ The judgment of the build's runs against ``signoff/pending`` (``make verdicts``,
    ifc_final_m2_density   listed  SIGNOFF PARTIAL ifc_final_m2_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
    ifc_compact_density    listed  SIGNOFF PARTIAL ifc_compact_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
    ifc_fast_density       listed  SIGNOFF PARTIAL ifc_fast_density (not signed off): 0 passed; open: drc; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
-   memory                         peak 32.6 GB used of 47.2 GB at 2026-12-27 07:25:04 UTC, 810 samples every 10 s from 2026-12-27 05:34:42 to 2026-12-27 07:49:47
-   verdicts: 24 runs, 13 passed, 11 failed under listed rows, 0 failed otherwise
+   ifc_release            pass    SIGNOFF PASS ifc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ifc_final_release      pass    SIGNOFF PASS ifc_final: 30 passed; not applicable: lock, rebuilt, levels, faults
+   ifc_final_m1_release   pass    SIGNOFF PASS ifc_final_m1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   ifc_final_m2_release   pass    SIGNOFF PASS ifc_final_m2: 30 passed; not applicable: lock, rebuilt, levels, faults
+   ifc_compact_release    pass    SIGNOFF PASS ifc_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ifc_fast_release       listed  SIGNOFF FAIL ifc_fast (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: lock, rebuilt, levels, faults, each open in the plain run
+   memory                         peak 33.1 GB used of 47.2 GB at 2026-12-27 12:03:31 UTC, 1520 samples every 10 s from 2026-12-27 10:09:38 to 2026-12-27 14:23:14
+   verdicts: 30 runs, 18 passed, 12 failed under listed rows, 0 failed otherwise
 
-The failures under listed rows are the six density runs' TM2.c, the global TopMetal2 minimum that the chip owns, the spare check's control-unit rule in the final revision and both changes, and the speed grade's bench rows, spare reach and control-unit rule, all in ``signoff/pending``. The reruns' sampler read a peak of 33.4 GB at 08:18 UTC, and the density runs' 19.7 GB at 08:58 UTC. ``signoff lock`` on the project's checkout gave ``LOCK PASS``.
+Every plain run and every release run compared its figures with ``runs/signoff.csv`` (check ``record``) and passed it. The failures under listed rows are the six density runs' TM2.c, the global TopMetal2 minimum that the chip owns, the spare check's control-unit rule in the final revision and both changes, and the speed grade's bench rows, spare reach and control-unit rule, all in ``signoff/pending``; the speed grade's release run fails the four checks that are open in its plain run. ``signoff lock`` on the project's checkout gave ``LOCK PASS``.
 
+An earlier build of the release, whose make was stopped twice and resumed in the same folder across commits ``aa8713f`` and ``4aee607``, ran no release bars; its plain runs of metal changes 1 and 2, rerun after commit ``52f62ed`` removed the metal-only goals from their configurations, wrote ``runs/signoff.csv``. The six unfilled and six filled DEFs of the release build equal that build's byte for byte, and so the trial layouts that the configurations were chosen from (Layouts, above). Its six GDS files have the same sizes and differ only inside the date fields of the library's and each cell's begin records, read record by record. The figures of every plain sign-off run and every current density check equal the earlier build's, times aside.
 
 Sign-off figures
 ----------------
 
-Setup and hold are sign-off's worst slacks in ns, setup at the slow corner in ``func`` and hold at the fast corner in both modes, and the columns with fill are the flow's final report with every fill shape as a wire of the ground net. Shift is sign-off's setup slack in ``shift`` at the slow corner. Power is the workload's. The full table is in the README.
+Figures are the release build's. Setup and hold are sign-off's worst slacks in ns, setup at the slow corner in ``func`` and hold at the fast corner in both modes, and the columns with fill are the flow's final report with every fill shape as a wire of the ground net. Shift is sign-off's setup slack in ``shift`` at the slow corner. Power is the workload's. The full table is in the README.
 
 ==================== ========== ========== ========== ========== ========== ========
 Configuration        Setup      Hold       Setup fill Hold fill  Shift      Power mW
@@ -130,6 +133,8 @@ Speed grade          +0.243     +0.122     +0.122     +0.111     +1.477     33.2
 Phases and memory
 -----------------
 
+Times are UTC, from the release build's logs.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,45 +144,51 @@ Phases and memory
      - Light lane
      - UTC
    * - copies and layouts
-     - the compact derivative's layout
-     - the five others found unchanged
+     - the patched copies, then all six layouts side by side at 8 threads
      -
-     - 05:34 to 05:40
+     -
+     - 10:09 to 10:20
    * - 1
      - plain run and current density check of the base revision
      - the same of the compact derivative
      - the derivative's and the base revision's own checks
-     - 05:40 to 06:20
+     - 10:20 to 10:59
    * - 2
      - the same of the final revision
      - the same of metal change 1
      - own checks of metal change 1 and of the final revision
-     - 06:20 to 07:00
+     - 10:59 to 11:38
    * - 3
      - the same of metal change 2
      - the same of the speed grade
-     - own checks of metal change 2, stopped with the make
-     - 07:00 to 07:49
-   * - reruns
-     - plain run and current density check of metal change 1
-     - the same of metal change 2
-     - own checks of metal change 2 and of the speed grade
-     - 07:49 to 08:46
-   * - densities
-     - density runs of the base revision, the final revision and metal change 1
-     - of the compact derivative, metal change 2 and the speed grade
-     -
-     - 08:18 to 09:12
+     - own checks of metal change 2
+     - 11:38 to 12:26
+   * - 4
+     - release run of the base revision
+     - release run of the compact derivative
+     - own checks of the speed grade, then the base revision's density run
+     - 12:26 to 13:25
+   * - 5
+     - release run of the final revision
+     - release run of metal change 1
+     - density runs of the compact derivative, the final revision and metal change 1
+     - 13:25 to 13:59
+   * - 6
+     - release run of metal change 2
+     - release run of the speed grade
+     - density runs of metal change 2 and the speed grade
+     - 13:59 to 14:23
 
-The sampler read the machine's used memory every 10 s: a peak of 32.6 GB of 47.2 GB at 07:25 UTC in the make, during phase 3, and 33.4 GB at 08:18 UTC during the reruns, when the two plain runs and the first density run overlapped. Each run's own peak, from ``scripts/run_peak.sh``:
+The sampler read the machine's used memory every 10 s, 1,520 samples: a peak of 33.1 GB of 47.2 GB at 12:03 UTC, in phase 3, when the plain runs of metal change 2 and the speed grade overlapped. Each run's own peak, from ``scripts/run_peak.sh``:
 
 ============================== ================== ================
 Run                            Peak               Length
 ============================== ================== ================
-plain sign-off, ``-j 4``       15.7 to 18.7 GB    34 to 45 min
-density run, ``-j 4``          7.5 to 7.8 GB      13 to 14 min
-own checks                     0.7 to 0.9 GB      14 to 56 min
-current density check          0.9 GB             under 2 min
+plain sign-off, ``-j 4``       15.9 to 18.1 GB    36 to 40 min
+release run, ``-j 4``          11.3 to 14.9 GB    21 to 23 min
+density run, ``-j 4``          7.5 to 8.4 GB      10 to 12 min
+own checks                     0.7 to 1.0 GB      13 to 47 min
+current density check          0.8 to 0.9 GB      under 2 min
 ============================== ================== ================
 
-The own checks of metal change 2 and of the speed grade took 54 and 56 minutes, most of it in the gate-level runs of the changes' own runs and of the restart run on their final netlists.
+The own checks of metal change 2 and of the speed grade took 47 minutes each, most of it in the gate-level runs of the changes' own runs and of the restart run on their final netlists, and the speed grade's held phase 4 open after both release runs had ended at 12:49.

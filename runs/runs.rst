@@ -672,7 +672,7 @@ without fill.
      - 2310.72 x 1243.62 um
      - Release 1.7
    * - Release 1.7, base revision, laid out anew
-     - sign-off: SIGNOFF PASS in the plain run; with fill +0.136 ns setup, +0.113 ns hold; power 31.91 mW
+     - sign-off: SIGNOFF PASS, also at the release bars; with fill +0.136 ns setup, +0.113 ns hold; power 31.91 mW
      - 0.240
      - 0.000
      - 0.126
@@ -681,7 +681,7 @@ without fill.
      - 2434.08 x 1285.20 um, 44,954 synthesized, 61,960 placed
      - Release 1.7
    * - Release 1.7, final revision, laid out anew
-     - sign-off: SIGNOFF PASS in the plain run; own checks: control-unit rule missed; with fill +0.128 ns setup, +0.108 ns hold; power 32.08 mW
+     - sign-off: SIGNOFF PASS, also at the release bars; own checks: control-unit rule missed; with fill +0.128 ns setup, +0.108 ns hold; power 32.08 mW
      - 0.282
      - 0.000
      - 0.118
@@ -690,7 +690,7 @@ without fill.
      - 2434.08 x 1285.20 um, 45,962 synthesized, 63,445 placed
      - Release 1.7
    * - Release 1.7, metal change 1, laid out anew
-     - sign-off: SIGNOFF PASS in the plain run; own checks: control-unit rule missed; with fill +0.178 ns setup, +0.115 ns hold; power 31.59 mW
+     - sign-off: SIGNOFF PASS, also at the release bars; own checks: control-unit rule missed; with fill +0.178 ns setup, +0.115 ns hold; power 31.59 mW
      - 0.405
      - 0.000
      - 0.130
@@ -699,7 +699,7 @@ without fill.
      - 2434.08 x 1285.20 um, 45,908 synthesized, 63,109 placed
      - Release 1.7
    * - Release 1.7, metal change 2, laid out anew
-     - sign-off: SIGNOFF PASS in the plain run; own checks: control-unit rule missed; with fill +0.061 ns setup, +0.121 ns hold; power 31.79 mW
+     - sign-off: SIGNOFF PASS, also at the release bars; own checks: control-unit rule missed; with fill +0.061 ns setup, +0.121 ns hold; power 31.79 mW
      - 0.155
      - 0.000
      - 0.130
@@ -708,7 +708,7 @@ without fill.
      - 2434.08 x 1285.20 um, 45,983 synthesized, 63,353 placed
      - Release 1.7
    * - Release 1.7, compact derivative, laid out anew
-     - sign-off: SIGNOFF PASS in the plain run; with fill +0.098 ns setup, +0.083 ns hold; power 31.82 mW
+     - sign-off: SIGNOFF PASS, also at the release bars; with fill +0.098 ns setup, +0.083 ns hold; power 31.82 mW
      - 0.222
      - 0.000
      - 0.100
@@ -717,7 +717,7 @@ without fill.
      - 2310.72 x 1243.62 um, 45,799 synthesized, 63,229 placed
      - Release 1.7
    * - Release 1.7, speed grade, laid out anew
-     - sign-off: SIGNOFF OPEN (bench, coverage, mutants, gate-level listed); own checks: spare reach and control-unit rule missed; with fill +0.122 ns setup, +0.111 ns hold; power 33.26 mW
+     - sign-off: SIGNOFF OPEN (bench, coverage, mutants, gate-level listed), and the same four fail at the release bars; own checks: spare reach and control-unit rule missed; with fill +0.122 ns setup, +0.111 ns hold; power 33.26 mW
      - 0.243
      - 0.000
      - 0.122

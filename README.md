@@ -8,7 +8,7 @@ The base revision's final layout from the release 1.7 build, drawn by `make read
 
 ## Targets and results
 
-Figures are from the sign-off runs of release 1.7, all six configurations laid out anew and judged in one build of one checkout, whose layouts and sign-off configurations are those of commit `bd4ec2d` (run record [Release 1.7](runs/release_1_7.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, the compact derivative and the speed grade. The plain sign-off runs, the current density checks, the own checks and the density runs ran; the release bars did not. Timing with the fill is the flow's final report, which the own check `fill-timing` reads, and the densities are read by `make density-figures` from each GDS. The speed grade is not signed off (`signoff/pending`).
+Figures are from the sign-off runs of release 1.7, all six configurations laid out anew and judged by one uninterrupted `make release` on a clean checkout of commit `c195e7d` (run record [Release 1.7](runs/release_1_7.rst)): the base revision, the final revision with parity enabled in every frame of the workload, its metal changes 1 and 2, the compact derivative and the speed grade. Timing with the fill is the flow's final report, which the own check `fill-timing` reads, and the densities are read by `make density-figures` from each GDS. The speed grade is not signed off (`signoff/pending`).
 
 | Target | Limit | Base revision | Final revision | Metal change 1 | Metal change 2 | Compact derivative | Speed grade (not signed off) |
 |---|---|---|---|---|---|---|---|
@@ -78,18 +78,18 @@ The plan estimated about 31,000 placed cells. The first synthesis gave 47,064, m
 | 1.6 | final after metal change 1, `ifc_final_m1` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
 | 1.6 | final after metal change 2, `ifc_final_m2` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
 | 1.6 | compact derivative, `ifc_compact` | `b046752` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone; one own goal missed (`signoff/pending`) | [Release 1.6](runs/release_1_6.rst) |
-| 1.7 | base, `ifc` | `bd4ec2d` | SIGNOFF PASS in the plain run, the kit's extra rules included; release bars not run; density run: TM2.c alone (`signoff/pending`) | [Release 1.7](runs/release_1_7.rst) |
-| 1.7 | final, `ifc_final` | `bd4ec2d` | SIGNOFF PASS in the plain run; release bars not run; own spare check's control-unit rule missed and density run TM2.c alone (`signoff/pending`) | [Release 1.7](runs/release_1_7.rst) |
-| 1.7 | final with metal change 1, `ifc_final_m1` | `bd4ec2d` | SIGNOFF PASS in the plain run, laid out anew; release bars not run; control-unit rule and TM2.c as the final revision | [Release 1.7](runs/release_1_7.rst) |
-| 1.7 | final with metal change 2, `ifc_final_m2` | `bd4ec2d` | SIGNOFF PASS in the plain run, laid out anew; release bars not run; control-unit rule and TM2.c as the final revision | [Release 1.7](runs/release_1_7.rst) |
-| 1.7 | compact derivative, `ifc_compact` | `bd4ec2d` | SIGNOFF PASS in the plain run; release bars not run; density run: TM2.c alone (`signoff/pending`) | [Release 1.7](runs/release_1_7.rst) |
-| 1.7 | speed grade, `ifc_fast` | `bd4ec2d` | SIGNOFF OPEN: bench, coverage, mutants and gate-level under `signoff/pending`; not released | [Release 1.7](runs/release_1_7.rst) |
+| 1.7 | base, `ifc` | `c195e7d` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.7](runs/release_1_7.rst) |
+| 1.7 | final, `ifc_final` | `c195e7d` | SIGNOFF PASS, also at the release bars; own spare check's control-unit rule missed and density run TM2.c alone (`signoff/pending`) | [Release 1.7](runs/release_1_7.rst) |
+| 1.7 | final with metal change 1, `ifc_final_m1` | `c195e7d` | SIGNOFF PASS, also at the release bars, laid out anew; control-unit rule and TM2.c as the final revision | [Release 1.7](runs/release_1_7.rst) |
+| 1.7 | final with metal change 2, `ifc_final_m2` | `c195e7d` | SIGNOFF PASS, also at the release bars, laid out anew; control-unit rule and TM2.c as the final revision | [Release 1.7](runs/release_1_7.rst) |
+| 1.7 | compact derivative, `ifc_compact` | `c195e7d` | SIGNOFF PASS, also at the release bars; density run: TM2.c alone (`signoff/pending`) | [Release 1.7](runs/release_1_7.rst) |
+| 1.7 | speed grade, `ifc_fast` | `c195e7d` | SIGNOFF OPEN: bench, coverage, mutants and gate-level under `signoff/pending`, and the same four fail at the release bars; not released | [Release 1.7](runs/release_1_7.rst) |
 
-A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit. Release 1.7 was judged by a `make release` that was stopped before its release bars, with the plain runs of metal changes 1 and 2 run again in the same build after their configurations were corrected, so its release bars are still to run (run record [Release 1.7](runs/release_1_7.rst)).
+A release is built and judged by `make release` on a clean checkout of its commit, which stays buildable from that commit. Release 1.7's build took 254 minutes at `THREADS=8`, and its 30 runs gave 18 passes and 12 failures under listed rows, none otherwise (run record [Release 1.7](runs/release_1_7.rst)).
 
 ## Status
 
-Release 1.7 mends what a restart does to a frame in flight. A write that sets `CONTROL.ENABLE` may now land at any point of a drain: the packer finishes the frame that it has begun to read, so every packet that reaches the egress FIFO is whole and every context packet is followed by the data packets that it announces, and only a frame whose record was still pending is dropped (Specification, Enable). The bench's `restart_drain` run lands restarts in a frame's data packets, in each cycle between its context packet and its first data packet, and in its last beats. It fails on the old RTL and passes on the RTL of all six configurations, and each configuration's own checks run it on the final netlist. The shift constraints and every configuration's port budget now ask for `scan_out` 20 ns after the launching edge, at the tester's strobe (an output delay of 30 ns; Specification, Scan port budgets). Since the mend changes the final revision's base layers, all six configurations are laid out anew by the whole flow from their RTL, metal changes 1 and 2 included (Metal-only changes, Changes laid out anew). The floorplan keeps the corner between D0's and H's pin edges free of cells, every layout goes through the ECO stage on its routed database with a margin of 0.15 ns, and the compact derivative's placer aims at a density of 0.69 (Specification, Outline and Timing closure; run record [Release 1.7](runs/release_1_7.rst)). The base revision, the final revision, both metal changes and the compact derivative pass their plain sign-off runs, with the kit's extra DRC rules, and their current density checks, and their density runs fail TM2.c alone. The own checks pass but for the spare check's control-unit rule in the final revision and both changes, which stands in `signoff/pending`. The release bars were not run, and the speed grade stays open on its bench rows.
+Release 1.7 mends what a restart does to a frame in flight. A write that sets `CONTROL.ENABLE` may now land at any point of a drain: the packer finishes the frame that it has begun to read, so every packet that reaches the egress FIFO is whole and every context packet is followed by the data packets that it announces, and only a frame whose record was still pending is dropped (Specification, Enable). The bench's `restart_drain` run lands restarts in a frame's data packets, in each cycle between its context packet and its first data packet, and in its last beats. It fails on the old RTL and passes on the RTL of all six configurations, and each configuration's own checks run it on the final netlist. The shift constraints and every configuration's port budget now ask for `scan_out` 20 ns after the launching edge, at the tester's strobe (an output delay of 30 ns; Specification, Scan port budgets). Since the mend changes the final revision's base layers, all six configurations are laid out anew by the whole flow from their RTL, metal changes 1 and 2 included (Metal-only changes, Changes laid out anew). The floorplan keeps the corner between D0's and H's pin edges free of cells, every layout goes through the ECO stage on its routed database with a margin of 0.15 ns, and the compact derivative's placer aims at a density of 0.69 (Specification, Outline and Timing closure; run record [Release 1.7](runs/release_1_7.rst)). The base revision, the final revision, both metal changes and the compact derivative give SIGNOFF PASS in their plain sign-off runs, with the kit's extra DRC rules, and at the release bars, pass their current density checks, and fail TM2.c alone in their density runs. The own checks pass but for the spare check's control-unit rule in the final revision and both changes, which stands in `signoff/pending`. The speed grade stays open on its bench rows.
 
 The speed grade `ifc_fast` (`signoff/ifc_fast.toml`) runs the final revision's function with metal changes 1 and 2 at 138.24 MHz (7.233 ns) in the revisions' outline and pins, and reads `ID` as 0x49464306 (Specification, Speed grade). It is laid out by the whole flow with its own constraints, every macro clocked about 1.2 ns ahead of the registers that take its read data, and synthesis sized for 0.4 ns more setup uncertainty than layout and sign-off. Its layout of release 1.7 meets timing in every mode and corner in sign-off (setup +0.243 ns, hold +0.122 ns) and with the fill (+0.122 ns), draws 33.26 mW against its 36.5 mW goal, and passes DRC, LVS, routing and antennas (run record [Release 1.7](runs/release_1_7.rst); the grade's trials are in run record [Speed grade](runs/speed_grade.rst)). It is not signed off and not released: the bench's clock runs at 7.234 ns when asked for 7.233 ns, a reset edge of the `core_reset` run falls on a clock edge, and that run's failure stops coverage and mutants as well. Those rows, and metal change 2's `context_only` run, whose aim is tied to 8.138 ns, stand in `signoff/pending`. A trial that pipelined the FFT's rotators and word-delay butterflies was slower with the fill (-0.020 ns) and would have drawn about 2.4 mW more, and was not taken.
 
@@ -119,7 +119,6 @@ The RTL was frozen at commit `029ee2e`, once the first full sign-off runs had ca
 
 What is weak or left out:
 
-- Release 1.7's release bars (`signoff run --release`) have not run. Its plain runs passed with nothing open, and the make that would have run the bars was stopped when the plain runs of metal changes 1 and 2 had to run again (run record [Release 1.7](runs/release_1_7.rst)).
 - The speed grade's own spare check misses its reach to eight logic kinds by up to 8.8 um at two buffers on the south edge, and its control-unit rule at the ring node, so a metal change there would need a longer wire. Both stand in `signoff/pending`.
 - The speed grade is not signed off. The bench makes its clock from half the period, 3.6165 ns, which its 1 ps precision rounds to 3.617 ns, while it keeps reset edges off the clock edges by the exact 7.233 ns; the guard holds only for the first 300 or so cycles, so any run of the bench at 7.233 ns can meet the drift at another seed. The grade therefore has no coverage or mutant figure of its own. Its RTL differs from metal change 2's by the `ID` alone.
 - Metal change 2's `context_only` run aims its writes at 8.138 ns and cannot cross a decision at 7.233 ns, so the grade's context-only mode is checked only at 8.138 ns on its RTL.
@@ -131,8 +130,8 @@ What is weak or left out:
 - The fill took 0.09 to 0.11 ns from the worst setup paths of release 1.7's first layouts, so the ECO stage aims at 0.15 ns without the fill. Metal change 2 keeps the least setup slack with the fill, +0.061 ns.
 - The compact derivative's placer aims at 0.69 instead of 0.68 because at 0.68 the channel between E1 and F1 held 75.4% of its free area, against the floorplan check's 75%; the choice rests on placements of one netlist (run record Release 1.7).
 - In the compact derivative the 512-word reads keep positive slack but lose much of their margin, and no flow step places their capture registers at the macros' pin edge (Design review, Compact derivative, C7).
-- The kit's extra DRC rules add about 20 minutes to each plain sign-off run, mostly in one deck that runs on one core, and the density runs add 13 to 15 minutes each in the light lane.
-- The release 1.7 build peaked at 33.4 GB of the machine's 47.2 GB, with at most two plain runs at once beside one light lane (run record [Release 1.7](runs/release_1_7.rst)). A plain run peaked at up to 18.7 GB, so two of them and a density run would reach about 46 GB if their peaks met.
+- In release 1.7's build a plain sign-off run, with the kit's extra DRC rules, took 36 to 40 minutes against 21 to 23 for a release run, which leaves them out; the extra rules run mostly in one deck on one core, and the density runs add 10 to 12 minutes each in the light lane.
+- The release 1.7 build peaked at 33.1 GB of the machine's 47.2 GB, with at most two plain runs at once beside one light lane (run record [Release 1.7](runs/release_1_7.rst)). A plain run peaked at up to 18.1 GB, so two of them and a density run would reach about 45 GB if their peaks met.
 - Sign-off's extraction leaves fill out, so its timing is the timing without fill. A second try after release 1.6 found the same: sign-off's parasitics of all five configurations, read from databases with their whole fill, equal release 1.5's without fill in all but the date in their header, and a third try on release 1.7's base revision found the parasitics of its DEF without fill equal to those of the release build's plain run with 318,263 fill shapes (run record [Fill](runs/fill.rst)). The flow's extraction with every fill shape as a wire of the ground net stands in at the slow, typical and fast corners of both modes (own check `fill-timing`, row `fill_extraction` in `signoff/pending`, whose reason starts with 'tool:'). Release 1.6's own make timed the fill at the slow and fast corners only; the typical corner was timed after the release, on copies of its final stages. Grounded fill bounds floating fill from above.
 - The compact derivative's global Metal2 density is 35.17% against the kit's 35% minimum in release 1.7's layout (`make density-figures`), the least margin of any density rule in any configuration. The fill fills about half of the free Metal2 between wires that a 1 um shape could reach, because its shapes lie on a grid (run record [Fill](runs/fill.rst)).
 - The fill keep-outs are 1 um on Metal4 to TopMetal1 but 0.6 um on Metal1 to Metal3, whose densities leave no more. Since release 1.6 they also cover the router's patches, which the own check `fill-distance` measures, and metal change 2 keeps the bus nets of metal change 1, which its own query missed; on copies of release 1.6's layouts the least distance rose from 0.42 to 0.60 um, and the compact derivative's Metal2 fell to 35.05% in the density deck. The compact derivative's hold with the fill at a bus output fell from +0.131 to +0.118 ns in `shift`, since the mean clock arrival that the port budgets count from came 14 ps later, and its setup with the fill from +0.030 to +0.029 ns (run record [Fill](runs/fill.rst)). Release 1.7 carries it.
